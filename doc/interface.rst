@@ -1,0 +1,309 @@
+Hawkhurst-SCE interface
+=======================
+
+This is what the block shows at its ports and registers. Numbers and rules
+of the arithmetic and of the search are in ``plan.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - south (centre)
+     - 
+     - main clock, 943 ps
+   * - ``rst_n``
+     - in
+     - south
+     - async
+     - main reset, active low
+   * - ``rx_valid``, ``rx_data[31:0]``
+     - in
+     - south
+     - ``clk``
+     - one sample per strobe, I in [31:16], Q in [15:0]
+   * - ``cln_valid``, ``cln_data[31:0]``
+     - out
+     - north
+     - ``clk``
+     - cleaned sample, same format, one strobe per accepted sample
+   * - ``irq``
+     - out
+     - north
+     - ``apb_clk``
+     - spur-event interrupt, level, active high
+   * - ``bc_in_valid``, ``bc_in_data[47:0]``
+     - in
+     - west
+     - ``clk``
+     - harmonic-plan broadcast from the west neighbour
+   * - ``bc_out_valid``, ``bc_out_data[47:0]``
+     - out
+     - east
+     - ``clk``
+     - the same, registered once, to the east neighbour
+   * - ``apb_clk``
+     - in
+     - south
+     - 
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - south
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``
+     - in
+     - south
+     - ``apb_clk``
+     - APB4 requester side; ``apb_pprot`` is ignored
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - south
+     - ``apb_clk``
+     - APB4 completer side
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+     - in
+     - south
+     - 
+     - scan shift enable, test mode, chain inputs (0 in functional use)
+   * - ``scan_out[15:0]``
+     - out
+     - south
+     - 
+     - chain outputs, low unless ``test_mode`` is 1
+
+Samples
+-------
+
+``rx_valid`` is a strobe, one cycle per sample. A strobe is accepted when it
+comes at least 8 cycles after the last accepted one. Otherwise it is rejected:
+it produces no round and no ``cln_valid``, and sets ``EVENT.overrun``. The
+first strobe after a main reset is accepted. The cleaned sample of an accepted
+strobe is launched by the 15th clock edge after the edge that samples
+``rx_valid`` (``cln_valid`` high for one cycle). While the main reset is
+active, ``rx_*`` is ignored and ``cln_valid`` is low.
+
+Broadcast
+---------
+
+``bc_out_*`` equals ``bc_in_*`` one ``clk`` cycle later. The register has no
+reset, so an instance in reset still forwards the plan and cannot cut the
+chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - frequency word of the entry
+   * - [35:32]
+     - entry index
+   * - [36]
+     - enable of the entry
+   * - [39:37]
+     - reserved, forwarded and ignored
+   * - [47:40]
+     - plan tag, kept in ``PLAN``
+
+A strobe on ``bc_in_valid`` writes ``HARM[index]`` and bit ``index`` of
+``HARM_ENABLE`` one cycle after it arrives, unless the main reset is active,
+and counts as a write to that entry (plan.rst, search sequence). When a
+broadcast and an APB write reach the same entry or ``HARM_ENABLE`` bit in the
+same cycle, the broadcast's value stands and both count as writes.
+
+APB
+---
+
+The bridge is an APB4 completer. Every transfer has wait states while it
+crosses into ``clk`` and back, about 5 ``apb_clk`` periods. ``apb_paddr[1:0]``
+is ignored. Byte lanes of a write are written only where ``apb_pstrb`` is set.
+An address outside the map completes with ``apb_pslverr`` and has no effect,
+and reads return 0 with an error. A write to a read-only register is ignored
+without an error. No register has a read side effect.
+
+A write completes only when its effect is in the ``clk`` domain and the
+``irq`` output reflects it, so a handler that clears its last event sees
+``irq`` low before the transfer ends.
+
+Resets seen at the APB port:
+
+* While the main reset is active, and for a short window after it ends,
+  every transfer completes with ``apb_pslverr`` and has no effect, read
+  data 0. A transfer that starts in the first 2 ``apb_clk`` cycles after
+  ``rst_n`` rises gets the error, one that starts 4 or more cycles after it
+  completes normally, and between the two either can happen.
+* A read whose completion has already crossed into ``apb_clk`` when the main
+  reset starts completes normally, with the value held before the reset.
+* While ``apb_rst_n`` is low, no transfer is accepted (``apb_pready`` low).
+  A transfer that starts in the first cycle after ``apb_rst_n`` rises
+  completes normally, possibly after extra wait states while the crossing
+  settles.
+* A write cut by an APB reset may or may not have taken effect.
+
+Registers
+---------
+
+Addresses are byte offsets. Reset values apply after a main reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5CE0_0000 + LANES
+     - [31:8] block code, [7:0] lane count
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``search_en``
+   * - 0x008
+     - ``LOOP``
+     - RW
+     - 0x0014_0406
+     - [3:0] ``mu_shift``, [12:8] ``kp_shift``, [20:16] ``ki_shift``
+   * - 0x00C
+     - ``WEAK``
+     - RW
+     - 0x0000_0304
+     - [4:0] ``wmin``, [12:8] ``rel_level``, [23:16] ``rel_time``
+       (0 turns the weak release off)
+   * - 0x010
+     - ``SEARCH``
+     - RW
+     - 0x0008_0020
+     - [7:0] ``window`` (bins each side of DC), [23:16] ``settle``
+       (decimated samples)
+   * - 0x014
+     - ``THRESHOLD``
+     - RW
+     - 0x0000_1000
+     - [31:0] power threshold of a peak
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] search running (``acq_run``), [1] record in capture, [2] record
+       in the FFT or peak search or waiting for its hand-off,
+       [7:4] current entry
+   * - 0x01C
+     - ``EVENT``
+     - RW1C
+     - 0
+     - [0] ``handoff``, [1] ``release`` (weak weight), [2] ``overrun``,
+       [3] ``full`` (no free slot), [4] ``dropped`` (stale record)
+   * - 0x020
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [4:0], one per ``EVENT`` bit
+   * - 0x024
+     - ``ACTIVE``
+     - RO
+     - 0
+     - [23:0] one bit per slot, bits at and above 8 * LANES read 0
+   * - 0x028
+     - ``RELEASE``
+     - WO
+     - 
+     - [23:0] a 1 releases that slot from the next round; reads 0
+   * - 0x02C
+     - ``HARM_ENABLE``
+     - RW
+     - 0
+     - [15:0] enable of each harmonic entry
+   * - 0x030
+     - ``PLAN``
+     - RO
+     - 0
+     - [7:0] tag of the last broadcast
+   * - 0x034
+     - ``INSTALL_FREQ``
+     - RW
+     - 0
+     - [31:0] frequency word for a software install
+   * - 0x038
+     - ``INSTALL``
+     - WO
+     - 
+     - [4:0] slot, [11:8] entry; a write installs ``INSTALL_FREQ`` in that
+       slot for that entry (a slot at or above 8 * LANES is ignored); reads 0
+   * - 0x040 + 4i
+     - ``HARM[i]``, i = 0 to 15
+     - RW
+     - 0
+     - [31:0] predicted frequency word of harmonic entry i
+   * - 0x080 + 4g
+     - ``SLOT_FREQ[g]``, g = 0 to 23
+     - RO
+     - 0
+     - [31:0] word that slot g was last installed with
+   * - 0x100 + 4g
+     - ``SLOT_ENTRY[g]``, g = 0 to 23
+     - RO
+     - 0
+     - [3:0] entry that slot g was last installed for
+
+Software sets up the loop and the search, writes the harmonic list (or lets
+the broadcast write it), and sets ``CTRL.search_en``. Spurs known in advance
+can be installed directly with ``INSTALL_FREQ`` and ``INSTALL``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Capture write and FFT copy on one capture SRAM in one cycle
+     - the capture write goes first, the copy waits one cycle
+   * - Hand-off and another slot's write-back in one round
+     - both happen; the hand-off takes the write-back cycle of a slot that is
+       inactive in that round
+   * - Software install into an active slot
+     - the install replaces that slot's write-back; the old spur's estimate
+       still counts in that round
+   * - Hand-off and software install falling due in one or adjacent rounds
+     - the hand-off keeps its round, the software install starts two rounds
+       after it
+   * - Install and release of one slot in one round
+     - the install wins
+   * - APB write and broadcast to one harmonic entry in one cycle
+     - the broadcast's value stands; both count as writes
+   * - Write to the entry of a record in capture or in the search
+     - the record hands nothing off and sets ``EVENT.dropped``
+   * - Software install during a record's search
+     - whether the new slot excludes that record's candidates is free
+   * - Event and ``EVENT`` clearing write in one cycle
+     - the event sets the bit
+   * - Two strobes less than 8 cycles apart
+     - the second is rejected and sets ``EVENT.overrun``
+   * - APB access during or just after either reset
+     - see the APB section
+
+Suppression
+-----------
+
+With the reset loop settings, one spur at -30 dBFS in a noise-free stream,
+installed within one bin of its true frequency, is suppressed by at least
+30 dB in the cleaned output within 20,000 samples of the install. A spur at
+-30 dBFS within one bin of an enabled harmonic entry's word is found by the
+search and handed off from its first record.

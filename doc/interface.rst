@@ -200,9 +200,10 @@ Addresses are byte offsets. Reset values apply after a main reset.
      - ``STATUS``
      - RO
      - 0
-     - [0] search running (``acq_run``), [1] record in capture, [2] record
-       in the FFT or peak search or waiting for its hand-off,
-       [7:4] current entry
+     - [0] search running (``search_en`` and at least one entry enabled,
+       settling included), [1] record in capture, [2] record in the FFT or
+       peak search or waiting for its due round, [7:4] entry of the record in
+       capture, otherwise of the last record
    * - 0x01C
      - ``EVENT``
      - RW1C
@@ -218,7 +219,9 @@ Addresses are byte offsets. Reset values apply after a main reset.
      - ``ACTIVE``
      - RO
      - 0
-     - [23:0] one bit per slot, bits at and above 8 * LANES read 0
+     - [23:0] one bit per slot, bits at and above 8 * LANES read 0; set
+       after the install round, cleared when the round in which the release
+       applies starts
    * - 0x028
      - ``RELEASE``
      - WO
@@ -285,7 +288,10 @@ Requests that meet
      - the hand-off keeps its round, the software install starts two rounds
        after it
    * - Install and release of one slot in one round
-     - the install wins
+     - the slot is inactive in that round and active with the new spur from
+       the next
+   * - Two ``INSTALL`` writes before the first has started
+     - the second replaces the first
    * - APB write and broadcast to one harmonic entry in one cycle
      - the broadcast's value stands; both count as writes
    * - Write to the entry of a record in capture or in the search

@@ -233,3 +233,23 @@ def test_search_finds_spur_from_first_record():
         model.strobe(8, signal.sample(n))
     assert model.active[0] and model.slot_entry[0] == 3
     assert abs(hm.signed32(model.slot_freq[0] - spur)) <= 1 << 16
+
+
+# LOOP GAIN AGAINST SPUR LEVEL
+def frequency_error_bins(amplitude, offset_bins, samples=20000):
+    word = 0x2345_6789
+    signal = gen_cases.Signal()
+    signal.add(amplitude, word, 0.1)
+    model = hm.Model(2)
+    model.apb_write(hm.INSTALL_FREQ, gen_cases.word_near(word, offset_bins))
+    model.apb_write(hm.INSTALL, 0)
+    for n in range(samples):
+        model.strobe(8, signal.sample(n))
+    return abs(hm.signed32(model.freq[0] - word)) / gen_cases.BIN
+
+
+@pytest.mark.parametrize("amplitude", [8192, 82])
+def test_frequency_loop_pulls_in_strong_and_weak_spurs(amplitude):
+    # Spurs 40 dB apart with the same frequency error must both be pulled in
+    # by one gain setting, which needs the discriminator's normalization.
+    assert frequency_error_bins(amplitude, 1.0) < 0.1

@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed twice by reading it against the statement of work,
+before any RTL was written. Each finding below is a case that fails on the
+plan as it stood, with the fix now in the specification and the test or run
+that covers it. Runs named ``+test=NAME`` are runs of the top-level
+testbench (``tb/README.rst``). Where a cover is still to be written, the
+table says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - serious
+     - At 122.88 Msps rounds are 8 or 9 cycles apart. With one error
+       register per lane, rounds at 0, 9 and 18 give a slot another slot's
+       product, and after a gap every slot uses the wrong error.
+     - Two error registers per lane by round parity; each slot forms its own
+       product from the phasor of two rounds back.
+     - ``+test=spacing`` (true 8/9 spacing and random gaps, bit-exact)
+   * - DR-2
+     - serious
+     - The mixer is retuned when a record completes and the hand-off comes
+       12,000 cycles later, so a spur would be installed at the next
+       harmonic's word. An entry rewritten during its capture does the same.
+     - The entry index and word are latched at capture start and travel
+       with the record. A write to the entry makes the record stale, and a
+       stale record hands nothing off.
+     - ``+test=two_entries``, ``+test=rewrite``
+   * - DR-3
+     - serious
+     - Record k + 1 starts before record k's hand-off, so a strong spur
+       appears uncancelled in it and takes a second slot.
+     - After a hand-off the record in capture is abandoned and capture
+       restarts after a settling time. A candidate within 2 bins of an
+       active slot of the same entry is skipped.
+     - ``+test=search`` (one slot over three records)
+   * - DR-4
+     - serious
+     - A register bank whose gate opens only on a write never sees a clock
+       edge during reset.
+     - Every clock gate's enable includes the internal reset. The minimum
+       reset length counts the gate's latch.
+     - the four-state reset simulation; ``+test=resets`` (minimum-length
+       main reset while idle, then reset values read back)
+   * - DR-5
+     - serious
+     - Scaling by 1/2 per stage lets four full-scale corner values reach
+       1.207 of full scale at stage 3 and wrap into false peaks.
+     - The copy halves every point once, which bounds every stage to
+       ``sqrt(2)/2`` of full scale.
+     - model test of the corner pattern; FFT unit test; ``+test=tones``
+   * - DR-6
+     - serious
+     - A main reset while a read's acknowledge is crossing clears the
+       read-data register, and the read completes with wrong data.
+     - The crossing's data registers have no reset and load only for a new
+       request. A read whose acknowledge crossed returns the value held
+       before the reset.
+     - ``+test=resets`` (main reset in each ``apb_clk`` cycle of a read)
+   * - DR-7
+     - serious
+     - A write reaches the ``clk`` side about 3 ns after its request, so an
+       APB reset cannot abandon it on both sides.
+     - The specification states that a write cut by an APB reset may or may
+       not take effect. No register has a read side effect.
+     - ``+test=resets`` (APB reset in each cycle of a write, either value
+       accepted, bridge recovery checked)
+   * - DR-8
+     - minor
+     - Accesses just after a main reset still get ``apb_pslverr`` because
+       the flag lags.
+     - The window is specified: error in the first 2 ``apb_clk`` cycles,
+       normal from the 4th.
+     - ``+test=resets`` (access in the first cycle after each reset)
+   * - DR-9
+     - minor
+     - The clearing write completes before ``irq`` falls, so a handler sees
+       a second interrupt.
+     - A write's ``apb_pready`` is held until ``irq`` reflects it.
+     - ``+test=apb`` (``irq`` checked at the end of each clearing write)
+   * - DR-10
+     - minor
+     - Peaks handed off in bin order give the last free slots to weak
+       spurs.
+     - Superseded by R2-2: the four strongest maxima are kept in order of
+       power and only the first eligible one is handed off.
+     - ``+test=tones`` (the stronger of two tones is taken)
+   * - DR-11
+     - minor
+     - With ``scan_en`` held at 1 in the flow's constraints, gated registers
+       go untimed and shift paths get no hold repair.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
+       Case analysis is only in the sign-off modes.
+     - shift-mode hold at FF in the sign-off run (not yet run)
+   * - DR-12
+     - minor
+     - Vertical straps never cross the west or east edge, so only M6 and M8
+       can join abutted instances.
+     - The plan names M6 and M8, and no M6 strap ends in the broadcast pin
+       band.
+     - the abutment check on two instances side by side (not yet written)
+   * - DR-13
+     - minor
+     - The kit's register-file model has a single port, and every kit SRAM
+       model ORs its writes, so a weight could never fall in a netlist
+       simulation.
+     - Own behavioural models with the LEF's pins and plain writes
+       (``tb/macros/``).
+     - every testbench run, on RTL and netlists
+   * - DR-14
+     - serious
+     - ``cells = 100000`` lets synthesis hold 150,000 cells where the 50,000
+       estimate gives 75,000.
+     - Not changed. 50,000 is an estimate and the limit is a ceiling of
+       twice it. ``LANES`` is set at the first synthesis to come nearest
+       50,000, and the count is reported against that figure.
+     - the first synthesis's record in ``runs/``
+   * - DR-15
+     - serious
+     - No goal binds clock insertion (350 ps) or skew (80 ps).
+     - Not changed in the limits, because the command's figures leave out
+       the SRAM clock pins. The project's own script measures both at every
+       sink at SS and fails ``make signoff`` above either limit.
+     - that script (not yet written)
+   * - DR-16
+     - minor
+     - ``apb_*`` matched ``apb_clk`` and ``apb_rst_n``, and some port
+       figures were not derived.
+     - The limits name ``apb_p*``, and the plan derives the ``irq``, shift,
+       driver and load figures.
+     - the sign-off run's sdc check
+   * - DR-17
+     - minor
+     - 15 chains of 750 flops exceed the area estimate's 11,000 flops.
+     - Chain lengths come from the first synthesis's flop count.
+     - the floorplan and scan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R2-1
+     - serious
+     - The discriminator ``Im(w_new * conj(w_old))`` is ``|w|^2`` times the
+       rotation, so spurs of amplitude 8192 and 82 see loop gains 10,000
+       apart and one gain setting cannot serve both.
+     - The discriminator is divided by ``2^(2L)``, where L is the
+       leading-one position of the old weight's larger component, and is
+       forced to 0 below ``2^wmin``. The gain then varies by a factor of 8
+       at most.
+     - ``model/test_model.py`` (spurs of amplitude 8192 and 82, one bin
+       off, both pulled within 0.1 bin in 20,000 samples; fails with a fixed
+       shift in place of the normalization); ``+test=spacing``
+   * - R2-2
+     - serious
+     - Leakage of one untapered strong tone exceeds the threshold out to 15
+       bins, and noise makes local maxima there, so one record hands off the
+       spur and up to three false ones.
+     - Only the strongest eligible candidate of a record is handed off. The
+       abandon and settling that follow remove its leakage before the next
+       record.
+     - ``+test=search`` (exactly one slot over three records)
+   * - R2-3
+     - serious
+     - No rule releases a tracker slot, so after a new clock plan every slot
+       stays on a dead frequency until reset.
+     - A write to an entry releases its slots, a slot whose weight stays
+       below ``2^rel_level`` for ``256 * rel_time`` rounds is released, and
+       software can release any slot through ``RELEASE``.
+     - ``+test=rewrite``, ``+test=release``
+   * - R2-4
+     - serious
+     - The reset synchronizer's output asserts at once, so a reset that
+       falls just before a clock edge changes ``cln_valid``'s input and
+       clock-gate enables inside their setup window.
+     - Two plain flops follow each synchronizer, so the internal reset
+       asserts and releases on the clock. Both are counted in the minimum
+       reset length.
+     - the sign-off crossings check (reset scheme); ``+test=resets``

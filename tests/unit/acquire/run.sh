@@ -1,0 +1,23 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/unit/acquire
+mkdir -p "$out"
+cd "$root"
+
+python3 tests/unit/acquire/acquire_vectors.py "$out"
+
+cat > "$out/waive.vlt" <<'VLT'
+`verilator_config
+lint_off -rule LATCH -file "*tb/cells/*"
+VLT
+
+verilator --binary --timing -j 4 -Wno-fatal --assert --x-assign unique --x-initial unique \
+  -DBUILD_DIR="\"$out\"" --Mdir "$out/obj" --top-module acquire_tb \
+  "$out/waive.vlt" tb/cells/ICGx1_ASAP7_75t_L.v tb/macros/fakeram_256x64.v \
+  rtl/sce_clock_gate.sv rtl/sce_sine_table.sv rtl/sce_sram_capture.sv rtl/sce_acquire.sv \
+  tests/unit/acquire/acquire_tb.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+
+"$out/obj/Vacquire_tb" +verilator+rand+reset+2 +verilator+seed+7 > "$out/run.log" 2>&1 || { tail -30 "$out/run.log"; exit 1; }
+grep -E "FIGURE|UNIT TEST" "$out/run.log"
+grep -q "ACQUIRE UNIT TEST PASSED" "$out/run.log"

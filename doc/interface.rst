@@ -126,8 +126,13 @@ APB
 ---
 
 The bridge is an APB4 completer. Every transfer has wait states while it
-crosses into ``clk`` and back, about 5 ``apb_clk`` periods. ``apb_paddr[1:0]``
-is ignored. Byte lanes of a write are written only where ``apb_pstrb`` is set.
+crosses into ``clk`` and back: a transfer takes 5 ``apb_clk`` cycles, and 6
+when it follows another at once. A transfer starts on ``apb_psel``, and
+``apb_pready`` never rises before the access phase, so ``apb_penable`` is
+not used. ``apb_paddr[1:0]`` is ignored. Byte lanes of a write are written
+only where ``apb_pstrb`` is set. ``INSTALL`` acts only when byte 0 is
+strobed, and ``RELEASE`` and ``EVENT`` act on strobed bytes only. Any write
+to ``HARM[i]`` counts as a write to entry i, whatever its strobes.
 An address outside the map completes with ``apb_pslverr`` and has no effect,
 and reads return 0 with an error. A write to a read-only register is ignored
 without an error. No register has a read side effect.
@@ -145,10 +150,11 @@ Resets seen at the APB port:
   completes normally, and between the two either can happen.
 * A read whose completion has already crossed into ``apb_clk`` when the main
   reset starts completes normally, with the value held before the reset.
-* While ``apb_rst_n`` is low, no transfer is accepted (``apb_pready`` low).
-  A transfer that starts in the first cycle after ``apb_rst_n`` rises
-  completes normally, possibly after extra wait states while the crossing
-  settles.
+* From the third ``apb_clk`` edge after ``apb_rst_n`` falls until it
+  rises, no transfer is accepted (``apb_pready`` low). A transfer already in
+  flight can still complete in the first two cycles. A transfer that starts
+  in the first cycle after ``apb_rst_n`` rises completes normally, possibly
+  after extra wait states while the crossing settles.
 * A write cut by an APB reset may or may not have taken effect.
 
 Registers

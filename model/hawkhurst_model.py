@@ -607,7 +607,8 @@ class Model:
                 self.note(f"abandon record entry {self.record['entry']} (hand-off)")
                 self.next_entry = ("same", self.record["entry"])
                 self.record = None
-            self.settle_until = n + 1 + 32 * ((self.search >> 16) & 0xFF)
+            # the abandon itself takes one clean sample, so settle 0 restarts at m + 2
+            self.settle_until = n + 1 + max(32 * ((self.search >> 16) & 0xFF), 1)
 
     def capture(self, record, y_i, y_q):
         k = phase_index(record["theta"])

@@ -1,0 +1,9 @@
+# CHECK SESSIONS
+# $(call simulate,TOP,ARGUMENTS,LOG)
+# The simulator runs in four states from unknown registers, and exits
+# non-zero on $fatal.
+simulate = $(SIMULATOR) sim --top $(1) $(2) > $(3) 2>&1
+
+# Messages of a timing session that mean parasitics across an instance's
+# ports were left unjoined.
+seam_gaps := 'STA-3192|STA-1644|STA-7714'

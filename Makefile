@@ -181,7 +181,10 @@ early: global-place
 		|| { echo "early: FAILED ($(SIGNOFF_OUT)/early)"; exit 1; }
 
 signoff: final
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS)
+	@status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first that fails stops the run.
@@ -197,3 +200,6 @@ ci: tools
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/placed $(BUILD)/views \
 		$(BUILD)/signoff $(HASHES)
+
+# PROJECT CHECKS
+include checks/checks.mk

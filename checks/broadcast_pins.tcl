@@ -1,0 +1,182 @@
+source [file join [file dirname [info script]] load_design.tcl]
+
+foreach lef [required_files CHECK_LEF] {
+  read_lef $lef
+}
+read_def [required_files CHECK_DEF]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set west [$die xMin]
+set east [$die xMax]
+set failures 0
+
+proc report_fault {message} {
+  puts "broadcast pins: $message"
+  incr ::failures
+}
+
+proc microns {value} {
+  format %.3f [expr {double($value) / $::dbu}]
+}
+
+proc box_text {shape} {
+  lassign $shape layer x0 y0 x1 y1
+  return "$layer ([microns $x0] [microns $y0]) ([microns $x1] [microns $y1])"
+}
+
+# PAIRS
+# bc_in_valid pairs with bc_out_valid, and bc_in_data[i] with bc_out_data[i].
+set pairs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regsub {^bc_in_} $name bc_out_ partner]} {
+    lappend pairs [list $name $partner]
+  }
+}
+if {[llength $pairs] != 49} {
+  report_fault "found [llength $pairs] bc_in_* ports in the layout, not 49"
+}
+
+# LAYOUT PINS
+# Each pin is one shape on the edge of its side: the same layer, the same
+# span across the edge and the same depth into the die on both sides.
+proc pin_shape {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+foreach pair $pairs {
+  lassign $pair input output
+  set input_shapes [pin_shape $block $input]
+  set output_shapes [pin_shape $block $output]
+  if {[llength $input_shapes] != 1 || [llength $output_shapes] != 1} {
+    report_fault "$input has [llength $input_shapes] shapes and $output [llength $output_shapes], not one each"
+    continue
+  }
+  lassign [lindex $input_shapes 0] input_layer input_x0 input_y0 input_x1 input_y1
+  lassign [lindex $output_shapes 0] output_layer output_x0 output_y0 output_x1 output_y1
+  if {$input_x0 != $west} {
+    report_fault "$input does not reach the west edge"
+  }
+  if {$output_x1 != $east} {
+    report_fault "$output does not reach the east edge"
+  }
+  if {$input_layer ne $output_layer} {
+    report_fault "$input is on $input_layer and $output on $output_layer"
+  }
+  if {$input_y0 != $output_y0 || $input_y1 != $output_y1} {
+    report_fault "$input spans [microns $input_y0] to [microns $input_y1] um and $output [microns $output_y0] to [microns $output_y1] um"
+  }
+  if {$input_x1 - $input_x0 != $output_x1 - $output_x0} {
+    report_fault "$input and $output reach different depths into the die"
+  }
+}
+
+# ABSTRACT
+# The LEF abstract holds the same pins in the macro's own coordinates.
+read_lef [required_files CHECK_ABSTRACT]
+set top [required_env CHECK_TOP]
+set master [[ord::get_db] findMaster $top]
+if {$master eq "NULL"} {
+  error "the abstract has no macro $top"
+}
+if {[$master getWidth] != $east - $west || [$master getHeight] != [$die yMax] - [$die yMin]} {
+  report_fault "the abstract's size differs from the die"
+}
+proc abstract_shapes {master name} {
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    return ""
+  }
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+foreach pair $pairs {
+  foreach name $pair {
+    set layout [lindex [pin_shape $block $name] 0]
+    set abstract [abstract_shapes $master $name]
+    if {[llength $abstract] != 1} {
+      report_fault "$name has [llength $abstract] shapes in the abstract, not one"
+      continue
+    }
+    lassign $layout layer x0 y0 x1 y1
+    set moved [list $layer [expr {$x0 - $west}] [expr {$y0 - [$die yMin]}] [expr {$x1 - $west}] [expr {$y1 - [$die yMin]}]]
+    if {[lindex $abstract 0] ne $moved} {
+      report_fault "$name is at [box_text [lindex $abstract 0]] in the abstract and [box_text $moved] in the layout"
+    }
+  }
+}
+
+# SEAM
+# Horizontal straps on M6 and M8 that reach the west edge must reach the
+# east edge at the same offsets, and the other way round, so that abutted
+# instances join.
+set seam_layers {M6 M8}
+set at_west {}
+set at_east {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $seam_layers || [$box getDX] <= [$box getDY]} {
+        continue
+      }
+      set key [list [$net getName] $layer [$box yMin] [$box yMax]]
+      if {[$box xMin] == $west} {
+        lappend at_west $key
+      }
+      if {[$box xMax] == $east} {
+        lappend at_east $key
+      }
+    }
+  }
+}
+set at_west [lsort -unique $at_west]
+set at_east [lsort -unique $at_east]
+foreach layer $seam_layers {
+  if {[llength [lsearch -all -index 1 $at_west $layer]] == 0} {
+    report_fault "no $layer strap reaches the west edge"
+  }
+}
+foreach key $at_west {
+  if {$key ni $at_east} {
+    lassign $key net layer y0 y1
+    report_fault "$net $layer strap at [microns $y0] to [microns $y1] um meets the west edge only"
+  }
+}
+foreach key $at_east {
+  if {$key ni $at_west} {
+    lassign $key net layer y0 y1
+    report_fault "$net $layer strap at [microns $y0] to [microns $y1] um meets the east edge only"
+  }
+}
+
+# SUMMARY
+set m6 [llength [lsearch -all -index 1 $at_west M6]]
+set m8 [llength [lsearch -all -index 1 $at_west M8]]
+puts [format "broadcast pins: %s, %d faults in %d pin pairs (layout and abstract) and at the seam (%d M6 and %d M8 straps at the west edge)" \
+  [expr {$failures == 0 ? "passed" : "FAILED"}] $failures [llength $pairs] $m6 $m8]
+if {$failures > 0} {
+  exit 1
+}

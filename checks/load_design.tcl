@@ -1,0 +1,76 @@
+# INPUTS
+# Every input comes from the environment, and a missing one stops the session.
+proc required_env {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc required_files {name} {
+  set files [required_env $name]
+  foreach file $files {
+    if {![file readable $file]} {
+      error "$name names $file, which cannot be read"
+    }
+  }
+  return $files
+}
+
+# ROUTED MACRO
+proc load_macro {} {
+  foreach lef [required_files CHECK_LEF] {
+    read_lef $lef
+  }
+  foreach liberty [required_files CHECK_LIBERTY] {
+    read_liberty $liberty
+  }
+  read_verilog [required_files CHECK_NETLIST]
+  link_design [required_env CHECK_TOP]
+}
+
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  foreach sdc [required_files CHECK_SDC] {
+    read_sdc $sdc
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# Every net with a load must have taken its parasitics from a file. Only
+# drivers of unloaded nets (unused SRAM outputs) may go without.
+proc check_parasitics {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report]} {
+    error "the parasitic annotation report could not be read"
+  }
+  set missing 0
+  foreach line [split $report \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      error "the parasitic annotation report names $name, which cannot be found"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+        || [llength [get_ports -quiet -of_objects $net]] > 0} {
+      if {$missing < 10} {
+        puts "parasitics: none for the net of $name"
+      }
+      incr missing
+    }
+  }
+  if {$missing > 0} {
+    error "$missing loaded nets have no parasitics"
+  }
+}

@@ -2,7 +2,7 @@
 TOP         := hawkhurst_sce
 DESIGN_JSON := design.json
 BUILD       := build
-THREADS     := 4
+THREADS     := 8
 CONFIG      := signoff/hawkhurst_sce.toml
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))

@@ -109,3 +109,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 # Removal of an asynchronous reset is handled by the synchronizer, not by timing.
 set_false_path -hold -from $reset_ports
+
+# TEST MODE IN THE FLOW
+# test_mode is static in both modes, and sign-off holds it by case analysis.
+# The flow leaves it free, where its gate onto the apb_clk chain's output
+# would be timed as a clk to apb_clk crossing, so that one path is cut here.
+if {$::sce_mode eq "flow"} {
+    set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[15]}]
+}

@@ -24,6 +24,9 @@ set_design_rules -same_polarity
 # HIERARCHY
 # Kept for counting cells by unit; logic is still optimised across the borders.
 set_keep_hierarchy -all -across
+# The reset synchronizer keeps its borders, so that its test bypass stays a
+# gate of its own that case analysis on test_mode can close.
+set_keep_hierarchy -ports sce_reset_sync
 
 # DESIGN
 read_rtl -top $top {*}$::env(SYNTH_FILES)

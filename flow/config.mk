@@ -42,7 +42,8 @@ export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
 # CLOCK TREE
 # One tree per clock on LVT buffers, with skew bounded so that the builder
 # does not spend it on data paths.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 16 \
+                                -sink_clustering_max_diameter 30 -repair_clock_nets -max_skew 60 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                                 -root_buf BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_pre.tcl

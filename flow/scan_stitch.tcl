@@ -262,6 +262,7 @@ dict set chains $apb_chain [concat {*}[clear_end [serpentine $apb_units $unit_pl
 # chain's order and whether scan_out shows scan_in true or inverted.
 set test_mode [[$block findBTerm test_mode] getNet]
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open [file join $::env(REPORTS_DIR) scan_chains.rpt] w]
 dict for {chain members} $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -310,13 +311,20 @@ dict for {chain members} $chains {
   }
   $scan_out connect $scan_out_net
 
+  # A buffer stands between the gate and the port, as at every other output.
+  set gated_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $scan_out_net
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $scan_out_net
   lassign [centre $last] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
 
   set clock [dict get $domain_of [lindex $members 0]]
   set parity [expr {[llength $members] % 2 ? "inverted" : "true"}]
@@ -330,3 +338,5 @@ close $report
 
 # The new gates take their supplies.
 global_connect
+
+source [file join [file dirname [info script]] place_port_buffers.tcl]

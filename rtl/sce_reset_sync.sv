@@ -24,6 +24,9 @@ module sce_reset_sync (
     hold_q <= {hold_q[0], ~release_q[1]};
   end
 
-  assign rst = test_mode ? ~reset_n : hold_q[1];
+  // In test the port asserts the reset directly, besides the scanned flops.
+  // An OR rather than a multiplexer, so that test_mode held at 0 closes the
+  // port's path in a form that synthesis cannot blend into the logic.
+  assign rst = hold_q[1] | (test_mode & ~reset_n);
 
 endmodule

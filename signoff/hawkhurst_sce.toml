@@ -47,8 +47,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request_q", "u_apb_bridge.ack_q", "u_control.irq_level"]
-reason = "the four-phase request and acknowledge and the interrupt level each cross through two flops"
+from = ["u_apb_bridge.request_q", "u_apb_bridge.ack_q", "u_control.irq_level", "u_main_reset.hold_q"]
+reason = "the four-phase request and acknowledge, the interrupt level and the main-reset flag each cross through two flops"
 
 [[crossing]]
 scheme = "qualified"
@@ -71,5 +71,5 @@ reason = "test_mode bypasses the reset synchronizers, so the reset ports reach t
 # INTENDED STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["apb_pprot"]
-reason = "the interface ignores the APB protection bits"
+names = ["apb_pprot", "apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the interface ignores the APB protection bits and the byte offset of the word address, and a transfer starts on apb_psel with apb_pready never high before the access phase"

@@ -4,9 +4,13 @@ set side [required_env CHECK_SIDE]
 set top [required_env CHECK_TOP]
 
 # CONSTRAINTS AS WRITTEN
-# Commands are read whole, across continued lines. The model side leaves out
-# the derates, which the model already holds, and both sides set their own
-# port delays below.
+# Commands are read whole, across continued lines, and both sides set their
+# own port delays below.
+#
+# The model side keeps the derates that name no object, because the chip
+# applies them to the model too. The model holds its setup and hold with the
+# derate and its clock-to-output arcs without it, and such a derate reaches
+# only the arcs. Derates on cells inside the block are dropped there.
 set channel [open [required_files CHECK_VIEWS_SDC]]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
@@ -16,7 +20,8 @@ foreach command [split $text \n] {
   if {$name in {set_input_delay set_output_delay set_driving_cell}} {
     continue
   }
-  if {$side eq "model" && $name eq "set_timing_derate"} {
+  if {$side eq "model" && $name eq "set_timing_derate"
+      && ![regexp {^\s*set_timing_derate(\s+-\w+)*\s+[0-9.]+\s*$} $command]} {
     continue
   }
   lappend kept $command

@@ -95,7 +95,11 @@ Views
 LEF abstract, Liberty models at SS, TT and FF (each written in a session of
 its own from constraints without ``set_driving_cell``), the final netlist,
 the SPEF and the SDC files. The Liberty models rest on the SRAMs' typical
-view, so their figures are estimates.
+view, so their figures are estimates. The models hold their setup and hold
+with the 5% derate, and their clock-to-output delays without it, so the
+chip's own cell and net derate applies to the macro as to any cell. They
+leave out the exceptions inside the block (the bounds between ``clk`` and
+``apb_clk``), which can only make paths look tighter.
 
 Test
 ----

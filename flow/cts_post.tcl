@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each pin joins the leaf net, below its old clock net, with a register
 # nearest to it. A clock net that got no tree takes the pin back as it was.
+set sram_buffers 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -35,15 +36,36 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
-  $iterm connect $best
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {$best eq $root} {
+    $iterm connect $best
     puts "cts: $pin_name back on $root_name, which has no register below it"
-  } else {
-    set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
-    puts [format "cts: %s on %s, %.1f um from a register" $pin_name [$best getName] $distance]
+    continue
   }
+
+  # An SRAM clock pin loads 25 fF, so it gets a leaf buffer of its own, fed
+  # from the same net as the leaf it joins and placed at the pin. Hung on the
+  # register leaf itself it broke the 60 ps clock slew at TT.
+  set sram [$iterm getInst]
+  set key [$sram getName]
+  if {![info exists sram_leaf($key)]} {
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set feed [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "sram_clock_buffer_$sram_buffers"]
+    set leaf [odb::dbNet_create $block "sram_clock_leaf_$sram_buffers"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set sram_leaf($key) $leaf
+    incr sram_buffers
+  }
+  $iterm connect $sram_leaf($key)
+  set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+  puts [format "cts: %s on its own leaf beside %s, %.1f um from a register" $pin_name [$best getName] $distance]
 }
+global_connect
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the tree's mean arrival, so the constraints are read

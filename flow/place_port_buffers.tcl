@@ -1,7 +1,7 @@
 # PORT BUFFERS AT THEIR PINS
-# The timing models leave out the wire between a port and its buffer, so each
-# port buffer is moved onto its pin, and the long wire lies inside the block
-# where the models see it. Detailed placement legalizes the moves.
+# Each port buffer is moved onto its pin, so that every port net is short and
+# the boundary timing does not depend on where placement left the buffer.
+# Detailed placement legalizes the moves.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0

@@ -186,9 +186,22 @@ signoff: final
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
+# UNIT TESTS
+UNIT_TESTS := $(wildcard tests/unit/*/run.sh)
+
+.PHONY: unit
+unit:
+	python3 -m pytest -q model
+	@status=0; for test in $(UNIT_TESTS); do \
+		bash $$test > $(BUILD)/unit_$$(basename $$(dirname $$test)).log 2>&1 \
+			&& echo "unit $$(basename $$(dirname $$test)): passed" \
+			|| { echo "unit $$(basename $$(dirname $$test)): FAILED"; status=1; }; \
+	done; exit $$status
+
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first that fails stops the run.
 ci: tools
+	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory placed-check

@@ -55,6 +55,9 @@ endef
 
 .DEFAULT_GOAL := all
 
+SIGNOFF_FLAGS ?=
+
+.PHONY: bench-full
 .PHONY: all synth floorplan place global-place cts route final views signoff \
 	equivalence equivalence-placed placed-check floorplan-check bench early ci clean
 
@@ -176,13 +179,18 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(THREADS) \
 		|| { echo "bench: FAILED ($(SIGNOFF_OUT)/bench)"; exit 1; }
 
+# The testbench with its coverage and mutants, as CI runs it.
+bench-full:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench-full -j $(THREADS) \
+		|| { echo "bench-full: FAILED ($(SIGNOFF_OUT)/bench-full)"; exit 1; }
+
 early: global-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS) \
 		|| { echo "early: FAILED ($(SIGNOFF_OUT)/early)"; exit 1; }
 
 signoff: final
 	@status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -202,7 +210,7 @@ unit:
 # The steps run in this order, and the first that fails stops the run.
 ci: tools
 	$(MAKE) --no-print-directory unit
-	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory bench-full
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory placed-check
 	$(MAKE) --no-print-directory equivalence-placed

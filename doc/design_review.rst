@@ -5,8 +5,8 @@ The plan was reviewed twice by reading it against the statement of work,
 before any RTL was written. Each finding below is a case that fails on the
 plan as it stood, with the fix now in the specification and the test or run
 that covers it. Runs named ``+test=NAME`` are runs of the top-level
-testbench (``tb/README.rst``). Where a cover is still to be written, the
-table says so.
+testbench (``tb/README.rst``), and ``make NAME`` targets are the project's
+own checks.
 
 First review
 ------------
@@ -102,14 +102,15 @@ First review
        go untimed and shift paths get no hold repair.
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
        Case analysis is only in the sign-off modes.
-     - shift-mode hold at FF in the sign-off run (not yet run)
+     - shift-mode hold at FF in the sign-off run (met, +4.3 ps)
    * - DR-12
      - minor
      - Vertical straps never cross the west or east edge, so only M6 and M8
        can join abutted instances.
      - The plan names M6 and M8, and no M6 strap ends in the broadcast pin
        band.
-     - the abutment check on two instances side by side (not yet written)
+     - ``make broadcast-pins`` (pins and M6/M8 strap ends at the seam) and
+       ``make abutted-timing`` (two instances side by side at SS and FF)
    * - DR-13
      - minor
      - The kit's register-file model has a single port, and every kit SRAM
@@ -132,7 +133,7 @@ First review
      - Not changed in the limits, because the command's figures leave out
        the SRAM clock pins. The project's own script measures both at every
        sink at SS and fails ``make signoff`` above either limit.
-     - that script (not yet written)
+     - ``make clock-tree`` (every sink, SRAM clock pins included)
    * - DR-16
      - minor
      - ``apb_*`` matched ``apb_clk`` and ``apb_rst_n``, and some port

@@ -8,7 +8,7 @@ that places, powers, clocks and times those four copies.
 Placement
 ---------
 
-* The die is 134.352 x 167.940 um (north up). The four instances abut west
+* The die is 133.920 x 167.400 um (north up). The four instances abut west
   to east in R0 with no channel between them.
 * ``bc_out_*`` of one instance lands on ``bc_in_*`` of its east neighbour.
   Both buses are on M4 in one band 32 to 60 um above the south edge, at

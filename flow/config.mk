@@ -24,6 +24,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_UTILIZATION  = 56
 export CORE_ASPECT_RATIO = 1.25
 export CORE_MARGIN       = 2.16
+# Frozen at RTL freeze from the outline script's figures for the frozen netlist.
+export DIE_AREA          = 0 0 133.920 167.400
+export CORE_AREA         = 2.160 2.160 131.760 165.240
 export PRE_FLOORPLAN_TCL  = $(DESIGN_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something, newest last. Each row names its
+record in this folder. Figures are at SS with 5% OCV unless the record says
+otherwise; figures that rest on the typical-only SRAM models are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - ``163e41f``
+     - sign-off, all stages
+     - +16.7
+     - 0
+     - +3.8
+     - 7 tracks at the incremental route
+     - 0
+     - 9,250
+     - ``r01_first_full_pass.rst``
+   * - r02
+     - ``876b59e``
+     - sign-off, SIGNOFF PASS
+     - +41.0
+     - 0
+     - +4.3
+     - 1 track
+     - 0
+     - 9,133
+     - ``r02_clean_signoff.rst``

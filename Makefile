@@ -58,7 +58,7 @@ endef
 SIGNOFF_FLAGS ?=
 
 .PHONY: bench-full
-.PHONY: all synth floorplan place global-place cts route final views signoff \
+.PHONY: all synth floorplan place global-place cts route eco final views signoff \
 	equivalence equivalence-placed placed-check floorplan-check bench early ci clean
 
 all: final
@@ -88,7 +88,8 @@ PLACE_HOOKS := $(wildcard flow/scan_stitch.tcl flow/place_*.tcl)
 CTS_HOOKS   := $(wildcard flow/cts_*.tcl)
 ROUTE_HOOKS := $(wildcard flow/route_*.tcl flow/grt_*.tcl)
 FINAL_HOOKS := $(wildcard flow/final_*.tcl)
-FLOORPLAN_HOOKS := $(filter-out flow/check_%,$(filter-out $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS),\
+ECO_SCRIPT  := flow/eco.tcl
+FLOORPLAN_HOOKS := $(filter-out flow/check_% $(ECO_SCRIPT),$(filter-out $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS),\
 	$(wildcard flow/*.tcl flow/*.cfg)))
 
 # $(call flow,TARGETS,LOG)
@@ -117,9 +118,29 @@ cts: place
 
 route: cts
 	$(call stage,route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_FILES) $(ROUTE_HOOKS),$(THREADS) $(MAKEOVERRIDES),\
-		$(call flow,do-route,route))
+		$(call flow,do-5_1_grt do-5_2_route do-5_3_fillcell,route))
 
-final: route
+# POST-ROUTE ECO
+# Timing on extracted parasitics at SS and FF, setup and hold repair of what
+# misses, and incremental routing of what changed. The routed database that
+# the final stage reads is written here, unchanged when nothing misses.
+ECO_INPUTS := $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT) flow/cts_sram_margin.tcl flow/config.mk $(FLOW_SDC)
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(THREADS) $(MAKEOVERRIDES),\
+		ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb \
+		ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef ECO_SDC=$(FLOW_SDC) ECO_SRAM_MARGIN=flow/cts_sram_margin.tcl \
+		ECO_SLOW_LIBERTY='$(SLOW_LIBERTY)' ECO_FAST_LIBERTY='$(call corner_liberty,FF)' \
+		ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE='$(FLOW_DONT_USE)' \
+		ECO_SIGNAL_LAYERS=$(call flow_setting,MIN_ROUTING_LAYER)-$(call flow_setting,MAX_ROUTING_LAYER) \
+		ECO_CLOCK_LAYERS=$(call flow_setting,MIN_CLK_ROUTING_LAYER)-$(call flow_setting,MAX_ROUTING_LAYER) \
+		$(call layout_script,$(ECO_SCRIPT),$(FLOW_WORK)/eco.log) || { tail -20 $(FLOW_WORK)/eco.log; false; }; \
+		grep '^eco:' $(FLOW_WORK)/eco.log | grep -v '^eco: \(added\|resized\|removed\) ' && \
+		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+		cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc)
+
+final: eco
 	$(call stage,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_FILES) $(FINAL_HOOKS),$(THREADS) $(MAKEOVERRIDES),\
 		$(call flow,do-finish do-gds,final))
 

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 # Each pin joins the leaf net, below its old clock net, with a register
 # nearest to it. A clock net that got no tree takes the pin back as it was.
 set sram_buffers 0
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -45,13 +46,15 @@ foreach entry $::sram_clock_pins {
 
   # An SRAM clock pin loads 25 fF, so it gets a leaf buffer of its own, fed
   # from the same net as the leaf it joins and placed at the pin. Hung on the
-  # register leaf itself it broke the 60 ps clock slew at TT.
+  # register leaf itself it broke the 60 ps clock slew at TT. The buffer is
+  # a BUFx12 whatever the leaf's size: on the leaf's BUFx4 the lane SRAMs'
+  # two pins came 40 ps after the latest register and set the tree's skew.
   set sram [$iterm getInst]
   set key [$sram getName]
   if {![info exists sram_leaf($key)]} {
     set leaf_driver [[$best getFirstOutput] getInst]
     set feed [[$leaf_driver findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "sram_clock_buffer_$sram_buffers"]
+    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$sram_buffers"]
     set leaf [odb::dbNet_create $block "sram_clock_leaf_$sram_buffers"]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -74,6 +77,7 @@ global_connect
 set ::clock_tree_built 1
 source [file join $::env(RESULTS_DIR) 1_2_yosys.sdc]
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] cts_sram_margin.tcl]
 estimate_parasitics -placement
 
 # REPAIR

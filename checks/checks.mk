@@ -48,7 +48,8 @@ checks:
 
 # CLOCK TREE
 # Insertion delay and skew of clk at SS with the routed parasitics, at every
-# register, SRAM and clock-gate pin. apb_clk is reported only.
+# register, SRAM and clock-gate pin. apb_clk is reported only. TT and FF are
+# timed too, for the insertion delays that the chip balances against.
 clock-tree: final
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
@@ -57,6 +58,15 @@ clock-tree: final
 	CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
 		$(call layout_script,checks/clock_tree.tcl,$(CHECKS_OUT)/clock_tree.log) || status=$$?; \
 	$(call check_result,clock tree,$(CHECKS_OUT)/clock_tree.log,$$status)
+	@for corner in TT FF; do \
+		status=0; \
+		CHECK_LEF='$(LEF_FILES)' CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${corner}_/g")" CHECK_TOP=$(TOP) \
+		CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC='constraints/func.sdc $(FLOW_SDC)' \
+		CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+			$(call layout_script,checks/clock_tree.tcl,$(CHECKS_OUT)/clock_tree_$$corner.log) || status=$$?; \
+		printf '%s: ' $$corner; \
+		( $(call check_result,clock tree,$(CHECKS_OUT)/clock_tree_$$corner.log,$$status) ) | tail -1 || exit 1; \
+	done
 
 # VT SHARE
 vt-share: final

@@ -47,9 +47,10 @@ define stage
 	else \
 		rm -f $(HASHES)/$(1); \
 		echo "$(1): running"; \
+		start=$$(date +%s); \
 		( $(4) ) || { echo "$(1): FAILED (logs in $(BUILD))"; exit 1; }; \
 		echo $$sum > $(HASHES)/$(1); \
-		echo "$(1): done"; \
+		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
 

@@ -211,9 +211,11 @@ early: global-place
 		|| { echo "early: FAILED ($(SIGNOFF_OUT)/early)"; exit 1; }
 
 signoff: final
-	@status=0; \
+	@status=0; start=$$(date +%s); \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
 	$(MAKE) --no-print-directory checks || status=1; \
+	echo "signoff: project checks done in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # UNIT TESTS

@@ -114,11 +114,11 @@ place: global-place
 		$(call flow,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,place))
 
 cts: place
-	$(call stage,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_FILES) $(CTS_HOOKS),$(THREADS) $(MAKEOVERRIDES),\
+	$(call stage,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_FILES) $(CTS_HOOKS),$(THREADS) $(MAKEOVERRIDES),\
 		$(call flow,do-cts,cts))
 
 route: cts
-	$(call stage,route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_FILES) $(ROUTE_HOOKS),$(THREADS) $(MAKEOVERRIDES),\
+	$(call stage,route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_FILES) $(ROUTE_HOOKS),$(THREADS) $(MAKEOVERRIDES),\
 		$(call flow,do-5_1_grt do-5_2_route do-5_3_fillcell,route))
 
 # POST-ROUTE ECO
@@ -142,7 +142,7 @@ eco: route
 		cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc)
 
 final: eco
-	$(call stage,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_FILES) $(FINAL_HOOKS),$(THREADS) $(MAKEOVERRIDES),\
+	$(call stage,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_FILES) $(FINAL_HOOKS),$(THREADS) $(MAKEOVERRIDES),\
 		$(call flow,do-finish do-gds,final))
 
 # PLACED CHECKS

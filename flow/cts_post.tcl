@@ -84,3 +84,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# The SRAM hold margin is a repair target, not a constraint, so it is taken
+# off before the stage writes its constraints.
+unset_clock_uncertainty -hold $sram_clock_pins

@@ -29,7 +29,12 @@ set_keep_hierarchy -all -across
 set_keep_hierarchy -ports sce_reset_sync
 
 # DESIGN
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# Top parameters from the build (NAME=VALUE words), none for the RTL's defaults
+set parameters {}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -7,7 +7,7 @@ EQUIVALENCE_TOOL := eqcheck
 # SYNTHESIS
 # $(call synthesize,OUTPUT_FOLDER)
 synthesize = SYNTH_TOP=$(TOP) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) \
-	SYNTH_FILES='$(RTL_FILES)' \
+	SYNTH_FILES='$(RTL_FILES)' SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
 	SYNTH_LIBERTY='$(SLOW_LIBERTY)' SYNTH_LEF='$(LEF_FILES)' SYNTH_SDC=$(FLOW_SDC) \
 	$(SYNTHESIS_TOOL) --no-guess --allow GUESS --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	|| { grep -E '^(ERROR|Error)' $(1)/synth.log | head -20; tail -5 $(1)/synth.log; false; }
@@ -24,7 +24,7 @@ layout_gaps := '\] (port|pin|cell|net|clock|instance) .* not found\.|does nothin
 # The reference is the RTL with the scan outputs removed, since only the
 # netlist drives them, in test.
 prove = rm -rf $(1) && mkdir -p $(1)/in && \
-	$(SYNTHESIS_TOOL) ref --top $(TOP) $(SLOW_LIBERTY:%=--lib %) \
+	$(SYNTHESIS_TOOL) ref --top $(TOP) $(SYNTH_PARAMETERS:%=-G %) $(SLOW_LIBERTY:%=--lib %) \
 		--remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
 	tclsh tools/equivalence_job.tcl $(1) $(TOP) $(2) '$(3)' '$(SLOW_LIBERTY)' 'clk apb_clk' && \
 	cd $$(realpath $(1)) && { $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \

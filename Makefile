@@ -67,6 +67,11 @@ all: final
 SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 
+# Top parameters as NAME=VALUE words, taken from the command line only
+# (make synth SYNTH_PARAMETERS=LANES=3), so that they count in the stage hash.
+# Empty, the RTL's own defaults hold.
+SYNTH_PARAMETERS :=
+
 synth:
 	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MAKEOVERRIDES),\
 		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && $(call synthesize,$(SYNTH_DIR)) && cat $(SYNTH_DIR)/units.txt)

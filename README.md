@@ -90,7 +90,7 @@ The test command, which CI runs through `.ci/run`:
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off's lock, design and testbench checks on the RTL |
-| `make synth` | synthesis at 943 ps, cell counts by unit in `build/synth/units.txt` |
+| `make synth` | synthesis at 943 ps, cell counts by unit in `build/synth/units.txt`; `SYNTH_PARAMETERS=LANES=3` overrides a top parameter |
 | `make global-place` | floorplan, pins, power grid, scan, global placement |
 | `make final` | clock tree, routing, fill and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |

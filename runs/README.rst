@@ -38,3 +38,13 @@ otherwise; figures that rest on the typical-only SRAM models are estimates.
      - 0
      - 9,133
      - ``r02_clean_signoff.rst``
+   * - r03
+     - ``f9762f0``
+     - synthesis only, ``LANES`` = 1, 2, 3
+     - -2, -3, -9 (synthesis estimate)
+     - not estimated
+     - not estimated
+     - no layout
+     - no layout
+     - 5,375, 7,819, 10,257 (synthesized)
+     - ``r03_lane_count.rst``

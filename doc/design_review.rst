@@ -126,7 +126,7 @@ First review
      - Not changed. 50,000 is an estimate and the limit is a ceiling of
        twice it. ``LANES`` is set at the first synthesis to come nearest
        50,000, and the count is reported against that figure.
-     - ``runs/r03_lane_count.rst`` (synthesis at ``LANES`` = 1, 2 and 3,
+     - ``runs/lane_count_synthesis.rst`` (synthesis at ``LANES`` = 1, 2 and 3,
        run on the frozen RTL because the first synthesis left no record)
    * - DR-15
      - serious

@@ -38,7 +38,7 @@ otherwise; figures that rest on the typical-only SRAM models are estimates.
      - 0
      - 9,133
      - ``r02_clean_signoff.rst``
-   * - r03
+   * - lanes
      - ``f9762f0``
      - synthesis only, ``LANES`` = 1, 2, 3
      - -2, -3, -9 (synthesis estimate)
@@ -47,4 +47,4 @@ otherwise; figures that rest on the typical-only SRAM models are estimates.
      - no layout
      - no layout
      - 5,375, 7,819, 10,257 (synthesized)
-     - ``r03_lane_count.rst``
+     - ``lane_count_synthesis.rst``

@@ -53,13 +53,20 @@ define stage
 	fi
 endef
 
+# $(call after,STAGES)
+# The stages that a check brings up to date first. AS_BUILT=1 leaves them
+# out, so that a check runs on the built files as they stand. A fault's test
+# does this, because its copy of the build lacks the large files that the
+# hashes read, and a copy in another folder hashes other path names.
+after = $(if $(filter 1,$(AS_BUILT)),,$(1))
+
 .DEFAULT_GOAL := all
 
 SIGNOFF_FLAGS ?=
 
 .PHONY: bench-full
 .PHONY: all synth floorplan place global-place cts route final views signoff \
-	equivalence equivalence-placed placed-check floorplan-check bench early ci clean
+	equivalence equivalence-placed placed-check floorplan-check placed-script bench early ci clean
 
 all: final
 
@@ -139,14 +146,24 @@ placed-check: global-place
 	@echo "placed-check: passed"
 
 FLOORPLAN_CHECK := flow/check_floorplan.tcl
+PLACED_DB       := $(FLOW_RESULTS)/3_3_place_gp.odb
 
-floorplan-check: global-place
+floorplan-check: $(call after,global-place)
 	@mkdir -p $(BUILD)/placed
 	@test -f $(FLOORPLAN_CHECK) || { echo "floorplan-check: FAILED, $(FLOORPLAN_CHECK) is missing"; exit 1; }
-	@PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_CONFIG=flow/config.mk \
+	@PLACED_DB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk \
 		$(call layout_script,$(FLOORPLAN_CHECK),$(BUILD)/placed/floorplan_check.log) \
 		|| { tail -40 $(BUILD)/placed/floorplan_check.log; echo "floorplan-check: FAILED ($(BUILD)/placed/floorplan_check.log)"; exit 1; }
 	@echo "floorplan-check: passed"
+
+# A layout script run on the placed database as it stands, such as a fault
+# test's damage: make placed-script SCRIPT=FILE
+placed-script:
+	@mkdir -p $(BUILD)/placed
+	@test -f "$(SCRIPT)" || { echo "placed-script: FAILED, no script '$(SCRIPT)'"; exit 1; }
+	@PLACED_DB=$(PLACED_DB) $(call layout_script,$(SCRIPT),$(BUILD)/placed/script.log) \
+		|| { tail -20 $(BUILD)/placed/script.log; echo "placed-script: FAILED ($(BUILD)/placed/script.log)"; exit 1; }
+	@echo "placed-script: $(SCRIPT) ran ($(BUILD)/placed/script.log)"
 
 equivalence-placed: global-place synth
 	$(call stage,equivalence-placed,$(PLACED_NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/equivalence_job.tcl tools/tools.mk,,\

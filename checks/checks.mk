@@ -7,6 +7,8 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 FINAL_DEF    := $(FLOW_RESULTS)/6_final.def
 FINAL_SPEF   := $(FLOW_RESULTS)/6_final.spef
 VIEWS_SDC    := $(FLOW_RESULTS)/7_views.sdc
+ABSTRACT     := $(VIEWS)/$(TOP).lef
+timing_model = $(VIEWS)/$(TOP)_$(1).lib
 SRAM_MODELS  := $(SRAMS:%=tb/macros/%.v)
 GATE_MODEL   := tb/cells/ICGx1_ASAP7_75t_L.v
 
@@ -46,10 +48,16 @@ checks:
 	done; \
 	exit $$status
 
+# Prints a variable, or a function's value for ARGUMENT, so that a fault's
+# test damages the file that a check reads: make -s print-FINAL_SPEF, or
+# make -s print-timing_model ARGUMENT=slow
+print-%:
+	@echo '$(call $*,$(ARGUMENT))'
+
 # CLOCK TREE
 # Insertion delay and skew of clk at SS with the routed parasitics, at every
 # register, SRAM and clock-gate pin. apb_clk is reported only.
-clock-tree: final
+clock-tree: $(call after,final)
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
 	CHECK_LEF='$(LEF_FILES)' CHECK_LIBERTY='$(SLOW_LIBERTY)' CHECK_TOP=$(TOP) \
@@ -59,22 +67,22 @@ clock-tree: final
 	$(call check_result,clock tree,$(CHECKS_OUT)/clock_tree.log,$$status)
 
 # VT SHARE
-vt-share: final
+vt-share: $(call after,final)
 	@python3 checks/vt_share.py $(FINAL_NETLIST) $(SLVT_LIMIT_PCT)
 
 # BROADCAST PINS AND SEAM
 # West and east broadcast pins in the final layout and in the abstract, and
 # the M6 and M8 straps at both edges.
-broadcast-pins: views
+broadcast-pins: $(call after,views)
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
-	CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) CHECK_DEF=$(FINAL_DEF) CHECK_ABSTRACT=$(VIEWS)/$(TOP).lef \
+	CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) CHECK_DEF=$(FINAL_DEF) CHECK_ABSTRACT=$(ABSTRACT) \
 		$(call layout_script,checks/broadcast_pins.tcl,$(CHECKS_OUT)/broadcast_pins.log) || status=$$?; \
 	$(call check_result,broadcast pins,$(CHECKS_OUT)/broadcast_pins.log,$$status)
 
 # ABUTTED INSTANCES
 # Two copies side by side, timed flat across the seam at SS and FF.
-abutted-timing: final
+abutted-timing: $(call after,final)
 	@mkdir -p $(CHECKS_OUT)/abutted
 	@status=0; \
 	CHECK_LEF='$(LEF_FILES)' CHECK_LIBERTY='$(SLOW_LIBERTY)' CHECK_LIBERTY_FAST='$(call corner_liberty,FF)' \
@@ -94,7 +102,7 @@ abutted-timing: final
 # maximum delay, which a timing model cannot hold, so they are listed apart.
 LIBERTY_CORNERS := slow:SS typ:TT fast:FF
 
-liberty-agreement: views
+liberty-agreement: $(call after,views)
 	@status=0; \
 	for entry in $(LIBERTY_CORNERS); do \
 		corner=$${entry%%:*}; \
@@ -104,7 +112,7 @@ liberty-agreement: views
 			CHECK_SIDE=$$side CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) \
 			CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${entry##*:}_/g")" \
 			CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_VIEWS_SDC=$(VIEWS_SDC) \
-			CHECK_ABSTRACT=$(VIEWS)/$(TOP).lef CHECK_MODEL=$(VIEWS)/$(TOP)_$$corner.lib \
+			CHECK_ABSTRACT=$(ABSTRACT) CHECK_MODEL=$(call timing_model,$$corner) \
 			CHECK_CONSTANT_PORTS='scan_en test_mode' CHECK_OUT=$(CHECKS_OUT)/liberty/$$corner \
 				$(call layout_script,checks/port_timing.tcl,$$log) \
 			|| { tail -5 $$log; echo "liberty agreement: FAILED, $$corner $$side side did not run ($$log)"; exit 1; }; \
@@ -130,7 +138,7 @@ $(CELL_MODELS): $(CELL_LIBERTY) checks/checks.mk
 		|| { echo "cell models: FAILED, no scan flop model written ($(@D)/yosys.log)"; exit 1; }
 	@{ echo '// Written by checks/checks.mk from the standard cells'"'"' Liberty with Yosys.'; cat $@.tmp; } > $@ && rm $@.tmp
 
-scan-shift: final $(CELL_MODELS)
+scan-shift: $(call after,final) $(CELL_MODELS)
 	@mkdir -p $(CHECKS_OUT)/scan
 	@python3 checks/scan_chains.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_OUT)/scan/chains.hex
 	@status=0; \
@@ -140,7 +148,7 @@ scan-shift: final $(CELL_MODELS)
 
 # RESET IN FOUR STATES
 # The same bench on the RTL and on the synthesized netlist.
-reset-x: synth $(CELL_MODELS)
+reset-x: $(call after,synth) $(CELL_MODELS)
 	@mkdir -p $(CHECKS_OUT)/reset
 	@failed=0; \
 	for run in rtl netlist; do \

@@ -70,8 +70,13 @@ Open and known weaknesses:
 - RTL assertions fire at time 0 when a simulation starts from random
   register values, before the reset acts; the testbench's runs do not start
   that way.
-- No `[[fault]]` entries are configured, so the `faults` check has nothing
-  to plant yet.
+- The faults of the project's own checks exercise part of two checks only.
+  The broken scan stitch is caught by the chain trace ahead of the shift
+  simulation, and the reset fault is a patch to the RTL, so only the RTL
+  run of `make reset-x` sees it.
+- The stage hashes include the absolute path of the flow's results, so a
+  checkout in another folder runs every stage from global placement again.
+  The project's own checks can run there with `AS_BUILT=1`.
 - The hand-off views (`make views`) are rebuilt, not committed, and the
   models leave out the exceptions inside the block.
 
@@ -96,3 +101,13 @@ The test command, which CI runs through `.ci/run`:
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the reference model |
+
+Each of the project's own checks (`make clock-tree`, `vt-share`,
+`broadcast-pins`, `abutted-timing`, `liberty-agreement`, `scan-shift`,
+`reset-x` and `floorplan-check`) first brings its stage up to date. With
+`AS_BUILT=1` it runs on the built files as they stand. The sign-off
+command's `faults` check plants one fault for each of them in a copy of
+the project, as listed in `signoff/faults_checks.toml` with the damaging
+scripts in `tests/faults/`, and each check must fail there with the text
+that the entry gives. At commit `119f5b5`, `signoff run
+signoff/hawkhurst_sce.toml --only faults -j 4` caught all eight in 54 s.

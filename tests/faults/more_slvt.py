@@ -1,7 +1,6 @@
 import re
 import sys
 
-# Swaps every third LVT cell of a netlist to its SLVT twin, in place.
 if len(sys.argv) != 2:
     sys.exit("usage: more_slvt.py NETLIST")
 path = sys.argv[1]

@@ -1,8 +1,6 @@
 import re
 import sys
 
-# Moves one pin of a DEF file by one routing track of its layer along the
-# die edge, in place.
 if len(sys.argv) != 3:
     sys.exit("usage: move_pin.py DEF PIN")
 path, pin = sys.argv[1], sys.argv[2]

@@ -1,8 +1,6 @@
 import re
 import sys
 
-# Ties the scan input of the first scan flop in a netlist low, in place, so
-# that its chain is broken there.
 if len(sys.argv) != 2:
     sys.exit("usage: open_scan_input.py NETLIST")
 path = sys.argv[1]

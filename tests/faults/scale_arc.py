@@ -1,8 +1,6 @@
 import re
 import sys
 
-# Scales the delay tables of one timing arc (an output pin and its related
-# pin) in a Liberty file, in place.
 if len(sys.argv) != 5:
     sys.exit("usage: scale_arc.py LIBERTY PIN RELATED_PIN FACTOR")
 path, pin, related_pin, factor = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])

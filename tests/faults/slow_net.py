@@ -1,6 +1,5 @@
 import sys
 
-# Scales the resistance and capacitance of one net in a SPEF file, in place.
 if len(sys.argv) != 4:
     sys.exit("usage: slow_net.py SPEF NET FACTOR")
 path, net, factor = sys.argv[1], sys.argv[2], float(sys.argv[3])

@@ -1,5 +1,3 @@
-# Turns the first 256x64 capture memory that is placed in R0 by half a turn
-# on its own footprint, and writes the placed database back.
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 

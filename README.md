@@ -109,5 +109,5 @@ Each of the project's own checks (`make clock-tree`, `vt-share`,
 command's `faults` check plants one fault for each of them in a copy of
 the project, as listed in `signoff/faults_checks.toml` with the damaging
 scripts in `tests/faults/`, and each check must fail there with the text
-that the entry gives. At commit `119f5b5`, `signoff run
-signoff/hawkhurst_sce.toml --only faults -j 4` caught all eight in 54 s.
+that the entry gives. At commit `ddfff7e`, `signoff run
+signoff/hawkhurst_sce.toml --only faults -j 4` caught all eight in 48 s.

@@ -224,3 +224,23 @@ clean:
 
 # PROJECT CHECKS
 include checks/checks.mk
+
+# PICTURES AND LAYOUT REPORTS
+# These read the build named by LAYOUT_BUILD (this checkout's own by default)
+# and write only into $(BUILD)/reports and doc/, so another build can be read
+# in place: make picture LAYOUT_BUILD=/path/to/build
+LAYOUT_BUILD   ?= $(BUILD)
+LAYOUT_RESULTS  = $(LAYOUT_BUILD)/flow/results/asap7/$(TOP)/base
+REPORTS        := $(BUILD)/reports
+
+# $(call require,FILES,NAME)
+require = for file in $(1); do \
+	test -r $$file || { echo "$(2): FAILED, $$file cannot be read"; exit 1; }; done
+
+.PHONY: picture
+
+picture:
+	@$(call require,$(LAYOUT_RESULTS)/6_final.def,picture)
+	@python3 flow/picture.py floorplan $(LAYOUT_RESULTS)/6_final.def doc/layout.png --lef $(LEF_FILES)
+	@echo "picture: doc/layout.png written from $(LAYOUT_RESULTS)/6_final.def"
+

@@ -8,10 +8,12 @@ a 1,024-point FFT around each predicted harmonic. It is hardened as one
 arrayable ASAP7 macro, `hawkhurst_sce`, at 1.06 GHz (943 ps) at SS, and four
 copies abut west to east in the modem.
 
-![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre](doc/layout.png)
+![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
-The picture is drawn from the final GDS by `flow/picture.py` (diffusion, M7
-and the M9 supply straps; 133.920 x 167.400 um).
+The picture is generated from the final DEF by `flow/picture.py`
+(`make picture`): standard cells coloured by unit, SRAMs outlined with their
+pin side dark, pins by interface on their edges, and the M9 supply straps
+faint (133.920 x 167.400 um). It shows the layout of commit `6b7f2f2`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -94,5 +96,6 @@ The test command, which CI runs through `.ci/run`:
 | `make global-place` | floorplan, pins, power grid, scan, global placement |
 | `make final` | clock tree, routing, fill and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make picture` | `doc/layout.png` from the final DEF of `LAYOUT_BUILD` (default `build/`) |
 | `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the reference model |

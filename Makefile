@@ -237,10 +237,28 @@ REPORTS        := $(BUILD)/reports
 require = for file in $(1); do \
 	test -r $$file || { echo "$(2): FAILED, $$file cannot be read"; exit 1; }; done
 
-.PHONY: picture
+.PHONY: picture clock-sinks clock-picture
 
 picture:
 	@$(call require,$(LAYOUT_RESULTS)/6_final.def,picture)
 	@python3 flow/picture.py floorplan $(LAYOUT_RESULTS)/6_final.def doc/layout.png --lef $(LEF_FILES)
 	@echo "picture: doc/layout.png written from $(LAYOUT_RESULTS)/6_final.def"
+
+# CLOCK ARRIVALS
+# Every clk sink with its arrival at SS, as the clock-tree check times it,
+# and its place in the final layout.
+clock-sinks:
+	@mkdir -p $(REPORTS)
+	@$(call require,$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.spef,clock sinks)
+	@status=0; \
+	CHECK_LEF='$(LEF_FILES)' CHECK_LIBERTY='$(SLOW_LIBERTY)' CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	CHECK_SPEF=$(LAYOUT_RESULTS)/6_final.spef CHECK_SDC='constraints/func.sdc $(FLOW_SDC)' \
+	CHECK_CLOCK=clk CHECK_SINKS=$(REPORTS)/clock_sinks.tsv \
+		$(call layout_script,checks/clock_sinks.tcl,$(REPORTS)/clock_sinks.log) || status=$$?; \
+	$(call check_result,clock sinks,$(REPORTS)/clock_sinks.log,$$status)
+
+clock-picture: clock-sinks
+	@python3 flow/picture.py clock $(LAYOUT_RESULTS)/6_final.def doc/clock_tree.png --lef $(LEF_FILES) \
+		--sinks $(REPORTS)/clock_sinks.tsv
+	@echo "clock picture: doc/clock_tree.png written from $(REPORTS)/clock_sinks.tsv"
 

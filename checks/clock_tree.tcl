@@ -5,36 +5,6 @@ read_constraints
 read_spef [required_files CHECK_SPEF]
 check_parasitics
 
-# SINKS
-# The tree is followed from the clock port through buffers, inverters and
-# clock gates. A gate's clock pin is a sink of its own, and the gate's
-# output is followed to the registers behind it.
-proc clock_sinks {port} {
-  set sinks {}
-  set nets [list [get_nets -of_objects [get_ports $port]]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      set master [get_lib_cells -of_objects $cell]
-      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
-        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } elseif {[get_property $master is_clock_gate]} {
-        lappend sinks [list gate $pin]
-        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } elseif {[get_property $master is_macro] || [get_property $master is_memory]} {
-        lappend sinks [list sram $pin]
-      } elseif {[get_property $pin is_register_clock]} {
-        lappend sinks [list register $pin]
-      } else {
-        lappend sinks [list other $pin]
-      }
-    }
-  }
-  return $sinks
-}
-
 # ARRIVALS
 # Late arrivals of the rising edge with the mode's derates, which include the
 # port's driving cell (about 13 ps at SS). A clock gate's own pin sits above

@@ -29,6 +29,19 @@ proc load_macro {} {
   link_design [required_env CHECK_TOP]
 }
 
+# PLACED MACRO
+# The final DEF holds the same netlist as the routed Verilog, with every
+# cell's place.
+proc load_layout {} {
+  foreach lef [required_files CHECK_LEF] {
+    read_lef $lef
+  }
+  foreach liberty [required_files CHECK_LIBERTY] {
+    read_liberty $liberty
+  }
+  read_def [required_files CHECK_DEF]
+}
+
 proc read_constraints {} {
   set ::clock_tree_built 1
   foreach sdc [required_files CHECK_SDC] {
@@ -73,4 +86,34 @@ proc check_parasitics {} {
   if {$missing > 0} {
     error "$missing loaded nets have no parasitics"
   }
+}
+
+# CLOCK SINKS
+# The tree is followed from the clock port through buffers, inverters and
+# clock gates. A gate's clock pin is a sink of its own, and the gate's
+# output is followed to the registers behind it.
+proc clock_sinks {port} {
+  set sinks {}
+  set nets [list [get_nets -of_objects [get_ports $port]]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_lib_cells -of_objects $cell]
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[get_property $master is_clock_gate]} {
+        lappend sinks [list gate $pin]
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[get_property $master is_macro] || [get_property $master is_memory]} {
+        lappend sinks [list sram $pin]
+      } elseif {[get_property $pin is_register_clock]} {
+        lappend sinks [list register $pin]
+      } else {
+        lappend sinks [list other $pin]
+      }
+    }
+  }
+  return $sinks
 }

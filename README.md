@@ -97,5 +97,6 @@ The test command, which CI runs through `.ci/run`:
 | `make final` | clock tree, routing, fill and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make picture` | `doc/layout.png` from the final DEF of `LAYOUT_BUILD` (default `build/`) |
+| `make clock-picture` | the table of `clk` sinks with arrival and place (`build/reports/clock_sinks.tsv`) and `doc/clock_tree.png` |
 | `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the reference model |

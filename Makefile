@@ -232,12 +232,13 @@ include checks/checks.mk
 LAYOUT_BUILD   ?= $(BUILD)
 LAYOUT_RESULTS  = $(LAYOUT_BUILD)/flow/results/asap7/$(TOP)/base
 REPORTS        := $(BUILD)/reports
+flow_setting    = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
 # $(call require,FILES,NAME)
 require = for file in $(1); do \
 	test -r $$file || { echo "$(2): FAILED, $$file cannot be read"; exit 1; }; done
 
-.PHONY: picture clock-sinks clock-picture
+.PHONY: picture clock-sinks clock-picture congestion
 
 picture:
 	@$(call require,$(LAYOUT_RESULTS)/6_final.def,picture)
@@ -261,4 +262,26 @@ clock-picture: clock-sinks
 	@python3 flow/picture.py clock $(LAYOUT_RESULTS)/6_final.def doc/clock_tree.png --lef $(LEF_FILES) \
 		--sinks $(REPORTS)/clock_sinks.tsv
 	@echo "clock picture: doc/clock_tree.png written from $(REPORTS)/clock_sinks.tsv"
+
+# GLOBAL-ROUTE CONGESTION
+# The flow's own global route as saved with its database, and a new route of
+# the clock-tree database that stops before the congestion rounds, which
+# shows where demand first exceeds the tracks.
+CONGESTION_ROUTED_DB ?= $(LAYOUT_RESULTS)/5_1_grt.odb
+CONGESTION_PLACED_DB ?= $(LAYOUT_RESULTS)/4_cts.odb
+
+# $(call congestion_run,NAME,DATABASE,ROUTES)
+congestion_run = status=0; \
+	CHECK_DB=$(2) CHECK_ROUTES=$(3) CHECK_REPORT=$(REPORTS)/congestion_$(1).rpt \
+	CHECK_ROUTING_SETUP=$(PLATFORM_DIR)/fastroute.tcl \
+	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+		$(call layout_script,checks/congestion.tcl,$(REPORTS)/congestion_$(1).log) || status=$$?; \
+	$(call check_result,congestion,$(REPORTS)/congestion_$(1).log,$$status)
+
+congestion:
+	@mkdir -p $(REPORTS)
+	@$(call congestion_run,routed,$(CONGESTION_ROUTED_DB),saved)
+	@$(call congestion_run,first,$(CONGESTION_PLACED_DB),0)
+	@echo "congestion: tables in $(REPORTS)/congestion_routed.rpt and $(REPORTS)/congestion_first.rpt"
 

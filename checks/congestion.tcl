@@ -36,9 +36,10 @@ proc microns {value} {
 
 # GCELLS
 # Gcell (i, j) holds the usage of its east edge on a horizontal layer and of
-# its north edge on a vertical one. Usage counts the tracks taken by
-# blockages and the layer adjustment as well as by wires, so a gcell under a
-# macro is full with no wire in it.
+# its north edge on a vertical one, so each usage is placed at that edge when
+# regions are given out. Usage counts the tracks taken by blockages and the
+# layer adjustment as well as by wires, so a gcell under a macro is full with
+# no wire in it.
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set die [$block getDieArea]
@@ -173,14 +174,17 @@ foreach lower $banks {
   }
 }
 
-# Strips beside the SRAM pin edges
+# Strips beside the SRAM pin edges. Each reaches one gcell into the SRAM,
+# because the gcell edge that crosses the SRAM's outline can fall on either
+# side of it.
+set reach [microns [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]]
 foreach macro $macros {
   lassign [dict get $macro box] x0 y0 x1 y1
   switch [dict get $macro pin_edge] {
-    west { set strip [list [expr {$x0 - $pin_strip}] $y0 $x0 $y1] }
-    east { set strip [list $x1 $y0 [expr {$x1 + $pin_strip}] $y1] }
-    south { set strip [list $x0 [expr {$y0 - $pin_strip}] $x1 $y0] }
-    north { set strip [list $x0 $y1 $x1 [expr {$y1 + $pin_strip}]] }
+    west { set strip [list [expr {$x0 - $pin_strip}] $y0 [expr {$x0 + $reach}] $y1] }
+    east { set strip [list [expr {$x1 - $reach}] $y0 [expr {$x1 + $pin_strip}] $y1] }
+    south { set strip [list $x0 [expr {$y0 - $pin_strip}] $x1 [expr {$y0 + $reach}]] }
+    north { set strip [list $x0 [expr {$y1 - $reach}] $x1 [expr {$y1 + $pin_strip}]] }
   }
   lappend regions [list "[dict get $macro label] pin edge" $strip]
 }
@@ -258,15 +262,8 @@ for {set i 0} {$i < $columns} {incr i} {
     set y0 [microns [lindex $grid_y $j]]
     set x1 [microns [lindex $grid_x [expr {$i + 1}]]]
     set y1 [microns [lindex $grid_y [expr {$j + 1}]]]
-    set region [region_at [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-    if {![info exists region_cells($region)]} {
-      set region_cells($region) 0
-      set region_full($region) 0
-      set region_overflow($region) 0
-      set region_ratio($region) 0
-      set region_layer($region) -
-    }
-    incr region_cells($region)
+    set edge_region(HORIZONTAL) [region_at $x1 [expr {($y0 + $y1) / 2}]]
+    set edge_region(VERTICAL) [region_at [expr {($x0 + $x1) / 2}] $y1]
     foreach layer $layers {
       set name [$layer getName]
       set capacity [$grid getCapacity $layer $i $j]
@@ -276,6 +273,15 @@ for {set i 0} {$i < $columns} {incr i} {
       if {$name ni $used_layers} {
         lappend used_layers $name
       }
+      set region $edge_region([$layer getDirection])
+      if {![info exists region_edges($region)]} {
+        set region_edges($region) 0
+        set region_full($region) 0
+        set region_overflow($region) 0
+        set region_ratio($region) 0
+        set region_layer($region) -
+      }
+      incr region_edges($region)
       set usage [$grid getUsage $layer $i $j]
       set wire [expr {[info exists wires($name,$i,$j)] ? $wires($name,$i,$j) : 0}]
       set overflow [expr {max(0.0, $usage - $capacity)}]
@@ -323,7 +329,7 @@ foreach region $regions {
 }
 
 emit "LAYERS"
-emit "layer\tcapacity\tusage\twire_tracks\tfull_gcells\toverflow"
+emit "layer\tcapacity\tusage\twire_tracks\tfull_edges\toverflow"
 set total_overflow 0
 foreach name $used_layers {
   emit [format "%s\t%g\t%g\t%d\t%d\t%g" $name $total($name,capacity) $total($name,usage) \
@@ -355,12 +361,12 @@ foreach name $used_layers {
 }
 
 emit "BY REGION"
-emit "region\tgcells\tfull_gcells\tfull_per_100\toverflow\tworst_usage_pct\tworst_layer"
+emit "region\tedges\tfull_edges\tfull_per_100\toverflow\tworst_usage_pct\tworst_layer"
 set density {}
-foreach region [lsort [array names region_cells]] {
-  set per_100 [expr {100.0 * $region_full($region) / $region_cells($region)}]
+foreach region [lsort [array names region_edges]] {
+  set per_100 [expr {100.0 * $region_full($region) / $region_edges($region)}]
   lappend density [list $region $per_100]
-  emit [format "%s\t%d\t%d\t%.1f\t%g\t%.1f\t%s" $region $region_cells($region) $region_full($region) \
+  emit [format "%s\t%d\t%d\t%.2f\t%g\t%.1f\t%s" $region $region_edges($region) $region_full($region) \
     $per_100 $region_overflow($region) [expr {100.0 * $region_ratio($region)}] $region_layer($region)]
 }
 
@@ -375,6 +381,6 @@ foreach name $used_layers {
 puts [format "congestion: overflow %g tracks over the adjusted capacity (%s)" $total_overflow [join $by_layer {, }]]
 set densest {}
 foreach entry [lrange [lsort -real -decreasing -index 1 $density] 0 2] {
-  lappend densest [format "%s %.1f" {*}$entry]
+  lappend densest [format "%s %.2f" {*}$entry]
 }
-puts "congestion: full gcells per 100, densest regions: [join $densest {, }]"
+puts "congestion: full gcell edges per 100, densest regions: [join $densest {, }]"

@@ -228,9 +228,10 @@ include checks/checks.mk
 # PICTURES AND LAYOUT REPORTS
 # These read the build named by LAYOUT_BUILD (this checkout's own by default)
 # and write only into $(BUILD)/reports and doc/, so another build can be read
-# in place: make picture LAYOUT_BUILD=/path/to/build
+# in place: make excerpts LAYOUT_BUILD=/path/to/build
 LAYOUT_BUILD   ?= $(BUILD)
 LAYOUT_RESULTS  = $(LAYOUT_BUILD)/flow/results/asap7/$(TOP)/base
+SIGNOFF_RUN    ?= $(LAYOUT_BUILD)/signoff/full
 REPORTS        := $(BUILD)/reports
 flow_setting    = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
@@ -238,7 +239,7 @@ flow_setting    = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 require = for file in $(1); do \
 	test -r $$file || { echo "$(2): FAILED, $$file cannot be read"; exit 1; }; done
 
-.PHONY: picture clock-sinks clock-picture congestion
+.PHONY: picture clock-sinks clock-picture congestion excerpts clean-reports
 
 picture:
 	@$(call require,$(LAYOUT_RESULTS)/6_final.def,picture)
@@ -256,6 +257,7 @@ clock-sinks:
 	CHECK_SPEF=$(LAYOUT_RESULTS)/6_final.spef CHECK_SDC='constraints/func.sdc $(FLOW_SDC)' \
 	CHECK_CLOCK=clk CHECK_SINKS=$(REPORTS)/clock_sinks.tsv \
 		$(call layout_script,checks/clock_sinks.tcl,$(REPORTS)/clock_sinks.log) || status=$$?; \
+	[ $$status = 0 ] || tail -2 $(REPORTS)/clock_sinks.log; \
 	$(call check_result,clock sinks,$(REPORTS)/clock_sinks.log,$$status)
 
 clock-picture: clock-sinks
@@ -277,11 +279,24 @@ congestion_run = status=0; \
 	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
 		$(call layout_script,checks/congestion.tcl,$(REPORTS)/congestion_$(1).log) || status=$$?; \
+	[ $$status = 0 ] || tail -2 $(REPORTS)/congestion_$(1).log; \
 	$(call check_result,congestion,$(REPORTS)/congestion_$(1).log,$$status)
 
 congestion:
 	@mkdir -p $(REPORTS)
+	@$(call require,$(CONGESTION_ROUTED_DB) $(CONGESTION_PLACED_DB),congestion)
 	@$(call congestion_run,routed,$(CONGESTION_ROUTED_DB),saved)
 	@$(call congestion_run,first,$(CONGESTION_PLACED_DB),0)
 	@echo "congestion: tables in $(REPORTS)/congestion_routed.rpt and $(REPORTS)/congestion_first.rpt"
 
+# RUN-RECORD EXCERPTS
+# The worst paths of the sign-off run, the clock sinks and the congestion
+# summary, with a note of whether the run signed the layout that was read.
+excerpts: clock-sinks congestion
+	@python3 runs/excerpts.py $(SIGNOFF_RUN) $(CONFIG) $(REPORTS)/clock_sinks.tsv \
+		$(REPORTS)/congestion_routed.rpt $(REPORTS)/congestion_first.rpt --layout $(LAYOUT_RESULTS)/6_final.def
+
+clean: clean-reports
+
+clean-reports:
+	rm -rf $(REPORTS)

@@ -5,6 +5,15 @@ One row per run that decided something, newest last. Each row names its
 record in this folder. Figures are at SS with 5% OCV unless the record says
 otherwise; figures that rest on the typical-only SRAM models are estimates.
 
+The lines from the reports that a record quotes are printed by
+``make excerpts`` (``runs/excerpts.py``): the five worst setup paths at SS
+and hold paths at FF in each mode with the stages of the worst, the earliest
+and latest ``clk`` sinks with their places, and the congestion summary of
+``make congestion``. It reads the sign-off run in ``SIGNOFF_RUN`` (default
+``build/signoff/full``) and the layout of ``LAYOUT_BUILD``, says whether that
+run signed that layout, and fails when a report, a table or a line that it
+needs is missing or does not parse.
+
 .. list-table::
    :header-rows: 1
 

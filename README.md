@@ -99,5 +99,6 @@ The test command, which CI runs through `.ci/run`:
 | `make picture` | `doc/layout.png` from the final DEF of `LAYOUT_BUILD` (default `build/`) |
 | `make clock-picture` | the table of `clk` sinks with arrival and place (`build/reports/clock_sinks.tsv`) and `doc/clock_tree.png` |
 | `make congestion` | global-route usage by layer and region, worst gcells and overflow, in `build/reports/` |
+| `make excerpts` | the worst paths, clock sinks and congestion of a sign-off run, for its record in `runs/` |
 | `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the reference model |

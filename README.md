@@ -13,7 +13,9 @@ copies abut west to east in the modem.
 The picture is generated from the final DEF by `flow/picture.py`
 (`make picture`): standard cells coloured by unit, SRAMs outlined with their
 pin side dark, pins by interface on their edges, and the M9 supply straps
-faint (133.920 x 167.400 um). It shows the layout of commit `6b7f2f2`.
+faint (133.920 x 167.400 um). It shows the layout of commit `6b7f2f2`;
+[doc/layout.rst](doc/layout.rst) has its clock arrivals and routing
+congestion.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in

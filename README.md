@@ -82,10 +82,11 @@ Open and known weaknesses:
 ## Building and testing
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with the
-ASAP7 platform in `$FLOW_HOME`, Verilator, Python 3 with pytest, and the
-synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), which also says which tool runs each
-step. `build/` holds every generated file and is never committed.
+ASAP7 platform in `$FLOW_HOME`, Verilator, Python 3 with pytest and
+KLayout's Python module, and the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), which also
+says which tool runs each step. `build/` holds every generated file and is
+never committed.
 
 The test command, which CI runs through `.ci/run`:
 

@@ -279,7 +279,6 @@ LAYOUT_BUILD   ?= $(BUILD)
 LAYOUT_RESULTS  = $(LAYOUT_BUILD)/flow/results/asap7/$(TOP)/base
 SIGNOFF_RUN    ?= $(LAYOUT_BUILD)/signoff/full
 REPORTS        := $(BUILD)/reports
-flow_setting    = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
 # $(call require,FILES,NAME)
 require = for file in $(1); do \

@@ -153,24 +153,54 @@ equivalence-placed: global-place synth
 		$(call prove,$(BUILD)/equivalence/placed,$(PLACED_NETLIST),$(CURDIR)/$(SYNTH_DIR)/stages))
 
 # VIEWS
-# Each corner's timing view is written in a session of its own, from the
+# The hand-off views of the final layout, in one folder. The intermediate
+# files of their sessions stay in views_work.
+VIEWS         := $(BUILD)/views
+VIEWS_WORK    := $(BUILD)/views_work
+VIEWS_SPEF    := $(VIEWS)/$(TOP).spef
+VIEWS_NETLIST := $(VIEWS)/$(TOP).v
+
+# Flow corner, sign-off corner and the name that the timing model carries.
+VIEW_CORNERS := slow:SS:ss_0p63v_100c typ:TT:tt_0p70v_25c fast:FF:ff_0p77v_0c
+
+# The SPEF is extracted by OpenROAD's extractor with the platform's rules
+# and via resistances, as sign-off extracts it. The layout tool's own
+# extraction gives about 10% more capacitance (tools/README.rst).
+EXTRACTOR       := openroad
+VIEW_SCRIPTS    := flow/views/extract.tcl
+VIEW_FILES      := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _pins.cfg \
+	$(foreach entry,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(entry))).lib))
+
+view_spef = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(SLOW_LIBERTY)' VIEWS_DEF=$(FLOW_RESULTS)/6_final.def \
+	VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_OUT=$(VIEWS_SPEF) \
+	$(EXTRACTOR) -no_splash -no_init -threads $(THREADS) -exit flow/views/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
+	&& test -s $(VIEWS_SPEF) || { tail -5 $(VIEWS_WORK)/extract.log; false; }
+
+# Each corner's timing model is written in a session of its own, from the
 # constraints without port drivers, so that the driver is not counted twice
-# when the instance is timed in the modem.
-VIEWS := $(BUILD)/views
+# when the instance is timed in the modem. The models and the abstract lose
+# the first line that the writer puts in and take one that names make views.
+view_models = cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb && \
+	cp $(VIEWS_SPEF) $(FLOW_RESULTS)/7_views.spef && \
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_views.sdc && \
+	for entry in $(VIEW_CORNERS); do \
+		flow_corner=$${entry%%:*}; corner=$$(echo $$entry | cut -d: -f2); name=$${entry\#\#*:}; \
+		$(call flow,do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$flow_corner \
+			'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',views_$$flow_corner) && \
+		{ echo "/* Written by make views from the final layout of $(TOP), at $$corner. */"; \
+			sed '1{/generated-by/d;}' $(FLOW_RESULTS)/$(TOP)_$$flow_corner.lib; } > $(VIEWS)/$(TOP)_$$name.lib || exit 1; \
+	done && \
+	{ echo "\# Written by make views from the final layout of $(TOP)."; \
+		sed '1{/generated-by/d;}' $(FLOW_RESULTS)/$(TOP).lef; } > $(VIEWS)/$(TOP).lef
 
 views: final
-	$(call stage,views,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_SDC),$(THREADS) $(MAKEOVERRIDES),\
-		rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
-		cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb && \
-		cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/7_views.spef && \
-		grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_views.sdc && \
-		for corner in slow typ fast; do \
-			$(call flow,do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$corner \
-				'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',views_$$corner) && \
-			mv $(FLOW_RESULTS)/$(TOP)_$$corner.lib $(VIEWS)/$(TOP)_$$corner.lib || exit 1; \
-		done && \
-		cp $(FLOW_RESULTS)/$(TOP).lef $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
-			$(FLOW_RESULTS)/6_final.gds $(VIEWS)/ && cp $(FLOW_SDC) $(MODE_SDC) $(VIEWS)/)
+	$(call stage,views,$(addprefix $(FLOW_RESULTS)/6_final.,odb def v gds sdc) $(FLOW_SDC) $(MODE_SDC) \
+		$(VIEW_SCRIPTS) flow/pins.cfg,$(THREADS) $(MAKEOVERRIDES) $(VIEW_CORNERS),\
+		rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) && \
+		$(view_spef) && $(view_models) && cp $(FLOW_SDC) $(MODE_SDC) $(VIEWS)/ && \
+		cp $(FLOW_RESULTS)/6_final.v $(VIEWS_NETLIST) && cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds && \
+		cp flow/pins.cfg $(VIEWS)/$(TOP)_pins.cfg && \
+		for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done)
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -219,7 +249,7 @@ ci: tools
 	@echo "ci: passed"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/placed $(BUILD)/views \
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/placed $(BUILD)/views $(BUILD)/views_work \
 		$(BUILD)/signoff $(HASHES)
 
 # PROJECT CHECKS

@@ -90,21 +90,20 @@ abutted-timing: final
 
 # LIBERTY AGREEMENT
 # Each corner's timing model against the macro's own flat timing at that
-# corner, port by port. The reset ports are asynchronous and bounded by a
-# maximum delay, which a timing model cannot hold, so they are listed apart.
-LIBERTY_CORNERS := slow:SS typ:TT fast:FF
-
+# corner, port by port, both with the views' SPEF. The reset ports are
+# asynchronous and bounded by a maximum delay, which a timing model cannot
+# hold, so they are listed apart.
 liberty-agreement: views
 	@status=0; \
-	for entry in $(LIBERTY_CORNERS); do \
-		corner=$${entry%%:*}; \
+	for entry in $(VIEW_CORNERS); do \
+		corner=$$(echo $$entry | cut -d: -f2); name=$${entry##*:}; \
 		mkdir -p $(CHECKS_OUT)/liberty/$$corner; \
 		for side in macro model; do \
 			log=$(CHECKS_OUT)/liberty/$$corner/$$side.log; \
 			CHECK_SIDE=$$side CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) \
-			CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${entry##*:}_/g")" \
-			CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_VIEWS_SDC=$(VIEWS_SDC) \
-			CHECK_ABSTRACT=$(VIEWS)/$(TOP).lef CHECK_MODEL=$(VIEWS)/$(TOP)_$$corner.lib \
+			CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${corner}_/g")" \
+			CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(VIEWS_SPEF) CHECK_VIEWS_SDC=$(VIEWS_SDC) \
+			CHECK_ABSTRACT=$(VIEWS)/$(TOP).lef CHECK_MODEL=$(VIEWS)/$(TOP)_$$name.lib \
 			CHECK_CONSTANT_PORTS='scan_en test_mode' CHECK_OUT=$(CHECKS_OUT)/liberty/$$corner \
 				$(call layout_script,checks/port_timing.tcl,$$log) \
 			|| { tail -5 $$log; echo "liberty agreement: FAILED, $$corner $$side side did not run ($$log)"; exit 1; }; \
@@ -113,7 +112,7 @@ liberty-agreement: views
 		done; \
 	done; \
 	python3 checks/liberty_agreement.py $(LIBERTY_LIMIT_PS) 'rst_n apb_rst_n' \
-		$(foreach entry,$(LIBERTY_CORNERS),$(CHECKS_OUT)/liberty/$(firstword $(subst :, ,$(entry))))
+		$(foreach entry,$(VIEW_CORNERS),$(CHECKS_OUT)/liberty/$(word 2,$(subst :, ,$(entry))))
 
 # SCAN SHIFT
 # The chains are traced in the final netlist, and a pattern is shifted

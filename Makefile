@@ -22,6 +22,10 @@ cell_liberty = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
 SLOW_LIBERTY := $(call cell_liberty,LVT) $(call cell_liberty,SLVT) $(SRAMS:%=$(LIB_DIR)/%.lib)
+
+# Liberty of the standard cells and SRAMs at a corner (SS, TT or FF).
+corner_liberty = $(subst _SS_,_$(1)_,$(SLOW_LIBERTY))
+
 LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -159,6 +163,7 @@ VIEWS         := $(BUILD)/views
 VIEWS_WORK    := $(BUILD)/views_work
 VIEWS_SPEF    := $(VIEWS)/$(TOP).spef
 VIEWS_NETLIST := $(VIEWS)/$(TOP).v
+VIEW_MODES    := func shift
 
 # Flow corner, sign-off corner and the name that the timing model carries.
 VIEW_CORNERS := slow:SS:ss_0p63v_100c typ:TT:tt_0p70v_25c fast:FF:ff_0p77v_0c
@@ -167,8 +172,10 @@ VIEW_CORNERS := slow:SS:ss_0p63v_100c typ:TT:tt_0p70v_25c fast:FF:ff_0p77v_0c
 # and via resistances, as sign-off extracts it. The layout tool's own
 # extraction gives about 10% more capacitance (tools/README.rst).
 EXTRACTOR       := openroad
-VIEW_SCRIPTS    := flow/views/extract.tcl
-VIEW_FILES      := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _pins.cfg \
+TIMING_SETTINGS := tools/timing_settings.tcl
+VIEW_SCRIPTS    := flow/views/extract.tcl flow/views/clock_arrival.tcl flow/views/write_sdc.tcl \
+	checks/load_design.tcl $(TIMING_SETTINGS)
+VIEW_FILES      := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _pins.cfg $(VIEW_MODES:%=_%.sdc) \
 	$(foreach entry,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(entry))).lib))
 
 view_spef = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(SLOW_LIBERTY)' VIEWS_DEF=$(FLOW_RESULTS)/6_final.def \
@@ -193,11 +200,30 @@ view_models = cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb && \
 	{ echo "\# Written by make views from the final layout of $(TOP)."; \
 		sed '1{/generated-by/d;}' $(FLOW_RESULTS)/$(TOP).lef; } > $(VIEWS)/$(TOP).lef
 
+# $(call view_arrival,CORNER,MODE)
+# The clock arrival at the registers of the routed tree, with the mode's
+# constraints written bare.
+view_arrival = VIEWS_LIBERTY='$(call corner_liberty,$(1))' VIEWS_NETLIST=$(FLOW_RESULTS)/6_final.v VIEWS_TOP=$(TOP) \
+	VIEWS_SDC=$(VIEWS_WORK)/$(2)_bare.sdc VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_TIMING_SETTINGS=$(TIMING_SETTINGS) \
+	VIEWS_OUT=$(VIEWS_WORK)/$(2)_$(1).arrival \
+	$(call layout_script,flow/views/clock_arrival.tcl,$(VIEWS_WORK)/$(2)_$(1).log) \
+	|| { tail -5 $(VIEWS_WORK)/$(2)_$(1).log; false; } && \
+	if grep -E $(layout_gaps) $(VIEWS_WORK)/$(2)_$(1).log; then echo "views: a constraint names nothing"; false; fi
+
+# One SDC for each mode that needs no other file. The port budgets become
+# numbers: the late arrival at SS on -max, the early arrival at FF on -min.
+view_sdc = for mode in $(VIEW_MODES); do \
+		tclsh flow/views/write_sdc.tcl $(VIEWS_WORK)/$${mode}_bare.sdc $$mode constraints/$$mode.sdc $(FLOW_SDC) && \
+		$(call view_arrival,SS,$${mode}) && $(call view_arrival,FF,$${mode}) && \
+		tclsh flow/views/write_sdc.tcl $(VIEWS)/$(TOP)_$$mode.sdc $$mode constraints/$$mode.sdc $(FLOW_SDC) \
+			-arrivals $(VIEWS_WORK)/$${mode}_SS.arrival $(VIEWS_WORK)/$${mode}_FF.arrival || exit 1; \
+	done
+
 views: final
 	$(call stage,views,$(addprefix $(FLOW_RESULTS)/6_final.,odb def v gds sdc) $(FLOW_SDC) $(MODE_SDC) \
-		$(VIEW_SCRIPTS) flow/pins.cfg,$(THREADS) $(MAKEOVERRIDES) $(VIEW_CORNERS),\
+		$(VIEW_SCRIPTS) flow/pins.cfg,$(THREADS) $(MAKEOVERRIDES) $(VIEW_CORNERS) $(VIEW_MODES),\
 		rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) && \
-		$(view_spef) && $(view_models) && cp $(FLOW_SDC) $(MODE_SDC) $(VIEWS)/ && \
+		$(view_spef) && $(view_models) && $(view_sdc) && \
 		cp $(FLOW_RESULTS)/6_final.v $(VIEWS_NETLIST) && cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds && \
 		cp flow/pins.cfg $(VIEWS)/$(TOP)_pins.cfg && \
 		for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done)

@@ -24,9 +24,6 @@ clock_limit = $(shell python3 -c 'import sys, tomllib; \
 		if c["name"] == ["clk"] and "func" in c["modes"]][0]; \
 	print(round(1000 * ($(1))))' $(LIMITS))
 
-# Liberty of the standard cells and SRAMs at a corner (SS, TT or FF).
-corner_liberty = $(subst _SS_,_$(1)_,$(SLOW_LIBERTY))
-
 # $(call check_result,NAME,LOG,EXIT STATUS)
 # Shows the check's own lines and fails on its status, on a missing summary
 # or on a constraint that named nothing.

@@ -38,7 +38,8 @@ proc read_constraints {} {
 }
 
 # Every net with a load must have taken its parasitics from a file. Only
-# drivers of unloaded nets (unused SRAM outputs) may go without.
+# drivers of unloaded nets (unused SRAM outputs, unread input ports) may go
+# without.
 proc check_parasitics {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -63,7 +64,7 @@ proc check_parasitics {} {
       continue
     }
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
-        || [llength [get_ports -quiet -of_objects $net]] > 0} {
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
       if {$missing < 10} {
         puts "parasitics: none for the net of $name"
       }

@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] .. .. checks load_design.tcl]
+
+# DESIGN AT ONE CORNER
+foreach liberty [required_env VIEWS_LIBERTY] {
+  read_liberty $liberty
+}
+read_verilog [required_env VIEWS_NETLIST]
+link_design [required_env VIEWS_TOP]
+read_sdc [required_env VIEWS_SDC]
+read_spef [required_env VIEWS_SPEF]
+check_parasitics
+source [required_env VIEWS_TIMING_SETTINGS]
+
+# MEAN ARRIVAL
+# The sinks are the clock pins of the rising-edge registers. SRAMs and clock
+# gates are left out, since the tree is balanced at the registers. Each sink
+# counts with the middle of its early and late arrival, and the register
+# nearest the mean gives the early and late arrival that the budgets use.
+set out [open [required_env VIEWS_OUT] w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "$name reaches [get_full_name $pin] without an arrival"
+    }
+    dict set sinks [get_full_name $pin] [list [expr {($early + $late) / 2.0}] $early $late]
+  }
+  if {![dict size $sinks]} {
+    error "$name reaches no register"
+  }
+  set total 0.0
+  dict for {pin times} $sinks {
+    set total [expr {$total + [lindex $times 0]}]
+  }
+  set mean [expr {$total / [dict size $sinks]}]
+
+  set nearest ""
+  foreach pin [lsort [dict keys $sinks]] {
+    set off [expr {abs([lindex [dict get $sinks $pin] 0] - $mean)}]
+    if {$nearest eq "" || $off < $least} {
+      set nearest $pin
+      set least $off
+    }
+  }
+  lassign [dict get $sinks $nearest] middle early late
+  puts $out [list $name [dict create mean $mean pin $nearest early $early late $late sinks [dict size $sinks]]]
+  puts "clock arrival: $name mean [format %.3f $mean] ps over [dict size $sinks] registers, nearest $nearest (early [format %.3f $early], late [format %.3f $late])"
+}
+close $out

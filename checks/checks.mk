@@ -31,7 +31,7 @@ check_result = grep -E '^$(1):' $(2) || { echo "$(1): FAILED, no summary in $(2)
 	if grep -E $(layout_gaps) $(2); then echo "$(1): FAILED, a name matched nothing ($(2))"; exit 1; fi; \
 	[ $(3) = 0 ] || { tail -5 $(2) | grep -v '^$(1):'; echo "$(1): log in $(2)"; exit 1; }
 
-CHECKS := clock-tree vt-share broadcast-pins abutted-timing liberty-agreement scan-shift reset-x
+CHECKS := clock-tree vt-share broadcast-pins abutted-timing liberty-agreement views-check scan-shift reset-x
 
 .PHONY: checks clean-checks $(CHECKS)
 
@@ -110,6 +110,30 @@ liberty-agreement: views
 	done; \
 	python3 checks/liberty_agreement.py $(LIBERTY_LIMIT_PS) 'rst_n apb_rst_n' \
 		$(foreach entry,$(VIEW_CORNERS),$(CHECKS_OUT)/liberty/$(word 2,$(subst :, ,$(entry))))
+
+# VIEWS AGAINST SIGN-OFF
+# A fresh session reads each mode's SDC with the views' netlist and SPEF,
+# and its worst setup at SS and hold at FF, over all paths and at the output
+# ports, must lie within VIEWS_LIMIT_PS of the last sign-off run's.
+VIEWS_REPORT   ?= $(SIGNOFF_OUT)/full/report.json
+VIEWS_LIMIT_PS := 1
+
+views-check: views
+	@mkdir -p $(CHECKS_OUT)/views
+	@for mode in $(VIEW_MODES); do \
+		for corner in SS FF; do \
+			log=$(CHECKS_OUT)/views/$${mode}_$$corner.log; \
+			CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) CHECK_NETLIST=$(VIEWS_NETLIST) \
+			CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${corner}_/g")" \
+			CHECK_SDC=$(VIEWS)/$(TOP)_$$mode.sdc CHECK_SPEF=$(VIEWS_SPEF) CHECK_TIMING_SETTINGS=$(TIMING_SETTINGS) \
+			CHECK_OUT=$(CHECKS_OUT)/views/$${mode}_$$corner.tsv \
+				$(call layout_script,checks/views_timing.tcl,$$log) \
+			|| { tail -5 $$log; echo "views timing: FAILED, the $$mode session at $$corner did not run ($$log)"; exit 1; }; \
+			if grep -E $(layout_gaps) $$log; then \
+				echo "views timing: FAILED, a name matched nothing ($$log)"; exit 1; fi; \
+		done; \
+	done
+	@python3 checks/views_timing.py $(VIEWS_REPORT) $(VIEWS_LIMIT_PS) '$(VIEW_MODES)' $(CHECKS_OUT)/views
 
 # SCAN SHIFT
 # The chains are traced in the final netlist, and a pattern is shifted

@@ -73,3 +73,14 @@ reason = "test_mode bypasses the reset synchronizers, so the reset ports reach t
 what = "unread_input"
 names = ["apb_pprot", "apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the interface ignores the APB protection bits and the byte offset of the word address, and a transfer starts on apb_psel with apb_pready never high before the access phase"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal those that make views
+# builds from the final layout.
+[[rebuilt]]
+committed = "views/hawkhurst_sce.lef"
+built = "build/views/hawkhurst_sce.lef"
+
+[[rebuilt]]
+committed = "views/hawkhurst_sce_*.lib"
+built = "build/views/hawkhurst_sce_*.lib"

@@ -72,8 +72,10 @@ Open and known weaknesses:
   that way.
 - No `[[fault]]` entries are configured, so the `faults` check has nothing
   to plant yet.
-- The hand-off views (`make views`) are rebuilt, not committed, and the
-  models leave out the exceptions inside the block.
+- The abstract and timing models are committed in `views/` and held to
+  what `make views` builds by sign-off's `rebuilt` check. The models leave
+  out the exceptions inside the block, and the views' SDC files time setup
+  at SS and hold at FF only.
 
 ## Building and testing
 
@@ -93,6 +95,7 @@ The test command, which CI runs through `.ci/run`:
 | `make synth` | synthesis at 943 ps, cell counts by unit in `build/synth/units.txt` |
 | `make global-place` | floorplan, pins, power grid, scan, global placement |
 | `make final` | clock tree, routing, fill and the final database |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, pin order |
+| `make views-check` | the views' SDC, netlist and SPEF against the last sign-off run's slack, within 1 ps |
 | `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the reference model |

@@ -22,6 +22,10 @@ cell_liberty = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
 SLOW_LIBERTY := $(call cell_liberty,LVT) $(call cell_liberty,SLVT) $(SRAMS:%=$(LIB_DIR)/%.lib)
+
+# Liberty of the standard cells and SRAMs at a corner (SS, TT or FF).
+corner_liberty = $(subst _SS_,_$(1)_,$(SLOW_LIBERTY))
+
 LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -197,24 +201,76 @@ equivalence-placed: global-place synth
 		$(call prove,$(BUILD)/equivalence/placed,$(PLACED_NETLIST),$(CURDIR)/$(SYNTH_DIR)/stages))
 
 # VIEWS
-# Each corner's timing view is written in a session of its own, from the
+# The hand-off views of the final layout, in one folder. The intermediate
+# files of their sessions stay in views_work.
+VIEWS         := $(BUILD)/views
+VIEWS_WORK    := $(BUILD)/views_work
+VIEWS_SPEF    := $(VIEWS)/$(TOP).spef
+VIEWS_NETLIST := $(VIEWS)/$(TOP).v
+VIEW_MODES    := func shift
+
+# Flow corner, sign-off corner and the name that the timing model carries.
+VIEW_CORNERS := slow:SS:ss_0p63v_100c typ:TT:tt_0p70v_25c fast:FF:ff_0p77v_0c
+
+# The SPEF is extracted by OpenROAD's extractor with the platform's rules
+# and via resistances, as sign-off extracts it. The layout tool's own
+# extraction gives about 10% more capacitance (tools/README.rst).
+EXTRACTOR       := openroad
+TIMING_SETTINGS := tools/timing_settings.tcl
+VIEW_SCRIPTS    := flow/views/extract.tcl flow/views/clock_arrival.tcl flow/views/write_sdc.tcl \
+	checks/load_design.tcl $(TIMING_SETTINGS)
+VIEW_FILES      := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _pins.cfg $(VIEW_MODES:%=_%.sdc) \
+	$(foreach entry,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(entry))).lib))
+
+view_spef = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(SLOW_LIBERTY)' VIEWS_DEF=$(FLOW_RESULTS)/6_final.def \
+	VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_OUT=$(VIEWS_SPEF) \
+	$(EXTRACTOR) -no_splash -no_init -threads $(THREADS) -exit flow/views/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
+	&& test -s $(VIEWS_SPEF) || { tail -5 $(VIEWS_WORK)/extract.log; false; }
+
+# Each corner's timing model is written in a session of its own, from the
 # constraints without port drivers, so that the driver is not counted twice
-# when the instance is timed in the modem.
-VIEWS := $(BUILD)/views
+# when the instance is timed in the modem. The models and the abstract lose
+# the first line that the writer puts in and take one that names make views.
+view_models = cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb && \
+	cp $(VIEWS_SPEF) $(FLOW_RESULTS)/7_views.spef && \
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_views.sdc && \
+	for entry in $(VIEW_CORNERS); do \
+		flow_corner=$${entry%%:*}; corner=$$(echo $$entry | cut -d: -f2); name=$${entry\#\#*:}; \
+		$(call flow,do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$flow_corner \
+			'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',views_$$flow_corner) && \
+		{ echo "/* Written by make views from the final layout of $(TOP), at $$corner. */"; \
+			sed '1{/generated-by/d;}' $(FLOW_RESULTS)/$(TOP)_$$flow_corner.lib; } > $(VIEWS)/$(TOP)_$$name.lib || exit 1; \
+	done && \
+	{ echo "\# Written by make views from the final layout of $(TOP)."; \
+		sed '1{/generated-by/d;}' $(FLOW_RESULTS)/$(TOP).lef; } > $(VIEWS)/$(TOP).lef
+
+# $(call view_arrival,CORNER,MODE)
+# The clock arrival at the registers of the routed tree, with the mode's
+# constraints written bare.
+view_arrival = VIEWS_LIBERTY='$(call corner_liberty,$(1))' VIEWS_NETLIST=$(FLOW_RESULTS)/6_final.v VIEWS_TOP=$(TOP) \
+	VIEWS_SDC=$(VIEWS_WORK)/$(2)_bare.sdc VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_TIMING_SETTINGS=$(TIMING_SETTINGS) \
+	VIEWS_OUT=$(VIEWS_WORK)/$(2)_$(1).arrival \
+	$(call layout_script,flow/views/clock_arrival.tcl,$(VIEWS_WORK)/$(2)_$(1).log) \
+	|| { tail -5 $(VIEWS_WORK)/$(2)_$(1).log; false; } && \
+	if grep -E $(layout_gaps) $(VIEWS_WORK)/$(2)_$(1).log; then echo "views: a constraint names nothing"; false; fi
+
+# One SDC for each mode that needs no other file. The port budgets become
+# numbers: the late arrival at SS on -max, the early arrival at FF on -min.
+view_sdc = for mode in $(VIEW_MODES); do \
+		tclsh flow/views/write_sdc.tcl $(VIEWS_WORK)/$${mode}_bare.sdc $$mode constraints/$$mode.sdc $(FLOW_SDC) && \
+		$(call view_arrival,SS,$${mode}) && $(call view_arrival,FF,$${mode}) && \
+		tclsh flow/views/write_sdc.tcl $(VIEWS)/$(TOP)_$$mode.sdc $$mode constraints/$$mode.sdc $(FLOW_SDC) \
+			-arrivals $(VIEWS_WORK)/$${mode}_SS.arrival $(VIEWS_WORK)/$${mode}_FF.arrival || exit 1; \
+	done
 
 views: final
-	$(call stage,views,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_SDC),$(THREADS) $(MAKEOVERRIDES),\
-		rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
-		cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb && \
-		cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/7_views.spef && \
-		grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_views.sdc && \
-		for corner in slow typ fast; do \
-			$(call flow,do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$corner \
-				'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',views_$$corner) && \
-			mv $(FLOW_RESULTS)/$(TOP)_$$corner.lib $(VIEWS)/$(TOP)_$$corner.lib || exit 1; \
-		done && \
-		cp $(FLOW_RESULTS)/$(TOP).lef $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
-			$(FLOW_RESULTS)/6_final.gds $(VIEWS)/ && cp $(FLOW_SDC) $(MODE_SDC) $(VIEWS)/)
+	$(call stage,views,$(addprefix $(FLOW_RESULTS)/6_final.,odb def v gds sdc) $(FLOW_SDC) $(MODE_SDC) \
+		$(VIEW_SCRIPTS) flow/pins.cfg,$(THREADS) $(MAKEOVERRIDES) $(VIEW_CORNERS) $(VIEW_MODES),\
+		rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) && \
+		$(view_spef) && $(view_models) && $(view_sdc) && \
+		cp $(FLOW_RESULTS)/6_final.v $(VIEWS_NETLIST) && cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds && \
+		cp flow/pins.cfg $(VIEWS)/$(TOP)_pins.cfg && \
+		for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done)
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -232,7 +288,7 @@ early: global-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS) \
 		|| { echo "early: FAILED ($(SIGNOFF_OUT)/early)"; exit 1; }
 
-signoff: final
+signoff: views
 	@status=0; start=$$(date +%s); \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
@@ -265,7 +321,7 @@ ci: tools
 	@echo "ci: passed"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/placed $(BUILD)/views \
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/placed $(BUILD)/views $(BUILD)/views_work \
 		$(BUILD)/signoff $(HASHES)
 
 # PROJECT CHECKS

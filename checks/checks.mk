@@ -26,9 +26,6 @@ clock_limit = $(shell python3 -c 'import sys, tomllib; \
 		if c["name"] == ["clk"] and "func" in c["modes"]][0]; \
 	print(round(1000 * ($(1))))' $(LIMITS))
 
-# Liberty of the standard cells and SRAMs at a corner (SS, TT or FF).
-corner_liberty = $(subst _SS_,_$(1)_,$(SLOW_LIBERTY))
-
 # $(call check_result,NAME,LOG,EXIT STATUS)
 # Shows the check's own lines and fails on its status, on a missing summary
 # or on a constraint that named nothing.
@@ -36,7 +33,7 @@ check_result = grep -E '^$(1):' $(2) || { echo "$(1): FAILED, no summary in $(2)
 	if grep -E $(layout_gaps) $(2); then echo "$(1): FAILED, a name matched nothing ($(2))"; exit 1; fi; \
 	[ $(3) = 0 ] || { tail -5 $(2) | grep -v '^$(1):'; echo "$(1): log in $(2)"; exit 1; }
 
-CHECKS := clock-tree vt-share broadcast-pins abutted-timing liberty-agreement scan-shift reset-x
+CHECKS := clock-tree vt-share broadcast-pins abutted-timing liberty-agreement views-check scan-shift reset-x
 
 .PHONY: checks clean-checks $(CHECKS)
 
@@ -50,7 +47,7 @@ checks:
 
 # Prints a variable, or a function's value for ARGUMENT, so that a fault's
 # test damages the file that a check reads: make -s print-FINAL_SPEF, or
-# make -s print-timing_model ARGUMENT=slow
+# make -s print-timing_model ARGUMENT=ss_0p63v_100c
 print-%:
 	@echo '$(call $*,$(ARGUMENT))'
 
@@ -108,21 +105,20 @@ abutted-timing: $(call after,final)
 
 # LIBERTY AGREEMENT
 # Each corner's timing model against the macro's own flat timing at that
-# corner, port by port. The reset ports are asynchronous and bounded by a
-# maximum delay, which a timing model cannot hold, so they are listed apart.
-LIBERTY_CORNERS := slow:SS typ:TT fast:FF
-
+# corner, port by port, both with the views' SPEF. The reset ports are
+# asynchronous and bounded by a maximum delay, which a timing model cannot
+# hold, so they are listed apart.
 liberty-agreement: $(call after,views)
 	@status=0; \
-	for entry in $(LIBERTY_CORNERS); do \
-		corner=$${entry%%:*}; \
+	for entry in $(VIEW_CORNERS); do \
+		corner=$$(echo $$entry | cut -d: -f2); name=$${entry##*:}; \
 		mkdir -p $(CHECKS_OUT)/liberty/$$corner; \
 		for side in macro model; do \
 			log=$(CHECKS_OUT)/liberty/$$corner/$$side.log; \
 			CHECK_SIDE=$$side CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) \
-			CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${entry##*:}_/g")" \
-			CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_VIEWS_SDC=$(VIEWS_SDC) \
-			CHECK_ABSTRACT=$(ABSTRACT) CHECK_MODEL=$(call timing_model,$$corner) \
+			CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${corner}_/g")" \
+			CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(VIEWS_SPEF) CHECK_VIEWS_SDC=$(VIEWS_SDC) \
+			CHECK_ABSTRACT=$(ABSTRACT) CHECK_MODEL=$(call timing_model,$$name) \
 			CHECK_CONSTANT_PORTS='scan_en test_mode' CHECK_OUT=$(CHECKS_OUT)/liberty/$$corner \
 				$(call layout_script,checks/port_timing.tcl,$$log) \
 			|| { tail -5 $$log; echo "liberty agreement: FAILED, $$corner $$side side did not run ($$log)"; exit 1; }; \
@@ -131,7 +127,31 @@ liberty-agreement: $(call after,views)
 		done; \
 	done; \
 	python3 checks/liberty_agreement.py $(LIBERTY_LIMIT_PS) 'rst_n apb_rst_n' \
-		$(foreach entry,$(LIBERTY_CORNERS),$(CHECKS_OUT)/liberty/$(firstword $(subst :, ,$(entry))))
+		$(foreach entry,$(VIEW_CORNERS),$(CHECKS_OUT)/liberty/$(word 2,$(subst :, ,$(entry))))
+
+# VIEWS AGAINST SIGN-OFF
+# A fresh session reads each mode's SDC with the views' netlist and SPEF,
+# and its worst setup at SS and hold at FF, over all paths and at the output
+# ports, must lie within VIEWS_LIMIT_PS of the last sign-off run's.
+VIEWS_REPORT   ?= $(SIGNOFF_OUT)/full/report.json
+VIEWS_LIMIT_PS := 1
+
+views-check: $(call after,views)
+	@mkdir -p $(CHECKS_OUT)/views
+	@for mode in $(VIEW_MODES); do \
+		for corner in SS FF; do \
+			log=$(CHECKS_OUT)/views/$${mode}_$$corner.log; \
+			CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) CHECK_NETLIST=$(VIEWS_NETLIST) \
+			CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${corner}_/g")" \
+			CHECK_SDC=$(VIEWS)/$(TOP)_$$mode.sdc CHECK_SPEF=$(VIEWS_SPEF) CHECK_TIMING_SETTINGS=$(TIMING_SETTINGS) \
+			CHECK_OUT=$(CHECKS_OUT)/views/$${mode}_$$corner.tsv \
+				$(call layout_script,checks/views_timing.tcl,$$log) \
+			|| { tail -5 $$log; echo "views timing: FAILED, the $$mode session at $$corner did not run ($$log)"; exit 1; }; \
+			if grep -E $(layout_gaps) $$log; then \
+				echo "views timing: FAILED, a name matched nothing ($$log)"; exit 1; fi; \
+		done; \
+	done
+	@python3 checks/views_timing.py $(VIEWS_REPORT) $(VIEWS_LIMIT_PS) '$(VIEW_MODES)' $(CHECKS_OUT)/views
 
 # SCAN SHIFT
 # The chains are traced in the final netlist, and a pattern is shifted

@@ -40,7 +40,7 @@ needs = ["build/flow/results/asap7/hawkhurst_sce/base/6_final.v",
 # LIBERTY AGREEMENT
 [[fault]]
 name = "model_arc_scaled"
-build = "python3 tests/faults/scale_arc.py $(make -s print-timing_model ARGUMENT=slow) cln_valid clk 1.1"
+build = "python3 tests/faults/scale_arc.py $(make -s print-timing_model ARGUMENT=ss_0p63v_100c) cln_valid clk 1.1"
 command = "make liberty-agreement AS_BUILT=1 THREADS=1"
 says = "slow output_late_rise cln_valid clk differs by"
 needs = ["build/flow/results/asap7/hawkhurst_sce/base/6_final.v",

@@ -81,8 +81,10 @@ Open and known weaknesses:
 - The stage hashes include the absolute path of the flow's results, so a
   checkout in another folder runs every stage from global placement again.
   The project's own checks can run there with `AS_BUILT=1`.
-- The hand-off views (`make views`) are rebuilt, not committed, and the
-  models leave out the exceptions inside the block.
+- The abstract and timing models are committed in `views/` and held to
+  what `make views` builds by sign-off's `rebuilt` check. The models leave
+  out the exceptions inside the block, and the views' SDC files time setup
+  at SS and hold at FF only.
 
 ## Building and testing
 
@@ -103,7 +105,8 @@ The test command, which CI runs through `.ci/run`:
 | `make synth` | synthesis at 943 ps, cell counts by unit in `build/synth/units.txt`; `SYNTH_PARAMETERS=LANES=3` overrides a top parameter |
 | `make global-place` | floorplan, pins, power grid, scan, global placement |
 | `make final` | clock tree, routing, fill and the final database |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, pin order |
+| `make views-check` | the views' SDC, netlist and SPEF against the last sign-off run's slack, within 1 ps |
 | `make picture` | `doc/layout.png` from the final DEF of `LAYOUT_BUILD` (default `build/`) |
 | `make clock-picture` | the table of `clk` sinks with arrival and place (`build/reports/clock_sinks.tsv`) and `doc/clock_tree.png` |
 | `make congestion` | global-route usage by layer and region, worst gcells and overflow, in `build/reports/` |

@@ -53,6 +53,9 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 5
+# Repair after the tree works on placement estimates, and routing took up to
+# 20 ps from the lanes' adder chains, so repair aims that far beyond zero.
+export SETUP_SLACK_MARGIN     = 20
 
 # ROUTING
 # Signals stay on M1 to M7, and clock trunks use M5 and up. M8 and M9 carry

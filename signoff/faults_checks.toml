@@ -4,7 +4,7 @@
 # CLOCK TREE
 [[fault]]
 name = "clock_root_wire_slow"
-build = "python3 tests/faults/slow_net.py $(make -s print-FINAL_SPEF) clknet_0_clk 3"
+build = "python3 tests/faults/slow_net.py $(make -s print-FINAL_SPEF) clknet_0_clk 8"
 command = "make clock-tree AS_BUILT=1 THREADS=1"
 says = "clock tree: FAILED, clk insertion"
 needs = ["build/flow/results/asap7/hawkhurst_sce/base/6_final.v",
@@ -42,9 +42,9 @@ needs = ["build/flow/results/asap7/hawkhurst_sce/base/6_final.v",
 name = "model_arc_scaled"
 build = "python3 tests/faults/scale_arc.py $(make -s print-timing_model ARGUMENT=ss_0p63v_100c) cln_valid clk 1.1"
 command = "make liberty-agreement AS_BUILT=1 THREADS=1"
-says = "slow output_late_rise cln_valid clk differs by"
+says = "SS output_late_rise cln_valid clk differs by"
 needs = ["build/flow/results/asap7/hawkhurst_sce/base/6_final.v",
-         "build/flow/results/asap7/hawkhurst_sce/base/6_final.spef"]
+         "build/views/hawkhurst_sce.spef"]
 
 # SCAN SHIFT
 [[fault]]

@@ -100,8 +100,20 @@ module sce_acquire (
     end
   end
 
+  // ASSERTIONS
+  // The checks wait for the first reset, because a simulation may start from
+  // random register values. The flag is a bit, so it starts at 0 in every
+  // simulator, and synthesis drops it because only the checks read it.
+  bit reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (!rst && clean_valid) begin
+    if (!rst && reset_applied && clean_valid) begin
       assert (step_q[6:0] == '0);
     end
   end
@@ -353,7 +365,7 @@ module sce_acquire (
     );
 
     always_ff @(posedge gated_clk) begin
-      if (!rst) begin
+      if (!rst && reset_applied) begin
         assert (!(write_here && copy_here));
       end
     end

@@ -685,14 +685,22 @@ module sce_control #(
   end
 
   // ASSERTIONS
+  // The checks wait for the first reset, because a simulation may start from
+  // random register values. The flag is a bit, so it starts at 0 in every
+  // simulator, and synthesis drops these registers because only the checks
+  // read them.
+  bit         reset_applied;
   logic [1:0] sample_start_recent_q;
   logic [1:0] record_last_recent_q;
 
   always_ff @(posedge clk) begin
     sample_start_recent_q <= {sample_start_recent_q[0], sample_start};
     record_last_recent_q  <= {record_last_recent_q[0], record_last};
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
 
-    if (!rst) begin
+    if (!rst && reset_applied) begin
       assert (!handoff_due || result_ready_q);
       assert (!search_done || (pending_q && !walk_busy_q));
       assert (!record_last || (!pending_q && !search_busy));

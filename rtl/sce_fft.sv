@@ -135,8 +135,20 @@ module sce_fft (
     end
   end
 
+  // ASSERTIONS
+  // The checks wait for the first reset, because a simulation may start from
+  // random register values. The flag is a bit, so it starts at 0 in every
+  // simulator, and synthesis drops it because only the checks read it.
+  bit reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (!rst) begin
+    if (!rst && reset_applied) begin
       assert (!(record_done && state_q != IDLE));
       assert (!(bin_request && (state_q != IDLE || read_valid_q)));
     end
@@ -303,7 +315,7 @@ module sce_fft (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!rst) begin
+    if (!rst && reset_applied) begin
       assert (!(read_valid_q && flight_q[8]));
       assert (!(copy_flight_q[1] && (read_valid_q || flight_q[8])));
     end

@@ -680,9 +680,20 @@ module sce_lane (
     return value[23:0];
   endfunction
 
-  // INVARIANTS
+  // ASSERTIONS
+  // The checks wait for the first reset, because a simulation may start from
+  // random register values. The flag is a bit, so it starts at 0 in every
+  // simulator, and synthesis drops it because only the checks read it.
+  bit reset_applied;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_applied) begin
       assert (!(round_start && issue_busy_q));
       assert (!round_start || round_parity == !round_parity_q);
       assert (!(install_valid && install_pending_q));

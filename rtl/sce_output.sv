@@ -111,9 +111,21 @@ module sce_output #(
     return value[15:0];
   endfunction
 
+  // ASSERTIONS
+  // The checks wait for the first reset, because a simulation may start from
+  // random register values. The flag is a bit, so it starts at 0 in every
+  // simulator, and synthesis drops it because only the checks read it.
+  bit reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // Every lane runs the same schedule, so their sums arrive together
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_applied) begin
       assert (sum_valid == '0 || sum_valid == '1);
     end
   end

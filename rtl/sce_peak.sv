@@ -68,8 +68,20 @@ module sce_peak (
     end
   end
 
+  // ASSERTIONS
+  // The checks wait for the first reset, because a simulation may start from
+  // random register values. The flag is a bit, so it starts at 0 in every
+  // simulator, and synthesis drops it because only the checks read it.
+  bit reset_applied;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (!rst) begin
+    if (!rst && reset_applied) begin
       assert (!(record_done && search_busy_q));
     end
   end
@@ -359,10 +371,10 @@ module sce_peak (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!rst && state_q == DIVIDE && divide_step_q == 4'd1) begin
+    if (!rst && reset_applied && state_q == DIVIDE && divide_step_q == 4'd1) begin
       assert (denominator_q != '0);
     end
-    if (!rst && state_q == DIVIDE && divide_step_q == 4'd13) begin
+    if (!rst && reset_applied && state_q == DIVIDE && divide_step_q == 4'd13) begin
       assert (magnitude_q <= 11'd512);
     end
   end

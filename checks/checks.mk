@@ -34,7 +34,7 @@ check_result = grep -E '^$(1):' $(2) || { echo "$(1): FAILED, no summary in $(2)
 	if grep -E $(layout_gaps) $(2); then echo "$(1): FAILED, a name matched nothing ($(2))"; exit 1; fi; \
 	[ $(3) = 0 ] || { tail -5 $(2) | grep -v '^$(1):'; echo "$(1): log in $(2)"; exit 1; }
 
-CHECKS := clock-tree vt-share broadcast-pins abutted-timing liberty-agreement scan-shift reset-x
+CHECKS := clock-tree vt-share broadcast-pins abutted-timing liberty-agreement scan-shift reset-x reset-random
 
 .PHONY: checks clean-checks $(CHECKS)
 
@@ -150,6 +150,37 @@ reset-x: synth $(CELL_MODELS)
 			|| status=$$?; \
 		printf '%s: ' $$run; \
 		( $(call check_result,reset check,$(CHECKS_OUT)/reset/$$run.log,$$status) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# RESETS FROM A RANDOM START
+# The bench's reset run and the four-state reset check on the RTL, with every
+# register of the macro started at a random two-state value, once per seed.
+RESET_SEEDS := 1 2 3 4 5 6 7 8 9 10
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(DESIGN_JSON))
+
+reset-random:
+	@mkdir -p $(CHECKS_OUT)/reset_random
+	@failed=0; \
+	for seed in $(RESET_SEEDS); do \
+		log=$(CHECKS_OUT)/reset_random/resets_$$seed.log; \
+		status=0; \
+		$(call simulate_random,hawkhurst_sce_tb,$(RTL_FILES) $(BENCH_FILES) +test=resets +seed=$$seed,$$log,$$seed) \
+			|| status=$$?; \
+		if [ $$status = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+			echo "seed $$seed: resets run: passed"; \
+		else \
+			grep -m 5 -E "^ERROR|FAIL" $$log || tail -5 $$log; echo "seed $$seed: resets run: FAILED ($$log)"; failed=1; \
+		fi; \
+		log=$(CHECKS_OUT)/reset_random/reset_x_$$seed.log; \
+		status=0; \
+		$(call simulate_random,reset_x_tb,checks/reset_x_tb.sv $(RTL_FILES) $(GATE_MODEL) $(SRAM_MODELS),$$log,$$seed) \
+			|| status=$$?; \
+		if [ $$status = 0 ] && grep -q '^reset check: passed' $$log; then \
+			echo "seed $$seed: reset check: passed"; \
+		else \
+			grep -m 5 -E "^ERROR|FAIL" $$log || tail -5 $$log; echo "seed $$seed: reset check: FAILED ($$log)"; failed=1; \
+		fi; \
 	done; \
 	exit $$failed
 

@@ -67,9 +67,6 @@ Open and known weaknesses:
   uncancelled spur within about 60 bins, or white noise at -30 dBFS, pulls a
   tracking slot off its spur. Narrower loops stall at about 29 dB with
   20-bit weights.
-- RTL assertions fire at time 0 when a simulation starts from random
-  register values, before the reset acts; the testbench's runs do not start
-  that way.
 - No `[[fault]]` entries are configured, so the `faults` check has nothing
   to plant yet.
 - The hand-off views (`make views`) are rebuilt, not committed, and the
@@ -95,4 +92,5 @@ The test command, which CI runs through `.ci/run`:
 | `make final` | clock tree, routing, fill and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks |
+| `make reset-random` | the reset run and the four-state reset check from random register values, seeds 1 to 10 |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the reference model |

@@ -58,7 +58,7 @@ endef
 SIGNOFF_FLAGS ?=
 
 .PHONY: bench-full
-.PHONY: all synth floorplan place global-place cts route final views signoff \
+.PHONY: all synth netlist-def floorplan place global-place cts route final views signoff \
 	equivalence equivalence-placed placed-check floorplan-check bench early ci clean
 
 all: final
@@ -74,6 +74,19 @@ synth:
 equivalence: synth
 	$(call stage,equivalence,$(NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/equivalence_job.tcl tools/tools.mk,,\
 		$(call prove,$(BUILD)/equivalence/synth,$(CURDIR)/$(NETLIST),$(CURDIR)/$(SYNTH_DIR)/stages))
+
+# NETLIST AS A LAYOUT
+# The synthesized netlist, linked and unplaced, as a DEF beside it. A fault's
+# build copies it over the final DEF in its copy of the project, because the
+# crossings and structure checks read only the layout's netlist, so such a
+# fault needs no layout.
+NETLIST_DEF := $(SYNTH_DIR)/$(TOP).def
+
+netlist-def: synth
+	$(call stage,netlist-def,$(NETLIST) tests/faults/netlist_def.tcl,,\
+		NETLIST_LEF='$(LEF_FILES)' NETLIST_TOP=$(TOP) NETLIST_FILE=$(NETLIST) NETLIST_DEF=$(NETLIST_DEF) \
+		$(call layout_script,tests/faults/netlist_def.tcl,$(SYNTH_DIR)/netlist_def.log) \
+		|| { tail -20 $(SYNTH_DIR)/netlist_def.log; false; })
 
 # LAYOUT
 # The flow runs stage by stage from its do- targets, so that only the hashes

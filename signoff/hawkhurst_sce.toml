@@ -1,4 +1,4 @@
-include = "signoff/hawkhurst_sce.limits.toml"
+include = ["signoff/hawkhurst_sce.limits.toml", "signoff/faults_design.toml"]
 design = "design.json"
 
 [files]

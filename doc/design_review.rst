@@ -8,6 +8,13 @@ that covers it. Runs named ``+test=NAME`` are runs of the top-level
 testbench (``tb/README.rst``), and ``make NAME`` targets are the project's
 own checks.
 
+Each serious finding that the RTL carries is also kept as a fault. A patch
+in ``tests/faults/`` puts the plan's original form back into the RTL, and the
+sign-off ``faults`` check plants it in a copy of the project and requires
+the check named in ``signoff/faults_design.toml`` to go from pass to fail.
+DR-14 and DR-15 concern the limits and the clock-tree figures, not the RTL,
+and have no fault.
+
 First review
 ------------
 
@@ -27,7 +34,8 @@ First review
        product, and after a gap every slot uses the wrong error.
      - Two error registers per lane by round parity; each slot forms its own
        product from the phasor of two rounds back.
-     - ``+test=spacing`` (true 8/9 spacing and random gaps, bit-exact)
+     - ``+test=spacing`` (true 8/9 spacing and random gaps, bit-exact);
+       fault ``dr1_one_error_register``, caught by ``+test=spacing``
    * - DR-2
      - serious
      - The mixer is retuned when a record completes and the hand-off comes
@@ -36,7 +44,8 @@ First review
      - The entry index and word are latched at capture start and travel
        with the record. A write to the entry makes the record stale, and a
        stale record hands nothing off.
-     - ``+test=two_entries``, ``+test=rewrite``
+     - ``+test=two_entries``, ``+test=rewrite``; fault ``dr2_live_word``,
+       caught by ``+test=two_entries``
    * - DR-3
      - serious
      - Record k + 1 starts before record k's hand-off, so a strong spur
@@ -44,22 +53,30 @@ First review
      - After a hand-off the record in capture is abandoned and capture
        restarts after a settling time. A candidate within 2 bins of an
        active slot of the same entry is skipped.
-     - ``+test=search`` (one slot over three records)
+     - ``+test=search`` (one slot over three records); fault
+       ``dr3_no_abandon``, caught by ``+test=search``
    * - DR-4
      - serious
      - A register bank whose gate opens only on a write never sees a clock
        edge during reset.
      - Every clock gate's enable includes the internal reset. The minimum
        reset length counts the gate's latch.
-     - the four-state reset simulation; ``+test=resets`` (minimum-length
-       main reset while idle, then reset values read back)
+     - ``+test=resets`` (minimum-length main reset while idle, then reset
+       values read back); the reset unit test (``tests/unit/reset``, every
+       gate open at every edge of a main reset); fault
+       ``dr4_gate_without_reset`` (the harmonic list's gates), caught by
+       ``+test=resets``. The four-state reset simulation passes with it,
+       because it reads only control outputs.
    * - DR-5
      - serious
      - Scaling by 1/2 per stage lets four full-scale corner values reach
        1.207 of full scale at stage 3 and wrap into false peaks.
      - The copy halves every point once, which bounds every stage to
        ``sqrt(2)/2`` of full scale.
-     - model test of the corner pattern; FFT unit test; ``+test=tones``
+     - model test of the corner pattern; FFT unit test; fault
+       ``dr5_no_halving``, caught by the FFT unit test (candidate offsets of
+       its full-scale random record). ``+test=tones`` passes with the fault,
+       because its 0.6 full-scale tones do not overflow.
    * - DR-6
      - serious
      - A main reset while a read's acknowledge is crossing clears the
@@ -67,7 +84,8 @@ First review
      - The crossing's data registers have no reset and load only for a new
        request. A read whose acknowledge crossed returns the value held
        before the reset.
-     - ``+test=resets`` (main reset in each ``apb_clk`` cycle of a read)
+     - ``+test=resets`` (main reset in each ``apb_clk`` cycle of a read);
+       fault ``dr6_read_data_reset``, caught by ``+test=resets``
    * - DR-7
      - serious
      - A write reaches the ``clk`` side about 3 ns after its request, so an
@@ -75,7 +93,10 @@ First review
      - The specification states that a write cut by an APB reset may or may
        not take effect. No register has a read side effect.
      - ``+test=resets`` (APB reset in each cycle of a write, either value
-       accepted, bridge recovery checked)
+       accepted, bridge recovery checked); fault ``dr7_abandon_both_sides``
+       (the APB reset also clears the ``clk`` side of the bridge), caught
+       by the sign-off crossings check as an unlisted crossing. The bench
+       passes with it, since either outcome of the cut write is allowed.
    * - DR-8
      - minor
      - Accesses just after a main reset still get ``apb_pslverr`` because
@@ -170,7 +191,9 @@ Second review
        at most.
      - ``model/test_model.py`` (spurs of amplitude 8192 and 82, one bin
        off, both pulled within 0.1 bin in 20,000 samples; fails with a fixed
-       shift in place of the normalization); ``+test=spacing``
+       shift in place of the normalization); ``+test=spacing``; fault
+       ``r2_1_fixed_shift`` (shift fixed for amplitude 8192), caught by
+       ``+test=spacing``
    * - R2-2
      - serious
      - Leakage of one untapered strong tone exceeds the threshold out to 15
@@ -179,7 +202,8 @@ Second review
      - Only the strongest eligible candidate of a record is handed off. The
        abandon and settling that follow remove its leakage before the next
        record.
-     - ``+test=search`` (exactly one slot over three records)
+     - ``+test=search`` (exactly one slot over three records); fault
+       ``r2_2_every_candidate``, caught by ``+test=search``
    * - R2-3
      - serious
      - No rule releases a tracker slot, so after a new clock plan every slot
@@ -187,7 +211,8 @@ Second review
      - A write to an entry releases its slots, a slot whose weight stays
        below ``2^rel_level`` for ``256 * rel_time`` rounds is released, and
        software can release any slot through ``RELEASE``.
-     - ``+test=rewrite``, ``+test=release``
+     - ``+test=rewrite``, ``+test=release``; fault
+       ``r2_3_no_entry_release``, caught by ``+test=rewrite``
    * - R2-4
      - serious
      - The reset synchronizer's output asserts at once, so a reset that
@@ -196,4 +221,10 @@ Second review
      - Two plain flops follow each synchronizer, so the internal reset
        asserts and releases on the clock. Both are counted in the minimum
        reset length.
-     - the sign-off crossings check (reset scheme); ``+test=resets``
+     - the reset unit test (internal resets and clock-gate enables change
+       only at clock edges); fault ``r2_4_unsynchronized_assertion``, caught
+       by it. ``+test=resets`` passes with the fault, because a zero-delay
+       simulation shows no setup window at the ports. The sign-off
+       crossings check fails on it only where the main-reset flag now
+       leaves from another register, and does not judge where a reset
+       reaches the gates.

@@ -67,8 +67,12 @@ Open and known weaknesses:
   uncancelled spur within about 60 bins, or white noise at -30 dBFS, pulls a
   tracking slot off its spur. Narrower loops stall at about 29 dB with
   20-bit weights.
-- No `[[fault]]` entries are configured, so the `faults` check has nothing
-  to plant yet.
+- Of the eleven faults of the design review that the sign-off `faults`
+  check plants (`signoff/faults_design.toml`), the bench catches eight. A
+  missing halving at the FFT copy (DR-5) passes the tones run, and an
+  asynchronous internal reset (R2-4) shows at no port in a zero-delay
+  simulation, so unit tests catch those two, and the crossings check
+  catches DR-7.
 - The hand-off views (`make views`) are rebuilt, not committed, and the
   models leave out the exceptions inside the block.
 
@@ -88,6 +92,8 @@ The test command, which CI runs through `.ci/run`:
 |---|---|
 | `make bench` | sign-off's lock, design and testbench checks on the RTL |
 | `make synth` | synthesis at 943 ps, cell counts by unit in `build/synth/units.txt` |
+| `make netlist-def` | the synthesized netlist as an unplaced DEF, for the faults of the crossings check |
+| `make unit` | the reference model's tests and every unit test in `tests/unit/` |
 | `make global-place` | floorplan, pins, power grid, scan, global placement |
 | `make final` | clock tree, routing, fill and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |

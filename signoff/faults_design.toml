@@ -36,7 +36,7 @@ fails = "bench:run/test=resets"
 # netlist stands in for the layout in the fault's copy.
 [[fault]]
 patch = "tests/faults/dr7_abandon_both_sides.patch"
-build = "make THREADS=4 netlist-def && cp build/synth/hawkhurst_sce.def build/flow/results/asap7/hawkhurst_sce/base/6_final.def"
+build = "make THREADS=4 netlist-def && mkdir -p build/flow/results/asap7/hawkhurst_sce/base && cp build/synth/hawkhurst_sce.def build/flow/results/asap7/hawkhurst_sce/base/6_final.def"
 fails = "crossings:unlisted/func"
 
 # SECOND REVIEW

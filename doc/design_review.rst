@@ -15,8 +15,8 @@ the check named in ``signoff/faults_design.toml`` to go from pass to fail.
 DR-14 and DR-15 concern the limits and the clock-tree figures, not the RTL,
 and have no fault.
 
-At commit ``04a795f``, ``signoff run signoff/hawkhurst_sce.toml --only
-faults -j 4`` caught all eleven in 8 minutes. A bench fault takes about
+At commit ``37046a9``, ``signoff run signoff/hawkhurst_sce.toml --only
+faults -j 4`` caught all eleven in 7 minutes. A bench fault takes about
 two minutes (the bench built and run in the copy), the crossings fault
 about the same (synthesis, the netlist DEF and the check), and the two unit
 tests under ten seconds each, so none is kept for the release alone.

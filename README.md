@@ -71,9 +71,12 @@ Open and known weaknesses:
   uncancelled spur within about 60 bins, or white noise at -30 dBFS, pulls a
   tracking slot off its spur. Narrower loops stall at about 29 dB with
   20-bit weights.
-- RTL assertions fire at time 0 when a simulation starts from random
-  register values, before the reset acts; the testbench's runs do not start
-  that way.
+- Of the eleven faults of the design review that the sign-off `faults`
+  check plants (`signoff/faults_design.toml`), the bench catches eight. A
+  missing halving at the FFT copy (DR-5) passes the tones run, and an
+  asynchronous internal reset (R2-4) shows at no port in a zero-delay
+  simulation, so unit tests catch those two, and the crossings check
+  catches DR-7.
 - The faults of the project's own checks exercise part of two checks only.
   The broken scan stitch is caught by the chain trace ahead of the shift
   simulation, and the reset fault is a patch to the RTL, so only the RTL
@@ -103,6 +106,8 @@ The test command, which CI runs through `.ci/run`:
 |---|---|
 | `make bench` | sign-off's lock, design and testbench checks on the RTL |
 | `make synth` | synthesis at 943 ps, cell counts by unit in `build/synth/units.txt`; `SYNTH_PARAMETERS=LANES=3` overrides a top parameter |
+| `make netlist-def` | the synthesized netlist as an unplaced DEF, for the faults of the crossings check |
+| `make unit` | the reference model's tests and every unit test in `tests/unit/` |
 | `make global-place` | floorplan, pins, power grid, scan, global placement |
 | `make final` | clock tree, routing, fill and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, pin order |
@@ -112,6 +117,7 @@ The test command, which CI runs through `.ci/run`:
 | `make congestion` | global-route usage by layer and region, worst gcells and overflow, in `build/reports/` |
 | `make excerpts` | the worst paths, clock sinks and congestion of a sign-off run, for its record in `runs/` |
 | `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks |
+| `make reset-random` | the reset run and the four-state reset check from random register values, seeds 1 to 10 |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the reference model |
 
 Each of the project's own checks (`make clock-tree`, `vt-share`,

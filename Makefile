@@ -260,10 +260,15 @@ view_models = cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb && \
 # $(call view_arrival,CORNER,MODE)
 # The clock arrival at the registers of the routed tree, with the mode's
 # constraints written bare.
-view_arrival = VIEWS_LIBERTY='$(call corner_liberty,$(1))' VIEWS_NETLIST=$(FLOW_RESULTS)/6_final.v VIEWS_TOP=$(TOP) \
-	VIEWS_SDC=$(VIEWS_WORK)/$(2)_bare.sdc VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_TIMING_SETTINGS=$(TIMING_SETTINGS) \
+# OpenROAD's timer reads them, as sign-off does. With the layout tool's timer
+# another register came out nearest the mean, 1.8 ps later at SS, and the
+# output budgets stood 1.86 ps off sign-off's (run r03).
+ARRIVAL_TIMER := openroad
+view_arrival = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(call corner_liberty,$(1))' \
+	VIEWS_DEF=$(FLOW_RESULTS)/6_final.def VIEWS_SDC=$(VIEWS_WORK)/$(2)_bare.sdc VIEWS_SPEF=$(VIEWS_SPEF) \
 	VIEWS_OUT=$(VIEWS_WORK)/$(2)_$(1).arrival \
-	$(call layout_script,flow/views/clock_arrival.tcl,$(VIEWS_WORK)/$(2)_$(1).log) \
+	$(ARRIVAL_TIMER) -no_splash -no_init -threads $(THREADS) -exit flow/views/clock_arrival.tcl \
+		> $(VIEWS_WORK)/$(2)_$(1).log 2>&1 \
 	|| { tail -5 $(VIEWS_WORK)/$(2)_$(1).log; false; } && \
 	if grep -E $(layout_gaps) $(VIEWS_WORK)/$(2)_$(1).log; then echo "views: a constraint names nothing"; false; fi
 

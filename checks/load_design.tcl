@@ -72,7 +72,13 @@ proc check_parasitics {} {
     if {$driver eq ""} {
       error "the parasitic annotation report names $name, which cannot be found"
     }
-    set net [get_nets -quiet -of_objects $driver]
+    # OpenROAD's timer finds no net of a port object, so a port's net is
+    # found by its name.
+    if {[get_pins -quiet $name] eq ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
+    }
     if {$net eq ""} {
       continue
     }

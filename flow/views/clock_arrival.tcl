@@ -1,15 +1,16 @@
 source [file join [file dirname [info script]] .. .. checks load_design.tcl]
 
 # DESIGN AT ONE CORNER
+foreach lef [required_env VIEWS_LEF] {
+  read_lef $lef
+}
 foreach liberty [required_env VIEWS_LIBERTY] {
   read_liberty $liberty
 }
-read_verilog [required_env VIEWS_NETLIST]
-link_design [required_env VIEWS_TOP]
+read_def [required_env VIEWS_DEF]
 read_sdc [required_env VIEWS_SDC]
 read_spef [required_env VIEWS_SPEF]
 check_parasitics
-source [required_env VIEWS_TIMING_SETTINGS]
 
 # MEAN ARRIVAL
 # The sinks are the clock pins of the rising-edge registers. SRAMs and clock

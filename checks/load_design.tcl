@@ -79,7 +79,7 @@ proc check_parasitics {} {
     } else {
       set net [get_nets -quiet -of_objects $driver]
     }
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
       continue
     }
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0

@@ -21,6 +21,7 @@ set out [open [required_env VIEWS_OUT] w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set sinks {}
+  set unclocked 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
@@ -30,6 +31,14 @@ foreach clock [all_clocks] {
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} {
       error "$name reaches [get_full_name $pin] without an arrival"
+    }
+
+    # In shift the clock gates' test enable is held at 1, and OpenROAD's
+    # timer then passes no edge to the registers behind them. Sign-off's mean
+    # leaves such registers out too.
+    if {abs($early) > 1e9 || abs($late) > 1e9} {
+      incr unclocked
+      continue
     }
     dict set sinks [get_full_name $pin] [list [expr {($early + $late) / 2.0}] $early $late]
   }
@@ -52,6 +61,6 @@ foreach clock [all_clocks] {
   }
   lassign [dict get $sinks $nearest] middle early late
   puts $out [list $name [dict create mean $mean pin $nearest early $early late $late sinks [dict size $sinks]]]
-  puts "clock arrival: $name mean [format %.3f $mean] ps over [dict size $sinks] registers, nearest $nearest (early [format %.3f $early], late [format %.3f $late])"
+  puts "clock arrival: $name mean [format %.3f $mean] ps over [dict size $sinks] registers ($unclocked without an edge), nearest $nearest (early [format %.3f $early], late [format %.3f $late])"
 }
 close $out

@@ -274,11 +274,15 @@ view_arrival = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(call corner_liberty,$(1
 
 # One SDC for each mode that needs no other file. The port budgets become
 # numbers: the late arrival at SS on -max, the early arrival at FF on -min.
-view_sdc = for mode in $(VIEW_MODES); do \
-		tclsh flow/views/write_sdc.tcl $(VIEWS_WORK)/$${mode}_bare.sdc $$mode constraints/$$mode.sdc $(FLOW_SDC) && \
-		$(call view_arrival,SS,$${mode}) && $(call view_arrival,FF,$${mode}) && \
+# The arrivals are those of the tree at every register, which the mode does
+# not change, so they are read once with the func constraints. In shift the
+# clock gates' test enable is held at 1, and OpenROAD's timer then passes no
+# edge to 3,412 registers, which sign-off's mean still counts (run r03).
+view_sdc = tclsh flow/views/write_sdc.tcl $(VIEWS_WORK)/func_bare.sdc func constraints/func.sdc $(FLOW_SDC) && \
+	$(call view_arrival,SS,func) && $(call view_arrival,FF,func) && \
+	for mode in $(VIEW_MODES); do \
 		tclsh flow/views/write_sdc.tcl $(VIEWS)/$(TOP)_$$mode.sdc $$mode constraints/$$mode.sdc $(FLOW_SDC) \
-			-arrivals $(VIEWS_WORK)/$${mode}_SS.arrival $(VIEWS_WORK)/$${mode}_FF.arrival || exit 1; \
+			-arrivals $(VIEWS_WORK)/func_SS.arrival $(VIEWS_WORK)/func_FF.arrival || exit 1; \
 	done
 
 views: final

@@ -287,7 +287,7 @@ view_sdc = tclsh flow/views/write_sdc.tcl $(VIEWS_WORK)/func_bare.sdc func const
 
 views: final
 	$(call stage,views,$(addprefix $(FLOW_RESULTS)/6_final.,odb def v gds sdc) $(FLOW_SDC) $(MODE_SDC) \
-		$(VIEW_SCRIPTS) flow/pins.cfg,$(THREADS) $(MAKEOVERRIDES) $(VIEW_CORNERS) $(VIEW_MODES),\
+		$(VIEW_SCRIPTS) flow/pins.cfg Makefile,$(THREADS) $(MAKEOVERRIDES) $(VIEW_CORNERS) $(VIEW_MODES),\
 		rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) && \
 		$(view_spef) && $(view_models) && $(view_sdc) && \
 		cp $(FLOW_RESULTS)/6_final.v $(VIEWS_NETLIST) && cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds && \

@@ -4,7 +4,7 @@ Integration notes
 Hawkhurst-SCE is delivered as one hard macro, ``hawkhurst_sce``, which the
 modem places four times, one per receive chain. These notes are for the team
 that places, powers, clocks, tests and times the four copies. Figures are
-from sign-off run RUN_ID at commit ``RUN_COMMIT`` unless a line says
+from sign-off run r03 at commit ``f48e0ff`` unless a line says
 otherwise (``runs/``).
 
 Placement and abutment
@@ -39,15 +39,15 @@ Power
 
 * ``VDD`` and ``VSS`` pins are the M9 straps, 1.6 um wide on a 7.2 um
   pitch, 18 of each.
-* Workload power at TT is POWER_MW mW, of which MACRO_MW mW is the SRAMs
-  (from the specification's per-macro figures) and CLOCK_MW mW the clock
+* Workload power at TT is 56.7 mW, of which 26.8 mW is the SRAMs
+  (from the specification's per-macro figures) and 4.4 mW the clock
   tree. It comes from the testbench's sustained workload at one sample every
   8 cycles.
 * The specification allows 3% static drop per rail. Because the drops of
   the chip's grid and the block's grid add, the block takes half of it
   (1.5%) and leaves 1.5% for the chip's delivery to the M9 straps. With
-  every M9 strap held at its ideal supply, the block's own drop is VDD_PCT%
-  on ``VDD`` and VSS_PCT% on ``VSS`` (worst at the lane 1 state SRAM). The
+  every M9 strap held at its ideal supply, the block's own drop is 1.00%
+  on ``VDD`` and 1.02% on ``VSS`` (worst at the lane 1 state SRAM). The
   chip should feed every M9 strap of every instance.
 
 Clocks
@@ -71,20 +71,20 @@ against the insertion delay.
      - Skew SS (ps)
    * - ``clk``
      - 943 ps
-     - CLK_SS
-     - CLK_TT
-     - CLK_FF
-     - SKEW_SS
+     - 253.5
+     - 187.5
+     - 149.9
+     - 31.6
    * - ``apb_clk``
      - 10 ns
-     - APB_SS
-     - APB_TT
-     - APB_FF
-     - APB_SKEW
+     - 65.3
+     - 48.3
+     - 38.9
+     - 2.7
 
 The two clocks are asynchronous. The port budgets count from the mean
-arrival at the registers, which is MEAN_SS ps for ``clk`` at SS
-(MEAN_TT ps at TT, MEAN_FF ps at FF). The timing models contain the
+arrival at the registers, which is 215.1 ps for ``clk`` at SS
+(157.8 ps at TT, 125.5 ps at FF). The timing models contain the
 insertion delay of their corner.
 
 Resets
@@ -153,7 +153,167 @@ Test
   ``test_mode`` is 0. The clock gates take ``scan_en`` as their test enable.
 * In functional use ``scan_en`` and ``test_mode`` must be tied 0.
 
-VIEWS_SECTION
+Views
+-----
+
+The macro is handed over as the files below. ``make views`` writes them
+into ``build/views/`` from the final database (``6_final``), and runs the
+flow's stages first only where their inputs have changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - File
+     - Contents
+     - Corner
+     - Mode
+   * - ``hawkhurst_sce.gds``
+     - layout, merged with the standard cells' GDS
+     - 
+     - 
+   * - ``hawkhurst_sce.lef``
+     - abstract: outline, 291 signal pins, ``VDD`` and ``VSS`` on the M9
+       straps and the M6 and M8 strap ends at the west and east edges,
+       obstructions by layer
+     - 
+     - 
+   * - ``hawkhurst_sce_ss_0p63v_100c.lib``
+     - timing model
+     - SS, 0.63 V, 100 C
+     - see below
+   * - ``hawkhurst_sce_tt_0p70v_25c.lib``
+     - timing model
+     - TT, 0.70 V, 25 C
+     - see below
+   * - ``hawkhurst_sce_ff_0p77v_0c.lib``
+     - timing model
+     - FF, 0.77 V, 0 C
+     - see below
+   * - ``hawkhurst_sce.v``
+     - final netlist, flat, without physical-only cells
+     - 
+     - 
+   * - ``hawkhurst_sce.spef``
+     - parasitics of every routed signal net
+     - nominal RC, for SS, TT and FF
+     - 
+   * - ``hawkhurst_sce_func.sdc``
+     - constraints, standing alone
+     - setup at SS, hold at FF
+     - ``func``
+   * - ``hawkhurst_sce_shift.sdc``
+     - constraints, standing alone
+     - setup at SS, hold at FF
+     - ``shift``
+   * - ``hawkhurst_sce_pins.cfg``
+     - pin order: edge, layer, span and order of every port, as the
+       floorplan placed them (a copy of ``flow/pins.cfg``)
+     - 
+     - 
+
+The abstract and the three timing models are also committed in ``views/``.
+Sign-off's ``rebuilt`` check holds them equal to the ones that
+``make views`` builds, so a flow change that moves them fails sign-off
+until they are renewed.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts SS, TT and FF with the same rules, since the kit has one
+set of extraction rules (``rcx_patterns.rules``), and its three SPEF files
+are identical to the byte. One SPEF therefore serves every corner: it is the
+kit's nominal RC, and the PVT corner comes from the Liberty that it is read
+with. ``make views`` extracts it from the final DEF with the same extractor,
+rules and via resistances as sign-off, and the file differs from sign-off's
+only in its date line.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC needs no other file. It holds the clocks (propagated), the derates,
+the port drivers and loads, the mode's case analysis, the port budgets and
+the exceptions as sign-off timed them, with their reasons, in ps and fF.
+``flow/views/write_sdc.tcl`` writes it from ``constraints/``.
+
+The port budgets count from the mean clock arrival at the registers of the
+routed tree, and the SDC gives them as numbers. A ``-max`` delay takes the
+late arrival at SS, and a ``-min`` delay the early arrival at FF, each at
+the register nearest that corner's mean. The files therefore time setup at
+SS and hold at FF as sign-off did. At the other corners the port paths are
+off by the difference of the tree's arrival between corners: on the layout
+of run r03, the ``func`` file gives a hold slack of -38.6 ps at SS, where
+sign-off has +19.7 ps, and a setup slack of 218.0 ps at FF, where sign-off
+has 314.5 ps. Each file's header lists the early and late arrival of both
+clocks at SS and FF, from which the budgets can be moved to another corner.
+
+``make views-check`` reads each SDC with the netlist and the SPEF in a
+fresh session and compares its worst slack, over all paths and at the
+output ports, with the last sign-off run. It fails beyond 1 ps. On the
+build of run r03, after the fixes that the run's record describes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Views (ps)
+     - Sign-off (ps)
+   * - ``func``
+     - setup at SS
+     - 47.73
+     - 47.76
+   * - ``func``
+     - hold at FF
+     - 4.24
+     - 4.23
+   * - ``shift``
+     - setup at SS
+     - 123.36
+     - 123.26
+   * - ``shift``
+     - hold at FF
+     - 4.24
+     - 4.23
+
+The largest difference was 0.11 ps, at the output ports in ``shift`` setup
+at SS.
+
+What the timing models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model is written in a session of its own, from the flow's constraints
+without ``set_driving_cell``, so that the chip's own driver is not counted
+twice. Each holds the clock insertion delay of its corner, setup and hold
+with the 5% derate, and clock-to-output delays without it. They leave out
+the following:
+
+* The SRAMs have a typical view only. The SS and FF models read it with
+  twice the derate, so every figure of a path that touches an SRAM is an
+  estimate.
+* ``rst_n`` and ``apb_rst_n`` are asynchronous. Inside the block they are
+  bounded by a maximum delay of 943 ps to the reset synchronizers, with no
+  hold check, which a model cannot hold. The setup arcs that the models
+  carry for them come from the ``test_mode`` bypass and do not time the
+  reset in functional use, so the chip treats both as asynchronous inputs.
+  The Liberty agreement check leaves them out, and compares every other
+  port's arcs with the macro's own timing (worst 0.6 ps at SS and TT,
+  0.4 ps at FF in run r03, against the specification's 10 ps).
+* The flow's constraints leave ``scan_en`` and ``test_mode`` free, so the
+  models carry the scan paths (``scan_in`` setup and hold, ``scan_out`` from
+  the clocks and from ``test_mode``) beside the functional ones, without
+  case analysis. The SDCs hold both ports by case analysis (0 in ``func``,
+  1 in ``shift``), and the chip should hold them the same way at the
+  instance. The Liberty agreement check starts no input-to-output path at
+  them, since every mode holds them constant.
+* The bounds between ``clk`` and ``apb_clk`` (943 ps, hold removed) lie
+  inside the block and reach no port, so the models do not carry them.
+* The clock uncertainty is left to the chip, which applies it once for the
+  whole path.
+
+The three SRAM cells are empty in the GDS, because the kit's SRAMs have an
+abstract and a timing view only. The chip's stream-out must supply their
+layout.
 
 What the chip must still time
 -----------------------------
@@ -169,5 +329,5 @@ What the chip must still time
 * The APB interface and the resets against the chip's own budgets, since
   the block only assumes the specification's.
 * The broadcast seam is timed flat by the ``abutted-timing`` check, two
-  copies side by side at SS and FF. Its worst slacks (SEAM_FIGURES) are the
+  copies side by side at SS and FF. Its worst slacks (setup +494.4 ps and hold +182.1 ps at SS, setup +695.6 ps and hold +91.4 ps at FF) are the
   figures to use for the seam, not the models' port arcs.

@@ -1,8 +1,9 @@
 Layout as built
 ===============
 
-These notes show the routed layout of commit ``6b7f2f2`` (final DEF sha256
-``bed462f0a6b8``), the layout that the sign-off run of that commit passed.
+These notes show the routed layout of run r03 at commit ``f48e0ff`` (final
+DEF sha256 ``ccf61260c204``), the layout that the sign-off run of that
+commit passed.
 The pictures are generated, never drawn or edited by hand: ``flow/picture.py``
 writes them from the final DEF, and the tables come from the make targets
 named in each section. Every target reads the build named by
@@ -37,9 +38,9 @@ The macros stand as the plan places them. What the placer made of the rest:
 * The output stage sits between the two state SRAMs, and the input stage
   just south of it, some 50 um north of the ``rx_*`` pins. The broadcast
   register lies in the middle of the die at the height of its pins.
-* About 7,000 cells belong to no unit: 3,905 hold buffers, 2,576 repair
-  buffers and the port buffers. They are grey in the picture; the 764 clock
-  tree cells are black.
+* About 7,300 cells belong to no unit: 3,978 hold buffers, 2,925 repair
+  buffers (``rebuffer`` and ``remap``) and 251 port buffers. They are grey in
+  the picture; the 880 clock tree cells are black.
 
 Clock arrivals
 --------------
@@ -62,20 +63,18 @@ equal steps, and marks the clock gates and the ``clk`` pin.
      - Earliest
      - Latest
    * - 9,142 register pins
-     - 216.6 ps, ``u_main_reset`` at the south edge (87.4, 3.6 um)
-     - 242.4 ps, ``u_fft`` at the north edge (83.3, 160.8 um)
+     - 221.9 ps, lane 1 (50.7, 96.5 um)
+     - 245.6 ps, ``u_fft`` at the north edge (101.0, 164.3 um)
    * - 10 SRAM clock pins
-     - 230.3 ps, capture 1
-     - 248.1 ps, FFT bank 0
+     - 245.0 ps, capture 1
+     - 253.5 ps, FFT bank 2
    * - 35 clock gate pins
-     - 61.1 ps, acquisition gate
-     - 146.9 ps, a control slot gate
+     - 64.9 ps, acquisition gate
+     - 150.9 ps, a harmonic-list gate of the control unit
 
-Insertion is 248.1 ps and skew 31.5 ps, which is what the clock-tree check
-gives for this layout. The picture shows where the spread comes from: the
-lanes, input and output arrive early (mean 222 to 223 ps), the control unit
-and acquisition later (231 and 227 ps), and the FFT logic and its banks in
-the north-east last (mean 234.5 ps, banks 241 to 248 ps).
+Insertion is 253.5 ps and skew 31.6 ps, which is what the clock-tree check
+gives for this layout. The lanes arrive earliest, and the FFT logic and its
+banks in the north-east last.
 
 Routing congestion
 ------------------
@@ -106,45 +105,45 @@ the capture SRAMs.
      - Full edges per 100, first route
      - Overflow, first route
    * - FFT bank 0 to 3 pin edges
-     - 1.10 to 1.81
-     - 1.17 to 1.55
-     - 4 tracks (bank 2, M3)
+     - 1.15 to 1.57
+     - 0.93 to 1.55
+     - 0
    * - capture 1 pin edge
-     - 1.41
-     - 1.36
-     - 0
-   * - capture 0 pin edge
-     - 0.00
-     - 0.02
-     - 0
-   * - state 0, state 1 pin edges
-     - 1.01, 0.35
-     - 0.84, 0.25
-     - 2 (state 0, M6)
-   * - lane 0, lane 1
-     - 0.44, 0.31
-     - 0.37, 0.23
-     - 14, 9
-   * - FFT channel
-     - 0.19
-     - 0.17
+     - 1.57
+     - 1.55
      - 1
+   * - capture 0 pin edge
+     - 0.07
+     - 0.10
+     - 1
+   * - state 0, state 1 pin edges
+     - 0.77, 0.32
+     - 0.77, 0.07
+     - 0
+   * - lane 0, lane 1
+     - 0.36, 0.29
+     - 0.24, 0.18
+     - 9, 7
+   * - FFT channel
+     - 0.29
+     - 0.25
+     - 5
    * - FFT bank gaps
-     - 0.00 (75% at worst)
+     - 0.00 (83% at worst)
      - 0.00
      - 0
    * - elsewhere
-     - 0.25
-     - 0.26
+     - 0.28
+     - 0.22
      - 16
 
 The flow's route ends with no overflow on any layer. Before the congestion
-rounds, 47 tracks overflow (M3 27, M4 12, M2 4, M6 3, M5 1), spread over
-the lanes and the rest of the die rather than gathered in one place. The
+rounds, 39 tracks overflow (M4 20, M3 16, M2 3), spread over the die, the
+lane columns and the FFT channel rather than gathered in one place. The
 fullest edges are the pin edges of the FFT banks and of capture 1, four to
-five times as dense as the lane columns. The 2.16 um gap between
-the banks of each column carries little, 75% at worst, and the FFT channel
-itself is no fuller than the die as a whole.
+five times as dense as the lane columns. The 2.16 um gap between the banks
+of each column carries little, 83% at worst, and the FFT channel itself is
+about as full as the die as a whole.
 
 The lane regions are the plan's columns. The lanes' cells are stacked
 instead (see the floorplan above), so these two rows compare the west and

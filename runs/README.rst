@@ -57,3 +57,13 @@ needs is missing or does not parse.
      - no layout
      - 5,375, 7,819, 10,257 (synthesized)
      - ``lane_count_synthesis.rst``
+   * - r03
+     - ``f48e0ff``
+     - sign-off, SIGNOFF PASS; views-check failed, then fixed
+     - +47.8
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 9,196
+     - ``r03_frozen_outline_signoff.rst``

@@ -4,8 +4,8 @@ Integration notes
 Hawkhurst-SCE is delivered as one hard macro, ``hawkhurst_sce``, which the
 modem places four times, one per receive chain. These notes are for the team
 that places, powers, clocks, tests and times the four copies. Figures are
-from sign-off run r03 at commit ``f48e0ff`` unless a line says
-otherwise (``runs/``).
+from the release run r04 at commit ``9a2ee0c``, which equal those of run r03
+at ``f48e0ff``, unless a line says otherwise (``runs/``).
 
 Placement and abutment
 ----------------------
@@ -143,8 +143,9 @@ Test
   ``apb_clk``, so no chain mixes clocks. The chains hold 9,231 scan flops,
   91 to 610 each (chain 15 is the short one).
 * Every scan flop has only an inverted output, so each chain inverts at each
-  flop. The order and polarity of every chain are in the flow's
-  ``scan_chains.rpt``.
+  flop. The order and polarity of every chain are in the flow's report
+  ``build/flow/reports/asap7/hawkhurst_sce/base/scan_chains.rpt``, which
+  ``make final`` writes.
 * ``scan_en`` high shifts, and shift runs at 10 ns on both clocks.
   ``scan_in[n]`` is sampled and ``scan_out[n]`` launched on the rising edge
   of the chain's clock.
@@ -239,8 +240,10 @@ the exceptions as sign-off timed them, with their reasons, in ps and fF.
 The port budgets count from the mean clock arrival at the registers of the
 routed tree, and the SDC gives them as numbers. A ``-max`` delay takes the
 late arrival at SS, and a ``-min`` delay the early arrival at FF, each at
-the register nearest that corner's mean. The files therefore time setup at
-SS and hold at FF as sign-off did. At the other corners the port paths are
+the register nearest that corner's mean. The arrivals are read once, by
+OpenROAD's timer with the ``func`` constraints, for both modes, since the
+mode does not change the tree. The files therefore time setup at SS and hold
+at FF as sign-off did. At the other corners the port paths are
 off by the difference of the tree's arrival between corners: on the layout
 of run r03, the ``func`` file gives a hold slack of -38.6 ps at SS, where
 sign-off has +19.7 ps, and a setup slack of 218.0 ps at FF, where sign-off

@@ -67,3 +67,13 @@ needs is missing or does not parse.
      - 0
      - 9,196
      - ``r03_frozen_outline_signoff.rst``
+   * - r04
+     - ``9a2ee0c``
+     - sign-off with ``--release``, SIGNOFF PASS, every own check passed
+     - +47.8
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 9,196
+     - ``r04_release_1_0.rst``

@@ -8,14 +8,19 @@ a 1,024-point FFT around each predicted harmonic. It is hardened as one
 arrayable ASAP7 macro, `hawkhurst_sce`, at 1.06 GHz (943 ps) at SS, and four
 copies abut west to east in the modem.
 
+**Release 1.0** is commit `9a2ee0c`. Its `make signoff` from a fresh clone,
+with the sign-off command's release bars (`SIGNOFF_FLAGS=--release`), gave
+SIGNOFF PASS with nothing pending, and every one of the project's own checks
+passed (run r04, [runs/r04_release_1_0.rst](runs/r04_release_1_0.rst)).
+
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
 The picture is generated from the final DEF by `flow/picture.py`
 (`make picture`): standard cells coloured by unit, SRAMs outlined with their
 pin side dark, pins by interface on their edges, and the M9 supply straps
-faint (133.920 x 167.400 um). It shows the layout of run r03 (commit
-`f48e0ff`); [doc/layout.rst](doc/layout.rst) has its clock arrivals and
-routing congestion.
+faint (133.920 x 167.400 um). It shows the layout of release 1.0, which
+run r03 (commit `f48e0ff`) built the same; [doc/layout.rst](doc/layout.rst)
+has its clock arrivals and routing congestion.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -23,12 +28,11 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 
 ## Targets and results
 
-All figures are from run r03 at commit `f48e0ff`: `make signoff` from a
-fresh clone with an empty `build/`, recorded in
-[runs/signoff.csv](runs/signoff.csv) and
-[runs/r03_frozen_outline_signoff.rst](runs/r03_frozen_outline_signoff.rst).
-Paths into the SRAMs rest on their typical-only Liberty views, so those
-figures are estimates.
+All figures are from the release run r04 at commit `9a2ee0c` (`make signoff`
+from a fresh clone with `--release`), and equal those of run r03 at
+`f48e0ff`, recorded in [runs/signoff.csv](runs/signoff.csv). Paths into the
+SRAMs rest on their typical-only Liberty views, so those figures are
+estimates.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -48,7 +52,7 @@ figures are estimates.
 | Latency | 18 cycles | 15 | testbench, every run |
 | Cells | 100,000 (estimate 50,000) | 56,281 synthesized, 63,809 placed | sign-off `size`, `placement` |
 | Liberty against the macro's own STA | 10 ps | 0.6 ps SS, 0.6 ps TT, 0.4 ps FF | `make liberty-agreement` |
-| Views' SDC against sign-off's slack | 1 ps | 0.11 ps worst, after the fix in the record | `make views-check` |
+| Views' SDC against sign-off's slack | 1 ps | 0.11 ps worst | `make views-check` |
 | West and east broadcast pins | identical offsets and layers | identical, seam straps aligned | `make broadcast-pins` |
 | Broadcast chain across two abutted instances | met at SS and FF | worst +91.4 ps hold at FF | `make abutted-timing` |
 | DRC, LVS, router violations | none | 0, passed, 0 | sign-off `drc`, `lvs`, `routing` |
@@ -59,12 +63,13 @@ figures are estimates.
 
 ## What is closed and what is open
 
-Closed: run r03 gives SIGNOFF PASS on `hawkhurst_sce` from a clean checkout,
-with every fault caught and the record renewed. Of the project's own checks,
-all passed but `views-check`, which missed its 1 ps by 1.86 ps there; it was
-fixed in `3dc37e0` to `ad6f3df` and passed on the same build (0.11 ps). The
-RTL and the outline are frozen. The RTL's only later change holds the
-assertions off until the first reset; the netlist is unchanged by it.
+Closed: release 1.0 (`9a2ee0c`) gives SIGNOFF PASS on `hawkhurst_sce` with
+the release bars from a clean checkout, with the committed views equal to the
+built ones and all 19 faults caught, and every one of the project's own
+checks passes. The RTL and the outline are frozen; the RTL's only change
+since the freeze holds the assertions off until the first reset, and leaves
+the netlist unchanged. In run r03 the views check had missed its 1 ps by
+1.86 ps, which the release fixed.
 
 Open and known weaknesses:
 
@@ -99,6 +104,24 @@ Open and known weaknesses:
 - Equivalence at `LANES` = 3 ended with no answer
   ([runs/lane_count_synthesis.rst](runs/lane_count_synthesis.rst)); only
   `LANES` = 2 is built and signed off.
+
+## Views
+
+`make views` builds the hand-off views of the final layout into
+`build/views/`; [doc/integration.rst](doc/integration.rst) says what each one
+is, which corner and mode it serves, and what the models leave out. The
+abstract and the three timing models are also committed in `views/`, and
+sign-off's `rebuilt` check holds them equal to the built ones.
+
+| File | View |
+|---|---|
+| `hawkhurst_sce.gds` | layout |
+| `hawkhurst_sce.lef` | abstract (committed) |
+| `hawkhurst_sce_ss_0p63v_100c.lib`, `_tt_0p70v_25c.lib`, `_ff_0p77v_0c.lib` | timing models at SS, TT and FF (committed) |
+| `hawkhurst_sce.v` | final netlist |
+| `hawkhurst_sce.spef` | parasitics, one file for every corner |
+| `hawkhurst_sce_func.sdc`, `hawkhurst_sce_shift.sdc` | constraints of each mode, standing alone |
+| `hawkhurst_sce_pins.cfg` | pin order |
 
 ## Building and testing
 

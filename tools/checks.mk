@@ -9,6 +9,10 @@ simulate = $(SIMULATOR) sim --top $(1) $(2) > $(3) 2>&1
 # value drawn from SEED. The bench stays in four states.
 simulate_random = $(SIMULATOR) sim --top $(1) $(2) --two-state=random:$(4) --two-state-module $(TOP) > $(3) 2>&1
 
+# $(call simulate_defined,TOP,ARGUMENTS,LOG,DEFINES)
+# The same, with each NAME=VALUE word of DEFINES as a macro of the sources.
+simulate_defined = $(SIMULATOR) sim --top $(1) $(foreach define,$(4),-D '$(define)') $(2) > $(3) 2>&1
+
 # Messages of a timing session that mean parasitics across an instance's
 # ports were left unjoined.
 seam_gaps := 'STA-3192|STA-1644|STA-7714'

@@ -226,3 +226,5 @@ clean: clean-checks
 
 clean-checks:
 	rm -rf $(CHECKS_OUT)
+
+include checks/tracking.mk

@@ -77,3 +77,13 @@ needs is missing or does not parse.
      - 0
      - 9,196
      - ``r04_release_1_0.rst``
+   * - tracking 1.0
+     - ``49bda28``
+     - tracking cases on the model and RTL of 1.0 (a, b and c failed), and the bench's pull run (failed)
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - ``tracking_release_1_0.rst``

@@ -50,7 +50,7 @@ index d36f414..920d665 100644
 +least 20 dB with noise, measured on S's frequency over the last 100,000 of
 +200,000 samples.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index d4c13cd..a5d6f66 100644
+index d4c13cd..093c97d 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -185,19 +185,23 @@ In round n an active slot does the following, with ``p = table(phi)``:
@@ -65,9 +65,9 @@ index d4c13cd..a5d6f66 100644
  
    - ``gI = eI*p'I + eQ*p'Q`` and ``gQ = eQ*p'I - eI*p'Q`` (``e * conj(p')``)
 -  - ``wI' = sat20(wI + rne(gI, 11 + mu_shift))``, likewise ``wQ'``
-+  - ``wI' = sat20(wI + ((gI + r[s-1:0]) >> s))`` and
-+    ``wQ' = sat20(wQ + ((gQ + r[s+5:6]) >> s))`` with ``s = 11 + mu`` and an
-+    arithmetic shift
++  - ``wI' = sat20(wI + ((gI + r[sh-1:0]) >> sh))`` and
++    ``wQ' = sat20(wQ + ((gQ + r[sh+5:6]) >> sh))`` with ``sh = 11 + mu`` and
++    an arithmetic shift
    - discriminator ``d = wQ'*wI - wI'*wQ``, which is ``Im(w' * conj(w))``
 -  - ``m = max(|wI|, |wQ|)`` of the old weight. If ``m < 2^wmin``, then
 -    ``dn = 0``. Otherwise ``L = floor(log2(m))`` and
@@ -77,8 +77,8 @@ index d4c13cd..a5d6f66 100644
 +  - ``a = max(|wI|, |wQ|)`` and ``b = min(|wI|, |wQ|)`` of the old weight. If
 +    ``a < 2^wmin``, then ``dn = 0``. Otherwise
 +    ``mag = a + (b >> 1) - (a >> 4)``, ``L = floor(log2(mag))``,
-+    ``k = ((mag << 3) >> L) & 7`` and
-+    ``dn = sat24(rne(d * R[k] * 2^25, 2L + 6))`` with
++    ``frac = ((mag << 3) >> L) & 7`` and
++    ``dn = sat24(rne(d * R[frac] * 2^25, 2L + 6))`` with
 +    ``R = 57, 45, 37, 31, 26, 22, 19, 17``.
    - ``I' = sat24(I + rne(dn, ki_shift))``
 -  - ``f' = f + rne(dn, kp_shift) + I'`` modulo 2^32, both terms sign-extended
@@ -86,7 +86,7 @@ index d4c13cd..a5d6f66 100644
  
  * when the skip count is above 0, ``w``, ``I`` and ``f`` are kept and the
    count falls by 1
-@@ -210,6 +214,55 @@ In round n an active slot does the following, with ``p = table(phi)``:
+@@ -210,6 +214,63 @@ In round n an active slot does the following, with ``p = table(phi)``:
  An inactive slot adds nothing to the estimate, writes nothing back, and keeps
  its phase and frequency.
  
@@ -98,8 +98,9 @@ index d4c13cd..a5d6f66 100644
 +clears and which steps at the end of every round n with
 +``n mod 1024 = 1023`` (n counts rounds from the main reset). The slot is
 +locked in a round when ``lock_time`` is not 0 and the count at the start of
-+that round is at least ``lock_time``, so at the reset value of 8 a slot locks
-+between 7,169 and 8,192 rounds after its install. The wide gear uses
++that round is at least ``lock_time``, so a slot makes
++``(lock_time - 1) * 1024 + 1`` to ``lock_time * 1024 + 1`` updates in the wide
++gear after its install. The wide gear uses
 +``mu_shift`` and ``kp_shift`` as set, and the lock gear uses
 +``min(mu_shift + lock_mu, 15)`` and ``min(kp_shift + lock_kp, 31)``.
 +``ki_shift`` is the same in both.
@@ -108,7 +109,14 @@ index d4c13cd..a5d6f66 100644
 +steps once for every slot issue, eight times a round whatever the slots do,
 +as a right shift that XORs ``0x8020_0003`` into the state when the bit
 +shifted out is 1. The update of slot s uses the state after that lane's
-+(s + 1)-th step of the round.
++(s + 1)-th step of the round. Every lane starts from the same state, so the
++lanes' dither words are equal, which is harmless because each lane has its
++own error products.
++
++Rounds overlap, since slot 0 of round n + 1 issues before slot 7 of round n
++writes back. The dither word and the tick are therefore captured for each
++slot at its issue and travel with it, and ``lock_count[s]`` is written with
++slot s's own write-back.
 +
 +We chose these settings and the arithmetic for three reasons, all found in
 +the reference model:
@@ -123,8 +131,8 @@ index d4c13cd..a5d6f66 100644
 +  crosses a power of two, which at -30 dBFS happens all the time. Noise and
 +  the beat then move the gain in step with the phase they add, and that
 +  rectifies into a frequency bias. The magnitude estimate ``mag`` is within
-+  5% of ``|w|``, and ``R`` divides by its square to 3 bits, so the gain stays
-+  within 20% at every size and angle.
++  7% of ``|w|``, and ``R`` divides by its square to 3 bits, so the gain stays
++  between 0.75 and 1.28 of the exact one at every size and angle.
 +* With a narrow weight loop, ``rne`` rounds every step below half an LSB to
 +  zero, and the canceller stalls near 29 dB. The dither makes the rounding
 +  unbiased, so small errors still move the weight on average.
@@ -142,7 +150,31 @@ index d4c13cd..a5d6f66 100644
  The output stage forms ``y = sat16(x - sum)`` for I and Q, where ``sum`` is
  the total of the lane sums (no narrowing before it), and ``e(n) = y(n)``.
  ``cln_data = {yI, yQ}``.
-@@ -496,7 +549,8 @@ reset, active high. Cycle numbers are those of the round timing above.
+@@ -365,12 +426,17 @@ Hand-off
+ After the search the control unit computes, for each candidate, the set of
+ slots that exclude it, from the slot words as they stand then (a software
+ install during a record's search may or may not count): slot g excludes a candidate of entry e when g was
+-installed for entry e and its installed word is within 2 bins
+-(``|word - slot word| <= 2^18``, modulo 2^32 and signed) of the candidate.
+-In round m the first candidate whose excluding slots are all inactive in
+-round m is eligible. Only that one is handed off, because leakage of a strong
+-untapered tone raises false maxima many bins away, and the discard and
+-settling that follow remove the leakage before the next record.
++installed for entry e and its installed word is within 3 bins
++(``|word - slot word| <= 3 * 2^17``, modulo 2^32 and signed) of the
++candidate. In round m the strongest candidate is eligible when its excluding
++slots are all inactive in round m, and no other candidate is. Only that one
++is handed off, because leakage of a strong untapered tone raises false maxima
++many bins away, and the discard and settling that follow remove the leakage
++before the next record. For the same reason a record whose strongest
++candidate is excluded hands nothing off, since its weaker maxima are often
++that spur's leakage. Two slots closer than 3 bins disturb each other's
++frequency loops in the narrow gears (about 25 dB at 2 bins), so the search
++never places one there, and software should not either.
+ 
+ The eligible candidate goes to the lowest-numbered slot that is inactive in
+ round m (slot ``g = 8 * lane + s``), and sets ``EVENT.handoff``. With no slot
+@@ -496,7 +562,8 @@ reset, active high. Cycle numbers are those of the round timing above.
       - lanes to control
       - one-cycle pulse when a weak-weight release applies
     * - ``mu_shift[3:0]``, ``kp_shift[4:0]``, ``ki_shift[4:0]``,
@@ -153,7 +185,7 @@ index d4c13cd..a5d6f66 100644
       - register values
     * - ``acq_run``, ``acq_word[31:0]``
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 12cff7c..561d51f 100644
+index 12cff7c..24c3bce 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -10,6 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -173,15 +205,6 @@ index 12cff7c..561d51f 100644
      third_start = restart + hm.RECORD_SAMPLES
      known = word_near(entry_word, 7.6)
      signal = Signal()
-@@ -226,7 +227,7 @@ def case_search():
-     case = Case("search", signal, seed=3)
-     case.write(hm.HARM_BASE + 4 * entry, entry_word)
-     case.write(hm.HARM_ENABLE, 1 << entry)
--    case.write(hm.THRESHOLD, 19)
-+    case.write(hm.THRESHOLD, 400)
-     case.write(hm.IRQ_ENABLE, 0x1F)
-     case.write(hm.CTRL, 1)
-     spacing = EightNine()
 @@ -295,7 +296,7 @@ def case_two_entries():
      case.read(hm.SLOT_FREQ_BASE, case.model.slot_freq[0])
      check_word(case, 0, spurs[0])
@@ -209,8 +232,17 @@ index 12cff7c..561d51f 100644
      }
      for address, value in resets.items():
          case.read(address, value)
+@@ -471,7 +472,7 @@ def case_overrun():
+ 
+     masks = {
+         hm.CTRL: 0, hm.LOOP: hm.LOOP_MASK, hm.WEAK: hm.WEAK_MASK, hm.SEARCH: hm.SEARCH_MASK,
+-        hm.THRESHOLD: hm.MASK32, hm.IRQ_ENABLE: 0x1F, hm.INSTALL_FREQ: hm.MASK32,
++        hm.THRESHOLD: hm.MASK32, hm.IRQ_ENABLE: 0x1F, hm.INSTALL_FREQ: hm.MASK32, hm.LOCK: hm.LOCK_MASK,
+     }
+     for address, mask in masks.items():
+         case.write(address, 0xFFFF_FFFE if address == hm.CTRL else hm.MASK32)
 diff --git a/model/hawkhurst_model.py b/model/hawkhurst_model.py
-index 0261982..f5b5266 100644
+index 0261982..20d6cd5 100644
 --- a/model/hawkhurst_model.py
 +++ b/model/hawkhurst_model.py
 @@ -29,18 +29,21 @@ HARM_ENABLE = 0x02C
@@ -238,19 +270,20 @@ index 0261982..f5b5266 100644
  
  EVENT_HANDOFF = 1 << 0
  EVENT_RELEASE = 1 << 1
-@@ -48,6 +51,11 @@ EVENT_OVERRUN = 1 << 2
+@@ -48,6 +51,12 @@ EVENT_OVERRUN = 1 << 2
  EVENT_FULL = 1 << 3
  EVENT_DROPPED = 1 << 4
  
 +LFSR_RESET = 0xACE12468
 +LFSR_TAPS = 0x80200003
 +TICK_ROUNDS = 1024
++EXCLUDE_RANGE = 3 << 17
 +NORM_RECIPROCAL = [57, 45, 37, 31, 26, 22, 19, 17]
 +
  
  # ARITHMETIC
  def rne(x, s):
-@@ -67,6 +75,27 @@ def signed32(x):
+@@ -67,6 +76,27 @@ def signed32(x):
      return x - (1 << 32) if x & 0x80000000 else x
  
  
@@ -278,7 +311,7 @@ index 0261982..f5b5266 100644
  def split(word):
      i = (word >> 16) & 0xFFFF
      q = word & 0xFFFF
-@@ -194,6 +223,7 @@ class Model:
+@@ -194,6 +224,7 @@ class Model:
          self.weak = WEAK_RESET
          self.search = SEARCH_RESET
          self.threshold = THRESHOLD_RESET
@@ -286,7 +319,7 @@ index 0261982..f5b5266 100644
          self.event = 0
          self.irq_enable = 0
          self.harm_enable = 0
-@@ -212,6 +242,8 @@ class Model:
+@@ -212,6 +243,8 @@ class Model:
          self.integ = [0] * count
          self.skip = [0] * count
          self.weak_count = [0] * count
@@ -295,7 +328,7 @@ index 0261982..f5b5266 100644
          self.history = [[(0, 0)] * count, [(0, 0)] * count]
          self.error = [(0, 0), (0, 0)]
          self.release_next = set()
-@@ -269,6 +301,8 @@ class Model:
+@@ -269,6 +302,8 @@ class Model:
                      self.entry_written(e)
          elif address == INSTALL_FREQ:
              self.install_freq = data
@@ -304,7 +337,7 @@ index 0261982..f5b5266 100644
          elif address == INSTALL:
              slot = data & 0x1F
              entry = (data >> 8) & 0xF
-@@ -287,7 +321,7 @@ class Model:
+@@ -287,7 +322,7 @@ class Model:
  
      def mapped(self, address):
          address &= 0xFFC
@@ -313,7 +346,7 @@ index 0261982..f5b5266 100644
              return True
          if HARM_BASE <= address < HARM_BASE + 4 * ENTRIES:
              return True
-@@ -323,6 +357,8 @@ class Model:
+@@ -323,6 +358,8 @@ class Model:
              return self.plan
          if address == INSTALL_FREQ:
              return self.install_freq
@@ -322,7 +355,7 @@ index 0261982..f5b5266 100644
          if HARM_BASE <= address < HARM_BASE + 4 * ENTRIES:
              return self.harm[(address - HARM_BASE) >> 2]
          if SLOT_FREQ_BASE <= address < SLOT_FREQ_BASE + 4 * MAX_SLOTS:
-@@ -380,6 +416,9 @@ class Model:
+@@ -380,6 +417,9 @@ class Model:
          rel_time = (self.weak >> 16) & 0xFF
          return mu, kp, ki, wmin, rel_level, rel_time
  
@@ -332,7 +365,7 @@ index 0261982..f5b5266 100644
      # one rx_valid strobe
      def strobe(self, gap, data):
          if self.since is not None:
-@@ -396,8 +435,18 @@ class Model:
+@@ -396,8 +436,18 @@ class Model:
          n = self.round
          parity = n & 1
          mu, kp, ki, wmin, rel_level, rel_time = self.fields()
@@ -351,7 +384,7 @@ index 0261982..f5b5266 100644
          # releases at round start
          for g in sorted(self.release_next):
              if self.active[g]:
-@@ -458,7 +507,6 @@ class Model:
+@@ -458,7 +508,6 @@ class Model:
          e_i, e_q = self.error[parity]
          history = self.history[parity]
          weak_limit = 1 << rel_level
@@ -359,7 +392,7 @@ index 0261982..f5b5266 100644
          weak_target = 256 * rel_time
          for g, (k, p_i, p_q, est_i, est_q) in estimates.items():
              w_i = self.wi[g]
-@@ -466,19 +514,20 @@ class Model:
+@@ -466,19 +515,20 @@ class Model:
              f_old = self.freq[g]
              m = max(abs(w_i), abs(w_q))
              dn = None
@@ -387,7 +420,7 @@ index 0261982..f5b5266 100644
                  self.wi[g] = new_i
                  self.wq[g] = new_q
              else:
-@@ -502,6 +551,11 @@ class Model:
+@@ -502,6 +552,11 @@ class Model:
  
          self.error[parity] = (y_i, y_q)
  
@@ -399,7 +432,7 @@ index 0261982..f5b5266 100644
          # install replaces the write-back
          if install is not None:
              g, freq, entry, source = install
-@@ -511,6 +565,7 @@ class Model:
+@@ -511,6 +566,7 @@ class Model:
              self.wq[g] = 0
              self.integ[g] = 0
              self.weak_count[g] = 0
@@ -407,8 +440,26 @@ index 0261982..f5b5266 100644
              self.skip[g] = 2
              self.active[g] = True
              self.slot_freq[g] = freq & MASK32
+@@ -529,13 +585,15 @@ class Model:
+             self.event |= EVENT_DROPPED
+             self.note(f"dropped record entry {record['entry']} done {record['done']}")
+             return None
++        # only the strongest candidate can be handed off: weaker maxima beside
++        # an excluded one are often its leakage
+         chosen = None
+         excluded = []
+-        for candidate in record["candidates"]:
++        for candidate in record["candidates"][:1]:
+             word = (record["word"] + candidate["offset"]) & MASK32
+             blocking = [g for g in range(self.slots)
+                         if self.active[g] and self.slot_entry[g] == record["entry"]
+-                        and abs(signed32(word - self.slot_freq[g])) <= 1 << 18]
++                        and abs(signed32(word - self.slot_freq[g])) <= EXCLUDE_RANGE]
+             if not blocking:
+                 chosen = word
+                 break
 diff --git a/model/test_model.py b/model/test_model.py
-index 4bab4c5..c3b3460 100644
+index 4bab4c5..272b1a6 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -253,3 +253,68 @@ def test_frequency_loop_pulls_in_strong_and_weak_spurs(amplitude):
@@ -436,15 +487,15 @@ index 4bab4c5..c3b3460 100644
 +
 +
 +def test_normalization_gain_is_even():
-+    # one rotation of 2^-10 rad at any weight size and angle gives nearly the same step
++    # one rotation of 2^-10 rad gives the same step within -26% and +29% at any size and angle
 +    steps = []
-+    for size in (1000, 16577, 300000):
-+        for angle in range(0, 90, 7):
++    for size in (256, 1000, 16577, 157283, 300000):
++        for angle in range(0, 91):
 +            w = size * cmath.exp(1j * math.radians(angle))
 +            w_i, w_q = round(w.real), round(w.imag)
 +            d = round((w_i * w_i + w_q * w_q) * 2 ** -10)
 +            steps.append(hm.normalize(d, w_i, w_q, 4) / 2 ** 15)
-+    assert 0.8 < min(steps) and max(steps) < 1.2
++    assert 0.74 < min(steps) and max(steps) < 1.29
 +
 +
 +def tracking(noise, near_spur, samples=200000, seed=5):

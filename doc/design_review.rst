@@ -235,3 +235,62 @@ Second review
        crossings check fails on it only where the main-reset flag now
        leaves from another register, and does not judge where a reset
        reaches the gates.
+
+Review of functional ECO 1
+--------------------------
+
+The loop change of functional ECO 1 (``eco/patches/``) was reviewed once
+more, against the statement of work, the plan and the change, by running
+cases on the patched reference model. The serious findings and their fixes
+follow. A finding marked "open" stands as a known weakness in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - E1-1
+     - serious
+     - Two -30 dBFS spurs 1.5 to 2.5 bins apart, each on its own slot, are
+       suppressed by only 4 to 25 dB after 200,000 samples (1.0: 50 to
+       60 dB). Each slot's narrow notch and frequency loop see the other
+       spur's residual. At 3 bins and more both exceed 70 dB.
+     - The hand-off now excludes candidates within 3 bins of a slot of
+       the same entry (was 2), so the search never places two slots
+       closer than that. Software installs closer than 3 bins stay open:
+       the specification says software should not make them.
+     - ``+test=search`` and ``+test=two_entries`` (exclusion);
+       open for software installs
+   * - E1-2
+     - serious
+     - A slot tracks S, and a strong spur K appears in a later record and
+       is installed by software just before that record completes. K is
+       excluded, and the next candidate, a leakage maximum of K, is
+       handed off as a second slot on no spur. 1.0's own search case fails
+       the same way on the patched model at its threshold of 19.
+     - Only the strongest candidate of a record can be handed off, and a
+       record whose strongest candidate is excluded hands nothing off.
+     - ``+test=search`` at its 1.0 threshold of 19 (no false slot over
+       three records)
+   * - E1-3
+     - serious
+     - The normalization's factor R and the lock count's tick could be
+       built in a cycle or a round that the model does not use, since
+       rounds overlap at 8-cycle spacing and R feeds a multiply.
+     - The specification now states that the dither word and the tick
+       are captured for each slot at its issue and travel with it. The
+       RTL forms the magnitude at c+2, L and R at c+3 and the product at
+       c+4, within the 8-cycle loop.
+     - every bench run (bit-exact against the model), the lane unit
+       test's 17,000-round gear run
+   * - E1-4
+     - serious
+     - Right after an install, a neighbour 4 dB stronger at 16 bins, 6 dB
+       at 32 bins or 10 dB at 64 bins captures the slot within 2,000
+       samples. 1.0 lost S in these cases too.
+     - Open. The change holds an equal-level neighbour only.
+     - none

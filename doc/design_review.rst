@@ -263,8 +263,8 @@ follow. A finding marked "open" stands as a known weakness in the README.
        the same entry (was 2), so the search never places two slots
        closer than that. Software installs closer than 3 bins stay open:
        the specification says software should not make them.
-     - ``+test=search`` and ``+test=two_entries`` (exclusion);
-       open for software installs
+     - ``+test=search`` checks an exclusion, but no run puts a candidate
+       between 2 and 3 bins of a slot; open for software installs
    * - E1-2
      - serious
      - A slot tracks S, and a strong spur K appears in a later record and

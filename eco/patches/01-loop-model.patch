@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index d36f414..920d665 100644
+index d36f414..4d4a224 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -183,18 +183,18 @@ Addresses are byte offsets. Reset values apply after a main reset.
@@ -24,7 +24,7 @@ index d36f414..920d665 100644
       - [7:0] ``window`` (bins each side of DC), [23:16] ``settle``
         (decimated samples)
     * - 0x014
-@@ -254,6 +254,12 @@ Addresses are byte offsets. Reset values apply after a main reset.
+@@ -254,6 +254,13 @@ Addresses are byte offsets. Reset values apply after a main reset.
       - 
       - [4:0] slot, [11:8] entry; a write installs ``INSTALL_FREQ`` in that
         slot for that entry (a slot at or above 8 * LANES is ignored); reads 0
@@ -33,11 +33,12 @@ index d36f414..920d665 100644
 +     - RW
 +     - 0x0002_0208
 +     - [3:0] ``lock_time`` (units of 1,024 rounds, 0 keeps every slot in
-+       the wide gear), [11:8] ``lock_mu``, [19:16] ``lock_kp``
++       the wide gear), [11:8] ``lock_mu``, [19:16] ``lock_kp`` (steps
++       added to ``mu_shift`` and ``kp_shift``, one a tick after the lock)
     * - 0x040 + 4i
       - ``HARM[i]``, i = 0 to 15
       - RW
-@@ -319,3 +325,11 @@ installed within one bin of its true frequency, is suppressed by at least
+@@ -319,3 +326,11 @@ installed within one bin of its true frequency, is suppressed by at least
  30 dB in the cleaned output within 20,000 samples of the install. A spur at
  -30 dBFS within one bin of an enabled harmonic entry's word is found by the
  search and handed off from its first record.
@@ -50,7 +51,7 @@ index d36f414..920d665 100644
 +least 20 dB with noise, measured on S's frequency over the last 100,000 of
 +200,000 samples.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index d4c13cd..093c97d 100644
+index d4c13cd..3696fbb 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -185,19 +185,23 @@ In round n an active slot does the following, with ``p = table(phi)``:
@@ -86,7 +87,7 @@ index d4c13cd..093c97d 100644
  
  * when the skip count is above 0, ``w``, ``I`` and ``f`` are kept and the
    count falls by 1
-@@ -210,6 +214,63 @@ In round n an active slot does the following, with ``p = table(phi)``:
+@@ -210,6 +214,71 @@ In round n an active slot does the following, with ``p = table(phi)``:
  An inactive slot adds nothing to the estimate, writes nothing back, and keeps
  its phase and frequency.
  
@@ -101,9 +102,12 @@ index d4c13cd..093c97d 100644
 +that round is at least ``lock_time``, so a slot makes
 +``(lock_time - 1) * 1024 + 1`` to ``lock_time * 1024 + 1`` updates in the wide
 +gear after its install. The wide gear uses
-+``mu_shift`` and ``kp_shift`` as set, and the lock gear uses
-+``min(mu_shift + lock_mu, 15)`` and ``min(kp_shift + lock_kp, 31)``.
-+``ki_shift`` is the same in both.
++``mu_shift`` and ``kp_shift`` as set. In the lock gear, with
++``k = count - lock_time + 1`` the ticks since the lock,
++``mu = min(mu_shift + min(lock_mu, k), 15)`` and
++``kp = min(kp_shift + min(lock_kp, k), 31)``, so each loop narrows by a
++factor of 2 a tick until it reaches its lock setting. ``ki_shift`` is the
++same in every gear.
 +
 +Each lane has a 32-bit LFSR for the dither, reset to ``0xACE1_2468``. It
 +steps once for every slot issue, eight times a round whatever the slots do,
@@ -118,7 +122,7 @@ index d4c13cd..093c97d 100644
 +slot at its issue and travel with it, and ``lock_count[s]`` is written with
 +slot s's own write-back.
 +
-+We chose these settings and the arithmetic for three reasons, all found in
++We chose these settings and the arithmetic for four reasons, all found in
 +the reference model:
 +
 +* The weight loop is a notch about ``2^-mu_shift`` rad per sample wide. At
@@ -133,6 +137,11 @@ index d4c13cd..093c97d 100644
 +  rectifies into a frequency bias. The magnitude estimate ``mag`` is within
 +  7% of ``|w|``, and ``R`` divides by its square to 3 bits, so the gain stays
 +  between 0.75 and 1.28 of the exact one at every size and angle.
++* Narrowing both loops by 4 times at once left the weight behind by the
++  frequency error that the wide gear leaves beside a near spur (0.25 to
++  0.4 bin), and suppression fell to 13 dB for 12,000 samples. One step a
++  tick lets the frequency loop take up each step, and the dip stays above
++  17 dB.
 +* With a narrow weight loop, ``rne`` rounds every step below half an LSB to
 +  zero, and the canceller stalls near 29 dB. The dither makes the rounding
 +  unbiased, so small errors still move the weight on average.
@@ -150,7 +159,7 @@ index d4c13cd..093c97d 100644
  The output stage forms ``y = sat16(x - sum)`` for I and Q, where ``sum`` is
  the total of the lane sums (no narrowing before it), and ``e(n) = y(n)``.
  ``cln_data = {yI, yQ}``.
-@@ -365,12 +426,17 @@ Hand-off
+@@ -365,12 +434,17 @@ Hand-off
  After the search the control unit computes, for each candidate, the set of
  slots that exclude it, from the slot words as they stand then (a software
  install during a record's search may or may not count): slot g excludes a candidate of entry e when g was
@@ -174,7 +183,7 @@ index d4c13cd..093c97d 100644
  
  The eligible candidate goes to the lowest-numbered slot that is inactive in
  round m (slot ``g = 8 * lane + s``), and sets ``EVENT.handoff``. With no slot
-@@ -496,7 +562,8 @@ reset, active high. Cycle numbers are those of the round timing above.
+@@ -496,7 +570,8 @@ reset, active high. Cycle numbers are those of the round timing above.
       - lanes to control
       - one-cycle pulse when a weak-weight release applies
     * - ``mu_shift[3:0]``, ``kp_shift[4:0]``, ``ki_shift[4:0]``,
@@ -242,7 +251,7 @@ index 12cff7c..24c3bce 100644
      for address, mask in masks.items():
          case.write(address, 0xFFFF_FFFE if address == hm.CTRL else hm.MASK32)
 diff --git a/model/hawkhurst_model.py b/model/hawkhurst_model.py
-index 0261982..20d6cd5 100644
+index 0261982..0dbb8de 100644
 --- a/model/hawkhurst_model.py
 +++ b/model/hawkhurst_model.py
 @@ -29,18 +29,21 @@ HARM_ENABLE = 0x02C
@@ -392,13 +401,15 @@ index 0261982..20d6cd5 100644
          weak_target = 256 * rel_time
          for g, (k, p_i, p_q, est_i, est_q) in estimates.items():
              w_i = self.wi[g]
-@@ -466,19 +515,20 @@ class Model:
+@@ -466,19 +515,22 @@ class Model:
              f_old = self.freq[g]
              m = max(abs(w_i), abs(w_q))
              dn = None
++            # the lock gear narrows each loop one step a tick, up to its setting
 +            locked = lock_time != 0 and self.lock_count[g] >= lock_time
-+            mu_slot = min(mu + lock_mu, 15) if locked else mu
-+            kp_slot = min(kp + lock_kp, 31) if locked else kp
++            steps = self.lock_count[g] - lock_time + 1 if locked else 0
++            mu_slot = min(mu + min(lock_mu, steps), 15)
++            kp_slot = min(kp + min(lock_kp, steps), 31)
              if self.skip[g] == 0:
                  h_i, h_q = history[g]
                  g_i = e_i * h_i + e_q * h_q
@@ -420,7 +431,7 @@ index 0261982..20d6cd5 100644
                  self.wi[g] = new_i
                  self.wq[g] = new_q
              else:
-@@ -502,6 +552,11 @@ class Model:
+@@ -502,6 +554,11 @@ class Model:
  
          self.error[parity] = (y_i, y_q)
  
@@ -432,7 +443,7 @@ index 0261982..20d6cd5 100644
          # install replaces the write-back
          if install is not None:
              g, freq, entry, source = install
-@@ -511,6 +566,7 @@ class Model:
+@@ -511,6 +568,7 @@ class Model:
              self.wq[g] = 0
              self.integ[g] = 0
              self.weak_count[g] = 0
@@ -440,7 +451,7 @@ index 0261982..20d6cd5 100644
              self.skip[g] = 2
              self.active[g] = True
              self.slot_freq[g] = freq & MASK32
-@@ -529,13 +585,15 @@ class Model:
+@@ -529,13 +587,15 @@ class Model:
              self.event |= EVENT_DROPPED
              self.note(f"dropped record entry {record['entry']} done {record['done']}")
              return None

@@ -108,7 +108,7 @@ index 1c08ca1..dcaffc1 100644
          wmin      <= write_value[4:0];
          rel_level <= write_value[12:8];
 diff --git a/rtl/sce_lane.sv b/rtl/sce_lane.sv
-index d383c3a..bc859a4 100644
+index d383c3a..7c513e4 100644
 --- a/rtl/sce_lane.sv
 +++ b/rtl/sce_lane.sv
 @@ -22,6 +22,9 @@ module sce_lane (
@@ -153,7 +153,7 @@ index d383c3a..bc859a4 100644
    // ROUND ACTIVITY
    logic        install_pending_q;
    logic        install_activate_q;       // cleared by a release in the next round
-@@ -193,10 +214,50 @@ module sce_lane (
+@@ -193,10 +214,59 @@ module sce_lane (
      stage_slot[1]   <= issue_slot;
      stage_parity[1] <= issue_parity;
      stage_active[1] <= issue_active;
@@ -171,7 +171,12 @@ index d383c3a..bc859a4 100644
 +  // as it stood at the round's start, has reached lock_time. The count is
 +  // written back at stage 6, so every earlier stage of the round reads the
 +  // value of the round's start.
++  // Each loop narrows by one step a tick after the lock, up to its setting.
 +  logic [3:0]  lock_count_q [8];
++  logic [3:0]  issue_steps;
++  logic [3:0]  stage5_steps;
++  logic [3:0]  mu_add;
++  logic [3:0]  kp_add;
 +  logic [4:0]  mu_sum;
 +  logic [3:0]  locked_mu;
 +  logic [5:0]  kp_sum;
@@ -180,12 +185,16 @@ index d383c3a..bc859a4 100644
 +  logic        stage5_locked;
 +  logic [4:0]  stage1_step_shift;
 +
-+  assign mu_sum        = 5'(mu_shift) + 5'(lock_mu);
-+  assign locked_mu     = mu_sum[4] ? 4'd15 : mu_sum[3:0];
-+  assign kp_sum        = 6'(kp_shift) + 6'(lock_kp);
-+  assign locked_kp     = kp_sum[5] ? 5'd31 : kp_sum[4:0];
 +  assign issue_locked  = lock_time != 4'd0 && lock_count_q[issue_slot] >= lock_time;
 +  assign stage5_locked = lock_time != 4'd0 && lock_count_q[stage_slot[5]] >= lock_time;
++  assign issue_steps   = lock_count_q[issue_slot] - lock_time + 4'd1;
++  assign stage5_steps  = lock_count_q[stage_slot[5]] - lock_time + 4'd1;
++  assign mu_add        = issue_steps < lock_mu ? issue_steps : lock_mu;
++  assign kp_add        = stage5_steps < lock_kp ? stage5_steps : lock_kp;
++  assign mu_sum        = 5'(mu_shift) + 5'(mu_add);
++  assign locked_mu     = mu_sum[4] ? 4'd15 : mu_sum[3:0];
++  assign kp_sum        = 6'(kp_shift) + 6'(kp_add);
++  assign locked_kp     = kp_sum[5] ? 5'd31 : kp_sum[4:0];
 +
 +  always_ff @(posedge clk) begin
 +    stage1_step_shift <= 5'd11 + 5'(issue_locked ? locked_mu : mu_shift);
@@ -204,7 +213,7 @@ index d383c3a..bc859a4 100644
      end
    end
  
-@@ -272,12 +333,17 @@ module sce_lane (
+@@ -272,12 +342,17 @@ module sce_lane (
    logic [31:0]        stage2_phasor;
    logic signed [31:0] gradient_i;
    logic signed [31:0] gradient_q;
@@ -226,7 +235,7 @@ index d383c3a..bc859a4 100644
    logic signed [20:0] stage2_step_i;
    logic signed [20:0] stage2_step_q;
    logic               stage2_step_i_up;
-@@ -298,19 +364,26 @@ module sce_lane (
+@@ -298,19 +373,26 @@ module sce_lane (
  
    assign gradient_i = (32'(stage1_gradient_i_high) <<< 8) + 32'(stage1_gradient_i_low);
    assign gradient_q = (32'(stage1_gradient_q_high) <<< 8) + 32'(stage1_gradient_q_low);
@@ -260,7 +269,7 @@ index d383c3a..bc859a4 100644
    logic [63:0]        stage2_memory;
    logic signed [19:0] weight_i;
    logic signed [19:0] weight_q;
-@@ -319,7 +392,8 @@ module sce_lane (
+@@ -319,7 +401,8 @@ module sce_lane (
    logic [19:0]        magnitude_i;
    logic [19:0]        magnitude_q;
    logic [19:0]        magnitude;
@@ -270,7 +279,7 @@ index d383c3a..bc859a4 100644
    logic signed [7:0]  cos_high;
    logic signed [8:0]  cos_low;
    logic signed [7:0]  sin_high;
-@@ -329,8 +403,8 @@ module sce_lane (
+@@ -329,8 +412,8 @@ module sce_lane (
    logic signed [19:0] stage3_weight_q;
    logic signed [19:0] stage3_old_i;
    logic signed [19:0] stage3_old_q;
@@ -280,7 +289,7 @@ index d383c3a..bc859a4 100644
    logic               stage3_normalize;
    logic               stage3_weak;
    logic signed [28:0] stage3_estimate_i_high;
-@@ -347,19 +421,14 @@ module sce_lane (
+@@ -347,19 +430,14 @@ module sce_lane (
    assign weight_sum_i = 22'(weight_i) + 22'(stage2_step_i) + 22'(stage2_step_i_up);
    assign weight_sum_q = 22'(weight_q) + 22'(stage2_step_q) + 22'(stage2_step_q_up);
  
@@ -304,7 +313,7 @@ index d383c3a..bc859a4 100644
  
    assign cos_high = stage2_phasor[31:24];
    assign cos_low  = {1'b0, stage2_phasor[23:16]};
-@@ -371,8 +440,8 @@ module sce_lane (
+@@ -371,8 +449,8 @@ module sce_lane (
      stage3_weight_q        <= saturate20(weight_sum_q);
      stage3_old_i           <= weight_i;
      stage3_old_q           <= weight_q;
@@ -314,7 +323,7 @@ index d383c3a..bc859a4 100644
      stage3_normalize       <= (magnitude >> wmin) != 20'd0;
      stage3_weak            <= (magnitude >> rel_level) == 20'd0;
      stage3_estimate_i_high <= weight_i * cos_high - weight_q * sin_high;
-@@ -381,7 +450,7 @@ module sce_lane (
+@@ -381,7 +459,7 @@ module sce_lane (
      stage3_estimate_q_low  <= weight_i * sin_low + weight_q * cos_low;
    end
  
@@ -323,7 +332,7 @@ index d383c3a..bc859a4 100644
    logic signed [35:0] estimate_wide_i;
    logic signed [35:0] estimate_wide_q;
    logic signed [5:0]  old_i_high;
-@@ -390,6 +459,9 @@ module sce_lane (
+@@ -390,6 +468,9 @@ module sce_lane (
    logic signed [5:0]  old_q_high;
    logic signed [7:0]  old_q_middle;
    logic signed [7:0]  old_q_low;
@@ -333,7 +342,7 @@ index d383c3a..bc859a4 100644
  
    logic signed [17:0] stage4_estimate_i;
    logic signed [17:0] stage4_estimate_q;
-@@ -399,7 +471,6 @@ module sce_lane (
+@@ -399,7 +480,6 @@ module sce_lane (
    logic signed [19:0] stage4_weight_i;
    logic signed [19:0] stage4_weight_q;
    logic [23:0]        stage4_integrator;
@@ -341,7 +350,7 @@ index d383c3a..bc859a4 100644
    logic               stage4_normalize;
    logic               stage4_weak;
  
-@@ -419,23 +490,34 @@ module sce_lane (
+@@ -419,23 +499,34 @@ module sce_lane (
    assign old_q_middle = {1'b0, stage3_old_q[13:7]};
    assign old_q_low    = {1'b0, stage3_old_q[6:0]};
  
@@ -379,7 +388,7 @@ index d383c3a..bc859a4 100644
    logic signed [19:0] stage5_weight_i;
    logic signed [19:0] stage5_weight_q;
    logic [23:0]        stage5_integrator;
-@@ -468,8 +550,8 @@ module sce_lane (
+@@ -468,8 +559,8 @@ module sce_lane (
    assign sum_q     = stage5_sum_q;
  
    always_ff @(posedge clk) begin
@@ -390,7 +399,7 @@ index d383c3a..bc859a4 100644
      stage5_weight_i   <= stage4_weight_i;
      stage5_weight_q   <= stage4_weight_q;
      stage5_integrator <= stage4_integrator;
-@@ -479,11 +561,11 @@ module sce_lane (
+@@ -479,11 +570,11 @@ module sce_lane (
    end
  
    // CYCLE C + 5: NORMALIZATION
@@ -406,7 +415,7 @@ index d383c3a..bc859a4 100644
    logic               scale_up;
    logic               scale_high;
    logic               scale_low;
-@@ -494,18 +576,19 @@ module sce_lane (
+@@ -494,18 +585,19 @@ module sce_lane (
    logic signed [19:0] stage6_weight_q;
    logic [23:0]        stage6_integrator;
    logic               stage6_weak;
@@ -434,7 +443,7 @@ index d383c3a..bc859a4 100644
  
    always_comb begin
      if (!stage5_normalize) begin
-@@ -525,6 +608,7 @@ module sce_lane (
+@@ -525,6 +617,7 @@ module sce_lane (
      stage6_weight_q   <= stage5_weight_q;
      stage6_integrator <= stage5_integrator;
      stage6_weak       <= stage5_weak;
@@ -442,7 +451,7 @@ index d383c3a..bc859a4 100644
    end
  
    // CYCLE C + 6: INTEGRATOR AND SLOT WRITE-BACK
-@@ -551,7 +635,7 @@ module sce_lane (
+@@ -551,7 +644,7 @@ module sce_lane (
    assign back_update = back_active && skip_q[back_slot] == 2'd0;
  
    assign integral_step     = shift_round(32'(stage6_normalized), ki_shift);
@@ -451,7 +460,7 @@ index d383c3a..bc859a4 100644
    assign integrator_sum    = 25'(signed'(stage6_integrator)) + 25'(signed'(integral_step[23:0]))
                             + 25'(integral_step[32]);
    assign integrator_new    = saturate24(integrator_sum);
-@@ -577,6 +661,20 @@ module sce_lane (
+@@ -577,6 +670,20 @@ module sce_lane (
      end
    end
  
@@ -472,7 +481,7 @@ index d383c3a..bc859a4 100644
    // These bits go without reset, because a reset leaves every slot inactive
    // and a slot's own install clears its bits before the slot is active again.
    always_ff @(posedge clk) begin
-@@ -660,6 +758,20 @@ module sce_lane (
+@@ -660,6 +767,20 @@ module sce_lane (
      return 18'(signed'(value[35:19])) + 18'(up);
    endfunction
  

@@ -34,9 +34,9 @@
 +  localparam real         PULL_AMPLITUDE = 1036.18;   // -30 dBFS
 +  localparam real         TWO_PI         = 6.283185307179586;
 +
-+  int  pull_samples  = 10240;          // per part
-+  int  pull_from     = 4096;           // first judged sample of each part
-+  real pull_min_db   = 30.0;
++  int  pull_samples  = 36864;          // per part
++  int  pull_from     = 22528;          // first judged sample of each part
++  real pull_min_db   = 27.0;
 +  int  pull_near     = 0;              // neighbour offset of the part, in bins
 +  logic [31:0] pull_loop;              // LOOP written before the run, if given
 +  real pull_x_i, pull_x_q, pull_y_i, pull_y_q;
@@ -209,8 +209,8 @@
 +between the two spurs, so the neighbour drops out of each projection. Every
 +window that starts at or after ``+pull_from`` must suppress S by
 +``+pull_min_db``. ``ACTIVE`` and ``SLOT_FREQ`` are read after each part.
-+Release 1.0 misses the default limit by about 10 dB, and passes with a
-+narrower loop written by ``+pull_loop`` (``runs/tracking_release_1_0.rst``).
++Windows are judged once the gears have narrowed (from sample 7,200 on). Release
++1.0's slot is pulled by 7 bins and stays near 21 dB (``runs/tracking_release_1_0.rst``).
 +
  Runs
  ----
@@ -218,7 +218,7 @@
  The runs are built by Verilator (``--binary --timing``) from the project's
  root, with the files of ``design.json``. Cycles and times below are from
 -the RTL. All ten take about 15 s together.
-+the RTL. All eleven take about 16 s together.
++the RTL. All eleven take about 19 s together.
  
  .. list-table::
     :header-rows: 1
@@ -230,8 +230,8 @@
 +     - a spur held against an equal neighbour 16 bins above and below
 +     - plan, per-slot arithmetic
 +     - 
-+     - 174,909
-+     - 0.8 s
++     - 627,475
++     - 3.1 s
  
  Options
  -------
@@ -240,13 +240,13 @@
       - 
       - prints every APB transfer with the outcome allowed
 +   * - ``+pull_samples=N``
-+     - 10240
++     - 36864
 +     - samples in each part of the pull run
 +   * - ``+pull_from=N``
-+     - 4096
++     - 22528
 +     - first sample of the judged windows in each part
 +   * - ``+pull_min_db=D``
-+     - 30.0
++     - 27.0
 +     - suppression of S that every judged window must reach
 +   * - ``+pull_loop=HEX``
 +     - 

@@ -218,7 +218,7 @@
  The runs are built by Verilator (``--binary --timing``) from the project's
  root, with the files of ``design.json``. Cycles and times below are from
 -the RTL. All ten take about 15 s together.
-+the RTL. All eleven take about 19 s together.
++the RTL. All eleven take about 23 s together.
  
  .. list-table::
     :header-rows: 1

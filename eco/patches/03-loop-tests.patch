@@ -117,8 +117,71 @@ index 4e7c434..e6eeb2d 100644
        fail("register outputs differ from their reset values");
      end
  
+diff --git a/tests/unit/control/control_vectors.py b/tests/unit/control/control_vectors.py
+index 53ea435..db31809 100644
+--- a/tests/unit/control/control_vectors.py
++++ b/tests/unit/control/control_vectors.py
+@@ -181,16 +181,14 @@ class Control:
+             self.event |= DROPPED
+             return None
+         chosen = None
+-        for valid, offset in record["candidates"]:
+-            if not valid:
+-                continue
++        valid, offset = record["candidates"][0]
++        if valid:
+             word = (record["word"] + offset) & MASK32
+             excluded = any(self.slot_entry[g] == record["entry"]
+-                           and abs(signed32(word - self.slot_freq[g])) <= 1 << 18
++                           and abs(signed32(word - self.slot_freq[g])) <= 3 * BIN
+                            for g in self.active)
+             if not excluded:
+                 chosen = word
+-                break
+         if chosen is None:
+             return None
+         free = [g for g in range(SLOTS) if g not in self.active]
+@@ -270,7 +268,7 @@ def scenario():
+     read(22, SLOT_FREQ + 4 * 3)
+     read(22, SLOT_ENTRY + 4 * 1)
+ 
+-    # Record 0 of entry 2: the exact 2-bin neighbour of slot 0 is excluded, slot 3 is inactive
++    # Record 0 of entry 2: the strongest is the exact 3-bin neighbour of slot 3, which is inactive
+     m0 = RECORD_SAMPLES - 1 + DUE_DELAY
+     install(m0 - 1, 4, 7, 0x0777_0000)             # waits for the hand-off in round m0
+     read(m0 + 3, EVENT)
+@@ -299,7 +297,7 @@ def scenario():
+     read(t2 + DUE_DELAY + 2, EVENT)
+     write(t2 + DUE_DELAY + 2, EVENT, 0x1F)
+ 
+-    # Record 3 of entry 2 has every candidate excluded, so nothing happens
++    # Record 3 of entry 2: the strongest is the exact 3-bin neighbour of slot 0, so nothing happens
+     t3 = t2 + RECORD_SAMPLES
+     read(t3 + DUE_DELAY + 2, EVENT)
+     read(t3 + DUE_DELAY + 2, ACTIVE)
+@@ -318,15 +316,15 @@ def scenario():
+ 
+ def candidate_sets(words):
+     harm2, harm5, _ = words
+-    near = 1 << 18
++    near = 3 * BIN
+     return [
+         # record 0, entry 2
+-        [(1, 5 * BIN + near), (1, 40 * BIN - near), (1, 41 * BIN), (0, 0)],
+-        # record 1, entry 5: the first is within 2 bins of slot 1 across the wrap
+-        [(1, (0xFFFF_F000 - harm5) & MASK32), (1, (0x0004_2001 - harm5) & MASK32), (0, 0), (0, 0)],
++        [(1, 40 * BIN - near), (1, 5 * BIN + near), (1, 41 * BIN), (0, 0)],
++        # record 1, entry 5: the first is one LSB beyond 3 bins of slot 1, across the wrap
++        [(1, (0xFFFA_1FFF - harm5) & MASK32), (1, (0xFFFF_F000 - harm5) & MASK32), (0, 0), (0, 0)],
+         # record 2, entry 9 (stale)
+         [(1, 3 * BIN), (0, 0), (0, 0), (0, 0)],
+-        # record 3, entry 2: within 2 bins of slots 0 and 2
++        # record 3, entry 2: within 3 bins of slots 0 and 2
+         [(1, 5 * BIN - near), (1, 40 * BIN - near + 1 - 3), (0, 0), (1, 5 * BIN)],
+         # spare for a record that is abandoned
+         [(0, 0), (0, 0), (0, 0), (0, 0)],
 diff --git a/tests/unit/lane/lane_check.py b/tests/unit/lane/lane_check.py
-index 22d17ae..967705b 100755
+index 22d17ae..7ab5d1e 100755
 --- a/tests/unit/lane/lane_check.py
 +++ b/tests/unit/lane/lane_check.py
 @@ -8,6 +8,7 @@ import sys
@@ -143,7 +206,7 @@ index 22d17ae..967705b 100755
 +GEAR_ROUNDS = 17000
 +GEAR_SEED = 20262
 +GEAR_REINSTALLS = {5100: 3, 12290: 5}
-+GEAR_SEGMENTS = [(2, 2, 2), (1, 15, 15), (3, 0, 9), (0, 4, 4), (4, 2, 2), (6, 1, 15), (15, 3, 3), (15, 15, 0),
++GEAR_SEGMENTS = [(2, 2, 2), (3, 0, 9), (0, 4, 4), (4, 2, 2), (6, 1, 15), (15, 3, 3), (1, 15, 15), (15, 15, 0),
 +                 (8, 2, 2)]
  
  
@@ -187,18 +250,23 @@ index 22d17ae..967705b 100755
          for s in range(8):
              if not self.active[s]:
                  continue
-@@ -126,29 +153,42 @@ class Lane:
+@@ -126,29 +153,47 @@ class Lane:
              if cfg["rel_time"] and m == weak_limit:
                  self.hit("weight at the weak level")
              if self.skip[s] == 0:
 +                locked = cfg["lock_time"] != 0 and self.lock_count[s] >= cfg["lock_time"]
-+                mu = min(cfg["mu"] + cfg["lock_mu"], 15) if locked else cfg["mu"]
-+                kp = min(cfg["kp"] + cfg["lock_kp"], 31) if locked else cfg["kp"]
++                steps = self.lock_count[s] - cfg["lock_time"] + 1 if locked else 0
++                mu_add = min(cfg["lock_mu"], steps)
++                kp_add = min(cfg["lock_kp"], steps)
++                mu = min(cfg["mu"] + mu_add, 15)
++                kp = min(cfg["kp"] + kp_add, 31)
 +                if locked:
 +                    self.hit("locked update")
-+                    if cfg["mu"] + cfg["lock_mu"] > 15:
++                    if 0 < mu_add < cfg["lock_mu"]:
++                        self.hit("lock mu stepping")
++                    if cfg["mu"] + mu_add > 15:
 +                        self.hit("lock mu at 15")
-+                    if cfg["kp"] + cfg["lock_kp"] > 31:
++                    if cfg["kp"] + kp_add > 31:
 +                        self.hit("lock kp at 31")
                  h_i, h_q = self.history[parity][s]
                  g_i = e_i * h_i + e_q * h_q
@@ -239,7 +307,7 @@ index 22d17ae..967705b 100755
                  self.wi[s], self.wq[s] = new_i, new_q
                  record["writes"].append((s, (word(new_i, new_q, 20) << 24) | (self.integ[s] & 0xFFFFFF)))
                  self.hit("update")
-@@ -166,6 +206,15 @@ class Lane:
+@@ -166,6 +211,15 @@ class Lane:
                  self.hit("weak trigger")
          record["sum"] = (sum_i, sum_q)
  
@@ -255,7 +323,7 @@ index 22d17ae..967705b 100755
          # install replaces the write-back of its slot
          if install is not None:
              s, f = install
-@@ -182,6 +231,9 @@ class Lane:
+@@ -182,6 +236,9 @@ class Lane:
              self.wi[s] = self.wq[s] = self.integ[s] = 0
              self.weak[s] = 0
              self.skip[s] = 2
@@ -265,7 +333,7 @@ index 22d17ae..967705b 100755
              self.hit("install")
          self.error[parity] = error
          return record
-@@ -209,6 +261,9 @@ def segment_config(rng, index, weak_segment, lane):
+@@ -209,6 +266,9 @@ def segment_config(rng, index, weak_segment, lane):
          "rel_level": rng.randrange(9),
          "rel_time": 0,
          "amplitude": rng.randrange(16),
@@ -275,7 +343,7 @@ index 22d17ae..967705b 100755
      }
      if not weak_segment:
          kind = NORMAL_SEGMENTS[index % len(NORMAL_SEGMENTS)]
-@@ -232,17 +287,18 @@ def segment_config(rng, index, weak_segment, lane):
+@@ -232,17 +292,18 @@ def segment_config(rng, index, weak_segment, lane):
      return cfg
  
  
@@ -301,7 +369,7 @@ index 22d17ae..967705b 100755
              return e
      return -32768 if need < 0 else 32767
  
-@@ -252,16 +308,53 @@ def pack(fields):
+@@ -252,16 +313,53 @@ def pack(fields):
                ("install_valid", 10, 1), ("install_slot", 11, 3), ("install_freq", 14, 32),
                ("err_valid", 46, 1), ("err_parity", 47, 1), ("err_data", 48, 32),
                ("mu", 80, 4), ("kp", 84, 5), ("ki", 89, 5), ("wmin", 94, 5),
@@ -358,7 +426,7 @@ index 22d17ae..967705b 100755
      starts = []
      rounds = []
      cfg = segment_config(rng, 0, False, lane)
-@@ -358,7 +451,7 @@ def generate(out):
+@@ -358,7 +456,7 @@ def generate(out):
          else:
              error = (sat(rng.randint(-amplitude, amplitude), 16), sat(rng.randint(-amplitude, amplitude), 16))
          if steered and n % 550 >= 215:
@@ -367,7 +435,7 @@ index 22d17ae..967705b 100755
  
          # a trial round finds weak triggers, so that an install can meet one
          due_before = dict(lane.weak_due)
-@@ -385,10 +478,15 @@ def generate(out):
+@@ -385,10 +483,15 @@ def generate(out):
          rounds.append({"n": n, "parity": parity, "start": start, "release": release, "install": install,
                         "error": error, "cfg": dict(cfg), "record": record})
  
@@ -385,7 +453,7 @@ index 22d17ae..967705b 100755
      cfg_cycle = {}
      for index, r in enumerate(rounds):
          if r["n"] in cfg_at or index == 0:
-@@ -422,11 +520,11 @@ def generate(out):
+@@ -422,11 +525,11 @@ def generate(out):
          frames.append(pack(fields))
  
      out.mkdir(parents=True, exist_ok=True)
@@ -399,18 +467,18 @@ index 22d17ae..967705b 100755
      print(f"generated {len(rounds)} rounds in {cycles} cycles")
  
  
-@@ -444,6 +542,10 @@ COVER_NEEDED = ["reset", "update", "skip", "install", "release", "weak trigger",
+@@ -444,6 +547,10 @@ COVER_NEEDED = ["reset", "update", "skip", "install", "release", "weak trigger",
                  "weight at the weak level", "below wmin", "dn saturated high",
                  "dn saturated low", "integrator saturated", "weight saturated"]
  COVER_NEEDED += [f"level {level}" for level in range(20)]
 +COVER_NEEDED += ["tick", "locked update", "dither carry"] + [f"gain {k}" for k in range(8)]
-+GEAR_COVER_NEEDED = ["update", "install", "tick", "locked update", "lock mu at 15", "lock kp at 31",
++GEAR_COVER_NEEDED = ["update", "install", "tick", "locked update", "lock mu stepping", "lock mu at 15", "lock kp at 31",
 +                     "lock count at 15", "install clears a lock count", "dither carry"]
 +GEAR_COVER_NEEDED += [f"gain {k}" for k in range(8)]
  
  
  CONTROLS = ["sum_valid", "active", "auto", "wen", "issue_valid"]
-@@ -538,7 +640,8 @@ def check(out):
+@@ -538,7 +645,8 @@ def check(out):
              fail(f"cycle {t}: state write at address {c['waddr']} with no write-back due")
  
      cover = expected["cover"]
@@ -420,7 +488,7 @@ index 22d17ae..967705b 100755
          if not cover.get(name):
              fail(f"case not reached: {name}")
      for spacing in (8, 9, 20):
-@@ -548,20 +651,20 @@ def check(out):
+@@ -548,20 +656,20 @@ def check(out):
      for text in errors[:20]:
          print(text)
      checked = len(rounds)

@@ -13,7 +13,7 @@ index cbfd507..f65065c 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index 05b1678..a6082f0 100644
+index 05b1678..a76600a 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -5,7 +5,7 @@ Top-level testbench
@@ -103,6 +103,67 @@ index 05b1678..a6082f0 100644
  
  Options
  -------
+@@ -272,6 +316,60 @@ target. In Verilator, ``+test=resets`` with
+ ``+verilator+rand+reset+2 +verilator+seed+N`` for N = 1 to 3 also passes
+ from ``8afaeeb``.
+ 
++Mutants
++-------
++
++The mutants check on release 1.0 left six survivors of its draw.
++``+test=candidates`` catches two of them. The other four change nothing
++that reaches a port, so no run can catch them.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Mutant
++     - Change
++     - Why it survives, or what catches it
++   * - 29
++     - ``sce_peak.sv`` line 219: a peak that beats only the fourth candidate
++       does not write its bin there
++     - ``+test=candidates``: the fourth candidate keeps a stale bin, and the
++       hand-off installs a word far from bin 25
++   * - 101
++     - ``sce_peak.sv`` line 55: the window is never taken at
++       ``record_done``
++     - ``+test=candidates``: the window keeps its power-up value, so the
++       tone at bin 90 is taken (window 255) or no tone is found (window 0)
++   * - 2
++     - ``sce_lane.sv`` line 588: in lane 0 a round of parity 0 no longer
++       clears slot 4's weak-release bit of that parity
++     - The bit has already released the slot when it would be cleared.
++       Left set, it only clears slot 4 again at later round starts, where
++       the slot is inactive. The slot becomes active only through an
++       install, and the install masks the bit while it is pending and
++       clears both of the slot's bits when it is applied, in its own round.
++   * - 11
++     - ``sce_clock_gate.sv`` line 9: the clock of harmonic entry 0's gate
++       inverted
++     - Entry 0 loads at the falling edge inside its write cycle instead of
++       the rising edge that ends it, from inputs that are steady until then,
++       so it holds the same value from that rising edge on. Only a reader at
++       that edge sees the difference: a record start or exclusion walk on
++       entry 0, whose record the same write makes stale, and an APB read,
++       whose sampling edge in ``clk`` the crossing sets and the ports do not
++       show.
++   * - 13
++     - ``sce_sram_bank.sv`` line 11: FFT bank 3's enable held at 1 at the
++       SRAM
++     - The bank also reads in every other cycle of the FFT's clock. Writes
++       still need the write enable, so the contents are unchanged, and an
++       operand takes a bank's registered read data one cycle after the
++       access, before the register holds a later read.
++   * - 106
++     - ``sce_fft.sv`` line 288: bank 2's enable register held at 1
++     - As for 13, on bank 2. The enable also keeps the FFT's clock gate open,
++       and the FFT's registers that load in every cycle are read only under
++       the flags of an access in flight, with which the gate is open anyway.
++
+ Not checked
+ -----------
+ 
 diff --git a/tb/hawkhurst_sce_tb.sv b/tb/hawkhurst_sce_tb.sv
 index e2b2aaf..addd5b3 100644
 --- a/tb/hawkhurst_sce_tb.sv

@@ -1,50 +1,38 @@
 diff --git a/design.json b/design.json
-index cbfd507..f65065c 100644
+index 61984d1..206f5ef 100644
 --- a/design.json
 +++ b/design.json
-@@ -48,7 +48,8 @@
-       "+test=release",
+@@ -49,7 +49,8 @@
        "+test=overrun",
        "+test=apb",
--      "+test=resets"
-+      "+test=resets",
+       "+test=resets",
+-      "+test=pull"
++      "+test=pull",
 +      "+test=candidates"
      ]
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index 05b1678..a76600a 100644
+index 5ea7f27..5bcfd1e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -5,7 +5,7 @@ Top-level testbench
  specification (``doc/plan.rst`` and ``doc/interface.rst``). It is written from
  those documents alone and never looks inside ``dut``. Each run is chosen by
  ``+test=NAME``. Eight runs replay the reference model's vectors from
--``tests/cases/NAME/`` and two are directed runs with no vectors. The design
-+``tests/cases/NAME/`` and three are directed runs with no vectors. The design
+-``tests/cases/NAME/`` and three are directed runs with no vectors. The design
++``tests/cases/NAME/`` and four are directed runs with no vectors. The design
  stands once, with its default ``LANES``, and the SRAM and clock-gate models
  come from ``tb/macros/`` and ``tb/cells/``.
  
-@@ -77,9 +77,10 @@ unknown kind fails the run.
- Directed runs
- -------------
- 
--Both drive random samples at 8 or 9 cycles, with an occasional gap of 10 to
--40, and no spur installed. With no slot active ``cln_data`` must equal
--``rx_data``, and the bench compares it wherever that holds.
-+They drive samples at 8 or 9 cycles, with an occasional gap of 10 to 40.
-+The samples are random, or in ``+test=candidates`` the sum of the run's
-+tones, rounded and saturated to 16 bits. With no slot active ``cln_data``
-+must equal ``rx_data``, and the bench compares it wherever that holds.
- 
- ``+test=apb``:
- 
-@@ -122,12 +123,48 @@ Both drive random samples at 8 or 9 cycles, with an occasional gap of 10 to
+@@ -122,6 +122,42 @@ occasional gap of 10 to 40, and no spur installed. With no slot active ``cln_dat
  * both resets together, the APB reset ending 15 ns after the main reset,
    and the main reset ending 50 ns after the APB reset
  
-+``+test=candidates`` runs one record of entry 6 (word ``0x3456_0000``)
-+with ``SEARCH.window`` 40, ``mu_shift`` 15 and five tones on bin centres:
++``+test=candidates`` drives the sum of five tones on bin centres, each
++sample rounded and saturated to 16 bits, at 8 or 9 cycles with the same
++occasional gaps. It runs one record of entry 6 (word ``0x3456_0000``) with
++``SEARCH.window`` 40 and ``mu_shift`` 15:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -77,22 +65,22 @@ index 05b1678..a76600a 100644
 +``SEARCH.window`` is set to 255 and ``THRESHOLD`` to 0, which the record
 +must not take: with them the tone at bin 90 would be the first candidate.
 +
- Runs
- ----
+ ``+test=pull`` shows the pull of an uncancelled neighbour on a tracking
+ slot, at the ports alone. A spur S at -30 dBFS (word ``0x1234_5678``) is
+ installed by software in slot 0, one bin above its frequency, at the reset
+@@ -141,7 +177,7 @@ Runs
  
  The runs are built by Verilator (``--binary --timing``) from the project's
  root, with the files of ``design.json``. Cycles and times below are from
--the RTL. All ten take about 15 s together.
-+the RTL. All eleven took 19.2 s together in the sign-off command's bench
-+check (its figure ``rtl_simulation_s``) while the machine carried other
-+work, against 13.4 s for the ten runs of release 1.0 in run r04.
+-the RTL. All eleven take about 16 s together.
++the RTL. All twelve take about 16 s together.
  
  .. list-table::
     :header-rows: 1
-@@ -199,6 +236,13 @@ the RTL. All ten take about 15 s together.
-      - DR-4, DR-6, DR-7, DR-8, R2-4
-      - 54,791
-      - 0.2 s
+@@ -219,6 +255,13 @@ the RTL. All eleven take about 16 s together.
+      - 
+      - 174,909
+      - 0.8 s
 +   * - ``+test=candidates``
 +     - ranking of four peaks, exclusion, window and threshold taken at the
 +       record's end
@@ -103,7 +91,7 @@ index 05b1678..a76600a 100644
  
  Options
  -------
-@@ -272,6 +316,60 @@ target. In Verilator, ``+test=resets`` with
+@@ -304,6 +347,60 @@ target. In Verilator, ``+test=resets`` with
  ``+verilator+rand+reset+2 +verilator+seed+N`` for N = 1 to 3 also passes
  from ``8afaeeb``.
  
@@ -165,10 +153,10 @@ index 05b1678..a76600a 100644
  -----------
  
 diff --git a/tb/hawkhurst_sce_tb.sv b/tb/hawkhurst_sce_tb.sv
-index e2b2aaf..addd5b3 100644
+index a5d9678..ff55c6d 100644
 --- a/tb/hawkhurst_sce_tb.sv
 +++ b/tb/hawkhurst_sce_tb.sv
-@@ -527,6 +527,7 @@ module hawkhurst_sce_tb;
+@@ -531,6 +531,7 @@ module hawkhurst_sce_tb;
    int          apb_transfer_count = 0;
    int          apb_error_count = 0;
    int          apb_cut_count = 0;
@@ -176,7 +164,7 @@ index e2b2aaf..addd5b3 100644
  
    // Outcome that the specification gives for a transfer whose setup phase
    // is sampled at setup_time: 0 normal, 1 error, 2 either.
-@@ -652,7 +653,7 @@ module hawkhurst_sce_tb;
+@@ -656,7 +657,7 @@ module hawkhurst_sce_tb;
          if (apb_last_read !== 32'h0) begin
            fail($sformatf("read of %03h with apb_pslverr returned %08h, expected 0", address, apb_last_read));
          end
@@ -185,7 +173,7 @@ index e2b2aaf..addd5b3 100644
                     !(either_value && ((apb_last_read ^ alternative) & check_mask) == 0)) begin
          fail($sformatf("read of %03h returned %08h, expected %08h (bits %08h)",
                         address, apb_last_read, expected, check_mask));
-@@ -709,6 +710,37 @@ module hawkhurst_sce_tb;
+@@ -713,6 +714,37 @@ module hawkhurst_sce_tb;
      end
    endtask
  
@@ -223,7 +211,7 @@ index e2b2aaf..addd5b3 100644
    task automatic check_all_registers();
      for (int address = 0; address < 12'h160; address += 4) begin
        if (is_mapped(12'(address))) begin
-@@ -736,6 +768,42 @@ module hawkhurst_sce_tb;
+@@ -740,6 +772,42 @@ module hawkhurst_sce_tb;
      wait_clk(24);
    endtask
  
@@ -266,7 +254,7 @@ index e2b2aaf..addd5b3 100644
    // DIRECTED TRAFFIC
    bit traffic_on = 1'b0;
    bit traffic_short_gap = 1'b0;        // next strobe under 8 cycles after the last, so it is rejected
-@@ -759,7 +827,7 @@ module hawkhurst_sce_tb;
+@@ -763,7 +831,7 @@ module hawkhurst_sce_tb;
          target = clk_edges + 2 + int'(random32() % 2);
        end
        strobe_edge_q.push_back(target);
@@ -275,8 +263,8 @@ index e2b2aaf..addd5b3 100644
        strobe_index_q.push_back(traffic_index);
        traffic_index++;
        last_strobe_edge = target;
-@@ -1454,6 +1522,79 @@ module hawkhurst_sce_tb;
-     finish_run("directed reset run");
+@@ -1597,6 +1665,79 @@ module hawkhurst_sce_tb;
+     finish_run($sformatf("spur pull run: %0d samples with the neighbour above, then below", pull_samples));
    endtask
  
 +  // CANDIDATES RUN
@@ -355,10 +343,10 @@ index e2b2aaf..addd5b3 100644
    // WATCHDOG
    task automatic watchdog();
      while ($realtime < deadline_ns) begin
-@@ -1502,6 +1643,7 @@ module hawkhurst_sce_tb;
-     case (test_name)
+@@ -1646,6 +1787,7 @@ module hawkhurst_sce_tb;
        "apb":    test_apb();
        "resets": test_resets();
+       "pull":   test_pull();
 +      "candidates": test_candidates();
        "workload", "spacing", "search", "two_entries", "rewrite", "tones", "release", "overrun": begin
          power_up(50.0);

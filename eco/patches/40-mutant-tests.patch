@@ -13,7 +13,7 @@ index 61984d1..206f5ef 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index 5ea7f27..5bcfd1e 100644
+index 237ab1d..e248c31 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -5,7 +5,7 @@ Top-level testbench
@@ -25,13 +25,13 @@ index 5ea7f27..5bcfd1e 100644
  stands once, with its default ``LANES``, and the SRAM and clock-gate models
  come from ``tb/macros/`` and ``tb/cells/``.
  
-@@ -122,6 +122,42 @@ occasional gap of 10 to 40, and no spur installed. With no slot active ``cln_dat
+@@ -122,6 +122,46 @@ occasional gap of 10 to 40, and no spur installed. With no slot active ``cln_dat
  * both resets together, the APB reset ending 15 ns after the main reset,
    and the main reset ending 50 ns after the APB reset
  
 +``+test=candidates`` drives the sum of five tones on bin centres, each
 +sample rounded and saturated to 16 bits, at 8 or 9 cycles with the same
-+occasional gaps. It runs one record of entry 6 (word ``0x3456_0000``) with
++occasional gaps. It runs two records of entry 6 (word ``0x3456_0000``) with
 +``SEARCH.window`` 40 and ``mu_shift`` 15:
 +
 +.. list-table::
@@ -39,67 +39,72 @@ index 5ea7f27..5bcfd1e 100644
 +
 +   * - Bin
 +     - Level
-+     - Slot before the record
++     - Slot before the first record
 +   * - -30
-+     - -18 dBFS
-+     - 2, entry 6
-+   * - -12
-+     - -21 dBFS
-+     - 3, entry 6
-+   * - 7
-+     - -24 dBFS
-+     - 4, entry 6
-+   * - 25
-+     - -27 dBFS
-+     - none
-+   * - 90
 +     - -12 dBFS
 +     - none
++   * - -12
++     - -18 dBFS
++     - 2, entry 6
++   * - 7
++     - -21 dBFS
++     - 3, entry 6
++   * - 25
++     - -24 dBFS
++     - none
++   * - 90
++     - -9 dBFS
++     - none
 +
-+At ``mu_shift`` 15 the three slots barely cancel their tones within the
-+record, so the search ranks the four tones in the window by power, each
-+found after a stronger one. The first three are excluded, and the hand-off
-+must install the fourth candidate, bin 25, in slot 0. The bench checks
-+``EVENT.handoff`` alone, ``ACTIVE``, ``SLOT_ENTRY[0]`` and ``SLOT_FREQ[0]``
-+within a quarter bin of bin 25. Once ``STATUS`` shows the record complete,
-+``SEARCH.window`` is set to 255 and ``THRESHOLD`` to 0, which the record
-+must not take: with them the tone at bin 90 would be the first candidate.
++At ``mu_shift`` 15 the slots barely cancel their tones within a record, so
++the search ranks the four tones in the window by power, each found after a
++stronger one. The first record must hand off its strongest candidate, bin
++-30, to slot 0. The bench checks ``EVENT.handoff`` alone, ``ACTIVE``,
++``SLOT_ENTRY[0]`` and ``SLOT_FREQ[0]`` within a quarter bin of bin -30.
++Once ``STATUS`` shows the first record complete, ``SEARCH.window`` is set
++to 255 and ``THRESHOLD`` to 0, which that record must not take: with them
++the tone at bin 90 would be the strongest candidate. Both are restored
++before the second record completes. In the second record slot 0 excludes
++the strongest candidate, so nothing may be handed off, although bin 25 is
++a candidate that no slot excludes. ``EVENT`` must stay clear and
++``ACTIVE`` unchanged after its due round.
 +
  ``+test=pull`` shows the pull of an uncancelled neighbour on a tracking
  slot, at the ports alone. A spur S at -30 dBFS (word ``0x1234_5678``) is
  installed by software in slot 0, one bin above its frequency, at the reset
-@@ -141,7 +177,7 @@ Runs
+@@ -141,7 +181,7 @@ Runs
  
  The runs are built by Verilator (``--binary --timing``) from the project's
  root, with the files of ``design.json``. Cycles and times below are from
--the RTL. All eleven take about 16 s together.
-+the RTL. All twelve take about 16 s together.
+-the RTL. All eleven take about 23 s together.
++the RTL. All twelve take about 23 s together.
  
  .. list-table::
     :header-rows: 1
-@@ -219,6 +255,13 @@ the RTL. All eleven take about 16 s together.
+@@ -219,6 +259,13 @@ the RTL. All eleven take about 23 s together.
       - 
-      - 174,909
-      - 0.8 s
+      - 627,475
+      - 3.1 s
 +   * - ``+test=candidates``
-+     - ranking of four peaks, exclusion, window and threshold taken at the
-+       record's end
++     - ranking of four peaks, hand-off of the strongest candidate only,
++       window and threshold taken at the record's end
 +     - plan, peak search and hand-off
 +     - 
-+     - 316,109
-+     - 1.6 s
++     - 632,407
++     - 2.8 s
  
  Options
  -------
-@@ -304,6 +347,60 @@ target. In Verilator, ``+test=resets`` with
+@@ -304,6 +351,67 @@ target. In Verilator, ``+test=resets`` with
  ``+verilator+rand+reset+2 +verilator+seed+N`` for N = 1 to 3 also passes
  from ``8afaeeb``.
  
 +Mutants
 +-------
 +
-+The mutants check on release 1.0 left six survivors of its draw.
-+``+test=candidates`` catches two of them. The other four change nothing
++The mutants check on release 1.0 left six survivors of its draw. The lines
++below are release 1.0's (line 588 of ``sce_lane.sv`` is line 695 with
++ECO 1). ``+test=candidates`` catches 101. The other five change nothing
 +that reaches a port, so no run can catch them.
 +
 +.. list-table::
@@ -108,16 +113,22 @@ index 5ea7f27..5bcfd1e 100644
 +   * - Mutant
 +     - Change
 +     - Why it survives, or what catches it
-+   * - 29
-+     - ``sce_peak.sv`` line 219: a peak that beats only the fourth candidate
-+       does not write its bin there
-+     - ``+test=candidates``: the fourth candidate keeps a stale bin, and the
-+       hand-off installs a word far from bin 25
 +   * - 101
 +     - ``sce_peak.sv`` line 55: the window is never taken at
 +       ``record_done``
 +     - ``+test=candidates``: the window keeps its power-up value, so the
-+       tone at bin 90 is taken (window 255) or no tone is found (window 0)
++       first record hands off the tone at bin 90 (window 255) or hands off
++       nothing (window 0)
++   * - 29
++     - ``sce_peak.sv`` line 219: a peak that beats only the fourth
++       candidate does not write its bin there
++     - Only the fourth candidate's bin goes stale, and no other candidate
++       takes a bin from the fourth. Since ECO 1 the hand-off takes only
++       the strongest candidate, so the stale bin changes no more than the
++       bank addresses read to interpolate the fourth candidate, its
++       offset and its exclusion bits, and none of these reaches a port.
++       From a random start the divider's assertions in ``sce_peak.sv``
++       fail on it, but the mutants check simulates without assertions.
 +   * - 2
 +     - ``sce_lane.sv`` line 588: in lane 0 a round of parity 0 no longer
 +       clears slot 4's weak-release bit of that parity
@@ -153,10 +164,10 @@ index 5ea7f27..5bcfd1e 100644
  -----------
  
 diff --git a/tb/hawkhurst_sce_tb.sv b/tb/hawkhurst_sce_tb.sv
-index a5d9678..ff55c6d 100644
+index db1dcf4..1b36915 100644
 --- a/tb/hawkhurst_sce_tb.sv
 +++ b/tb/hawkhurst_sce_tb.sv
-@@ -531,6 +531,7 @@ module hawkhurst_sce_tb;
+@@ -534,6 +534,7 @@ module hawkhurst_sce_tb;
    int          apb_transfer_count = 0;
    int          apb_error_count = 0;
    int          apb_cut_count = 0;
@@ -164,7 +175,7 @@ index a5d9678..ff55c6d 100644
  
    // Outcome that the specification gives for a transfer whose setup phase
    // is sampled at setup_time: 0 normal, 1 error, 2 either.
-@@ -656,7 +657,7 @@ module hawkhurst_sce_tb;
+@@ -659,7 +660,7 @@ module hawkhurst_sce_tb;
          if (apb_last_read !== 32'h0) begin
            fail($sformatf("read of %03h with apb_pslverr returned %08h, expected 0", address, apb_last_read));
          end
@@ -173,7 +184,7 @@ index a5d9678..ff55c6d 100644
                     !(either_value && ((apb_last_read ^ alternative) & check_mask) == 0)) begin
          fail($sformatf("read of %03h returned %08h, expected %08h (bits %08h)",
                         address, apb_last_read, expected, check_mask));
-@@ -713,6 +714,37 @@ module hawkhurst_sce_tb;
+@@ -716,6 +717,37 @@ module hawkhurst_sce_tb;
      end
    endtask
  
@@ -211,7 +222,7 @@ index a5d9678..ff55c6d 100644
    task automatic check_all_registers();
      for (int address = 0; address < 12'h160; address += 4) begin
        if (is_mapped(12'(address))) begin
-@@ -740,6 +772,42 @@ module hawkhurst_sce_tb;
+@@ -743,6 +775,42 @@ module hawkhurst_sce_tb;
      wait_clk(24);
    endtask
  
@@ -254,7 +265,7 @@ index a5d9678..ff55c6d 100644
    // DIRECTED TRAFFIC
    bit traffic_on = 1'b0;
    bit traffic_short_gap = 1'b0;        // next strobe under 8 cycles after the last, so it is rejected
-@@ -763,7 +831,7 @@ module hawkhurst_sce_tb;
+@@ -766,7 +834,7 @@ module hawkhurst_sce_tb;
          target = clk_edges + 2 + int'(random32() % 2);
        end
        strobe_edge_q.push_back(target);
@@ -263,15 +274,16 @@ index a5d9678..ff55c6d 100644
        strobe_index_q.push_back(traffic_index);
        traffic_index++;
        last_strobe_edge = target;
-@@ -1597,6 +1665,79 @@ module hawkhurst_sce_tb;
+@@ -1600,6 +1668,89 @@ module hawkhurst_sce_tb;
      finish_run($sformatf("spur pull run: %0d samples with the neighbour above, then below", pull_samples));
    endtask
  
 +  // CANDIDATES RUN
 +  // Four tones lie in the search window of the entry, each weaker than the
-+  // one before in scan order, and a stronger fifth lies outside it. Slots
-+  // installed for the first three exclude them, so the hand-off must take
-+  // the fourth, which the ranking placed last.
++  // one before in scan order, and a stronger fifth lies outside it. The
++  // first record hands off the strongest, which no slot tracks. In the second
++  // the new slot excludes it, so nothing is handed off, although the weakest
++  // tone is a candidate that no slot excludes.
 +  task automatic test_candidates();
 +    int          entry;
 +    logic [31:0] entry_word;
@@ -283,13 +295,13 @@ index a5d9678..ff55c6d 100644
 +    entry      = 6;
 +    entry_word = 32'h3456_0000;
 +    offsets    = '{-30, -12, 7, 25, 90};
-+    levels     = '{-18.0, -21.0, -24.0, -27.0, -12.0};
++    levels     = '{-12.0, -18.0, -21.0, -24.0, -9.0};
 +    foreach (offsets[k]) begin
 +      tone_word.push_back(entry_word + 32'(offsets[k] * (1 << 17)));
 +      tone_amplitude.push_back(32767.0 * 10.0 ** (levels[k] / 20.0));
 +      tone_phase.push_back(0.7 * real'(k));
 +    end
-+    deadline_ns = 500000.0;
++    deadline_ns = 900000.0;
 +
 +    power_up(50.0);
 +    traffic_on = 1'b1;
@@ -302,38 +314,47 @@ index a5d9678..ff55c6d 100644
 +    apb_write(ADDR_HARM + 12'(4 * entry), entry_word);
 +    apb_write(ADDR_HARM_ENABLE, 32'h1 << entry);
 +    passthrough = 1'b0;
-+    for (int k = 0; k < 3; k++) begin
++    for (int k = 1; k < 3; k++) begin
 +      apb_write(ADDR_INSTALL_FREQ, tone_word[k]);
-+      apb_write(ADDR_INSTALL, 32'(entry << 8 | (k + 2)));
++      apb_write(ADDR_INSTALL, 32'(entry << 8 | (k + 1)));
 +      wait_rounds(3);
 +    end
-+    apb_read_expect(ADDR_ACTIVE, 32'h1C, 32'hFFFF_FFFF, "ACTIVE after three installs");
++    apb_read_expect(ADDR_ACTIVE, 32'h0C, 32'hFFFF_FFFF, "ACTIVE after two installs");
 +    apb_write(ADDR_CTRL, 32'h1);
 +
-+    // RECORD
++    // FIRST RECORD
 +    // A window and threshold written after the record completes must not
 +    // change its search: with these the tone outside the window would win.
-+    wait_register(ADDR_STATUS, 32'h4, 400.0, "record complete");
++    wait_register(ADDR_STATUS, 32'h4, 400.0, "first record complete");
 +    apb_write(ADDR_SEARCH, 32'h0008_00FF);
 +    apb_write(ADDR_THRESHOLD, 32'h0);
 +
-+    // HAND-OFF
 +    wait_register(ADDR_EVENT, 32'h1, 60.0, "hand-off");
 +    wait_rounds(3);
 +    apb_read_expect(ADDR_EVENT, 32'h1, 32'hFFFF_FFFF, "EVENT after the hand-off");
-+    apb_read_expect(ADDR_ACTIVE, 32'h1D, 32'hFFFF_FFFF, "ACTIVE after the hand-off");
++    apb_read_expect(ADDR_ACTIVE, 32'h0D, 32'hFFFF_FFFF, "ACTIVE after the hand-off");
 +    apb_read_unchecked(ADDR_SLOT_ENTRY);
 +    if (apb_last_read !== 32'(entry)) begin
 +      fail($sformatf("SLOT_ENTRY[0] after the hand-off %08h, expected %08h", apb_last_read, entry));
 +    end
 +    apb_read_unchecked(ADDR_SLOT_FREQ);
-+    expected = tone_word[3];
++    expected = tone_word[0];
 +    error    = int'(signed'(apb_last_read - expected));
 +    if (error > (1 << 15) || error < -(1 << 15)) begin
-+      fail($sformatf("SLOT_FREQ[0] after the hand-off %08h, expected the fourth tone's %08h within a quarter bin",
++      fail($sformatf("SLOT_FREQ[0] after the hand-off %08h, expected the strongest tone's %08h within a quarter bin",
 +                     apb_last_read, expected));
 +    end
 +    apb_write(ADDR_EVENT, 32'h1);
++
++    // SECOND RECORD
++    // Restored before the record completes, so the tone outside the window stays out.
++    apb_write(ADDR_SEARCH, 32'h0008_0028);
++    apb_write(ADDR_THRESHOLD, 32'h0000_1000);
++    wait_register(ADDR_STATUS, 32'h4, 400.0, "second record complete");
++    wait_rounds(2048 + 8);
++    apb_read_expect(ADDR_STATUS, 32'h0, 32'h4, "STATUS after the second record's due round");
++    apb_read_expect(ADDR_EVENT, 32'h0, 32'hFFFF_FFFF, "EVENT after the second record");
++    apb_read_expect(ADDR_ACTIVE, 32'h0D, 32'hFFFF_FFFF, "ACTIVE after the second record");
 +    apb_write(ADDR_CTRL, 32'h0);
 +    wait_rounds(4);
 +
@@ -343,7 +364,7 @@ index a5d9678..ff55c6d 100644
    // WATCHDOG
    task automatic watchdog();
      while ($realtime < deadline_ns) begin
-@@ -1646,6 +1787,7 @@ module hawkhurst_sce_tb;
+@@ -1649,6 +1800,7 @@ module hawkhurst_sce_tb;
        "apb":    test_apb();
        "resets": test_resets();
        "pull":   test_pull();

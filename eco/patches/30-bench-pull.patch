@@ -209,7 +209,7 @@
 +between the two spurs, so the neighbour drops out of each projection. Every
 +window that starts at or after ``+pull_from`` must suppress S by
 +``+pull_min_db``. ``ACTIVE`` and ``SLOT_FREQ`` are read after each part.
-+Windows are judged once the gears have narrowed (from sample 7,200 on). Release
++The gears narrow from about sample 7,200, and windows are judged from 22,528. Release
 +1.0's slot is pulled by 7 bins and stays near 21 dB (``runs/tracking_release_1_0.rst``).
 +
  Runs

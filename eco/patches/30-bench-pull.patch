@@ -36,7 +36,7 @@
 +
 +  int  pull_samples  = 36864;          // per part
 +  int  pull_from     = 22528;          // first judged sample of each part
-+  real pull_min_db   = 27.0;
++  real pull_min_db   = 30.0;
 +  int  pull_near     = 0;              // neighbour offset of the part, in bins
 +  logic [31:0] pull_loop;              // LOOP written before the run, if given
 +  real pull_x_i, pull_x_q, pull_y_i, pull_y_q;
@@ -246,7 +246,7 @@
 +     - 22528
 +     - first sample of the judged windows in each part
 +   * - ``+pull_min_db=D``
-+     - 27.0
++     - 30.0
 +     - suppression of S that every judged window must reach
 +   * - ``+pull_loop=HEX``
 +     - 

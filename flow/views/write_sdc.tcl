@@ -97,14 +97,16 @@ foreach command $recorded {
 
 # at_mean_arrival comes from the sign-off installation's sdc.tcl. Here it
 # names the clock and marks the delay, which gets its number below. A file
-# outside the project (that sdc.tcl) is not read.
+# outside the project (that sdc.tcl) is not read. Links are not followed in
+# this test, because build/ may be a link out of the project and the ECO's
+# constraints lie in its copy there.
 $sdc eval {
   proc at_mean_arrival {clock} {
     return [list -clock $clock -reference_pin @arrival:$clock]
   }
   rename source views_real_source
   proc source {file} {
-    if {[string first [pwd]/ [file normalize $file]] != 0} {
+    if {![string match [pwd]/* [file join [pwd] $file]]} {
       return
     }
     uplevel #0 [list views_real_source $file]
@@ -314,7 +316,7 @@ set sections {
   LIMITS {set_max_transition set_max_capacitance set_max_fanout}
 }
 
-set names [lmap file $sources { string map [list $root/ {}] [file normalize $file] }]
+set names [lmap file $sources { string map [list $root/ {}] [file join $root $file] }]
 set lines [list "# Written by make views (flow/views/write_sdc.tcl) from [join $names { and }];\
   the $mode mode, times in ps and capacitances in fF."]
 

@@ -31,8 +31,9 @@ LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef)
 
-FLOW_SDC  := constraints/hawkhurst_sce.sdc
-MODE_SDC  := constraints/func.sdc constraints/shift.sdc
+CONSTRAINTS := constraints
+FLOW_SDC    := $(CONSTRAINTS)/hawkhurst_sce.sdc
+MODE_SDC    := $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc
 
 include tools/tools.mk
 
@@ -70,7 +71,7 @@ after = $(if $(filter 1,$(AS_BUILT)),,$(1))
 SIGNOFF_FLAGS ?=
 
 .PHONY: bench-full
-.PHONY: all synth netlist-def floorplan place global-place cts route eco final views signoff \
+.PHONY: all synth netlist-def floorplan place global-place cts route eco final views layout-views signoff \
 	equivalence equivalence-placed placed-check floorplan-check placed-script bench early ci clean
 
 all: final
@@ -189,15 +190,19 @@ placed-check: global-place
 	if [ $$status != 0 ]; then echo "placed-check: FAILED ($(BUILD)/placed/check.log)"; exit 1; fi
 	@echo "placed-check: passed"
 
-FLOORPLAN_CHECK := flow/check_floorplan.tcl
-PLACED_DB       := $(FLOW_RESULTS)/3_3_place_gp.odb
+# The check reads the netlist beside the database unless FLOORPLAN_NETLIST
+# names another.
+FLOORPLAN_CHECK   := flow/check_floorplan.tcl
+PLACED_DB         := $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOORPLAN_NETLIST :=
+FLOORPLAN_LOG     := $(BUILD)/placed/floorplan_check.log
 
 floorplan-check: $(call after,global-place)
-	@mkdir -p $(BUILD)/placed
+	@mkdir -p $(dir $(FLOORPLAN_LOG))
 	@test -f $(FLOORPLAN_CHECK) || { echo "floorplan-check: FAILED, $(FLOORPLAN_CHECK) is missing"; exit 1; }
-	@PLACED_DB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk \
-		$(call layout_script,$(FLOORPLAN_CHECK),$(BUILD)/placed/floorplan_check.log) \
-		|| { tail -40 $(BUILD)/placed/floorplan_check.log; echo "floorplan-check: FAILED ($(BUILD)/placed/floorplan_check.log)"; exit 1; }
+	@PLACED_DB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk $(if $(FLOORPLAN_NETLIST),NETLIST=$(FLOORPLAN_NETLIST)) \
+		$(call layout_script,$(FLOORPLAN_CHECK),$(FLOORPLAN_LOG)) \
+		|| { tail -40 $(FLOORPLAN_LOG); echo "floorplan-check: FAILED ($(FLOORPLAN_LOG))"; exit 1; }
 	@echo "floorplan-check: passed"
 
 # A layout script run on the placed database as it stands, such as a fault
@@ -215,7 +220,10 @@ equivalence-placed: global-place synth
 
 # VIEWS
 # The hand-off views of the final layout, in one folder. The intermediate
-# files of their sessions stay in views_work.
+# files of their sessions stay in views_work. VIEWS_LAYOUT names the layout's
+# files without their extension, so that another layout's views are written by
+# the same recipe (eco/signoff.mk).
+VIEWS_LAYOUT  := $(FLOW_RESULTS)/6_final
 VIEWS         := $(BUILD)/views
 VIEWS_WORK    := $(BUILD)/views_work
 VIEWS_SPEF    := $(VIEWS)/$(TOP).spef
@@ -235,7 +243,7 @@ VIEW_SCRIPTS    := flow/views/extract.tcl flow/views/clock_arrival.tcl flow/view
 VIEW_FILES      := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _pins.cfg $(VIEW_MODES:%=_%.sdc) \
 	$(foreach entry,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(entry))).lib))
 
-view_spef = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(SLOW_LIBERTY)' VIEWS_DEF=$(FLOW_RESULTS)/6_final.def \
+view_spef = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(SLOW_LIBERTY)' VIEWS_DEF=$(VIEWS_LAYOUT).def \
 	VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_OUT=$(VIEWS_SPEF) \
 	$(EXTRACTOR) -no_splash -no_init -threads $(THREADS) -exit flow/views/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
 	&& test -s $(VIEWS_SPEF) || { tail -5 $(VIEWS_WORK)/extract.log; false; }
@@ -244,9 +252,9 @@ view_spef = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(SLOW_LIBERTY)' VIEWS_DEF=$
 # constraints without port drivers, so that the driver is not counted twice
 # when the instance is timed in the modem. The models and the abstract lose
 # the first line that the writer puts in and take one that names make views.
-view_models = cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb && \
+view_models = mkdir -p $(FLOW_RESULTS) && cp $(VIEWS_LAYOUT).odb $(FLOW_RESULTS)/7_views.odb && \
 	cp $(VIEWS_SPEF) $(FLOW_RESULTS)/7_views.spef && \
-	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_views.sdc && \
+	grep -v '^set_driving_cell' $(VIEWS_LAYOUT).sdc > $(FLOW_RESULTS)/7_views.sdc && \
 	for entry in $(VIEW_CORNERS); do \
 		flow_corner=$${entry%%:*}; corner=$$(echo $$entry | cut -d: -f2); name=$${entry\#\#*:}; \
 		$(call flow,do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=$$flow_corner \
@@ -265,7 +273,7 @@ view_models = cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb && \
 # output budgets stood 1.86 ps off sign-off's (run r03).
 ARRIVAL_TIMER := openroad
 view_arrival = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(call corner_liberty,$(1))' \
-	VIEWS_DEF=$(FLOW_RESULTS)/6_final.def VIEWS_SDC=$(VIEWS_WORK)/$(2)_bare.sdc VIEWS_SPEF=$(VIEWS_SPEF) \
+	VIEWS_DEF=$(VIEWS_LAYOUT).def VIEWS_SDC=$(VIEWS_WORK)/$(2)_bare.sdc VIEWS_SPEF=$(VIEWS_SPEF) \
 	VIEWS_OUT=$(VIEWS_WORK)/$(2)_$(1).arrival \
 	$(ARRIVAL_TIMER) -no_splash -no_init -threads $(THREADS) -exit flow/views/clock_arrival.tcl \
 		> $(VIEWS_WORK)/$(2)_$(1).log 2>&1 \
@@ -278,21 +286,28 @@ view_arrival = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(call corner_liberty,$(1
 # not change, so they are read once with the func constraints. In shift the
 # clock gates' test enable is held at 1, and OpenROAD's timer then passes no
 # edge to 3,412 registers, which sign-off's mean still counts (run r03).
-view_sdc = tclsh flow/views/write_sdc.tcl $(VIEWS_WORK)/func_bare.sdc func constraints/func.sdc $(FLOW_SDC) && \
+view_sdc = tclsh flow/views/write_sdc.tcl $(VIEWS_WORK)/func_bare.sdc func $(CONSTRAINTS)/func.sdc $(FLOW_SDC) && \
 	$(call view_arrival,SS,func) && $(call view_arrival,FF,func) && \
 	for mode in $(VIEW_MODES); do \
-		tclsh flow/views/write_sdc.tcl $(VIEWS)/$(TOP)_$$mode.sdc $$mode constraints/$$mode.sdc $(FLOW_SDC) \
+		tclsh flow/views/write_sdc.tcl $(VIEWS)/$(TOP)_$$mode.sdc $$mode $(CONSTRAINTS)/$$mode.sdc $(FLOW_SDC) \
 			-arrivals $(VIEWS_WORK)/func_SS.arrival $(VIEWS_WORK)/func_FF.arrival || exit 1; \
 	done
 
-views: final
-	$(call stage,views,$(addprefix $(FLOW_RESULTS)/6_final.,odb def v gds sdc) $(FLOW_SDC) $(MODE_SDC) \
-		$(VIEW_SCRIPTS) flow/pins.cfg Makefile,$(THREADS) $(MAKEOVERRIDES) $(VIEW_CORNERS) $(VIEW_MODES),\
-		rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) && \
-		$(view_spef) && $(view_models) && $(view_sdc) && \
-		cp $(FLOW_RESULTS)/6_final.v $(VIEWS_NETLIST) && cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds && \
-		cp flow/pins.cfg $(VIEWS)/$(TOP)_pins.cfg && \
-		for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done)
+VIEW_INPUTS   = $(addprefix $(VIEWS_LAYOUT).,odb def v gds sdc) $(FLOW_SDC) $(MODE_SDC) \
+	$(VIEW_SCRIPTS) flow/pins.cfg Makefile
+VIEW_SETTINGS = $(THREADS) $(MAKEOVERRIDES) $(VIEW_CORNERS) $(VIEW_MODES)
+
+write_views = rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) && \
+	$(view_spef) && $(view_models) && $(view_sdc) && \
+	cp $(VIEWS_LAYOUT).v $(VIEWS_NETLIST) && cp $(VIEWS_LAYOUT).gds $(VIEWS)/$(TOP).gds && \
+	cp flow/pins.cfg $(VIEWS)/$(TOP)_pins.cfg && \
+	for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+
+# layout-views writes the views of the flow's own layout.
+views: layout-views
+
+layout-views: final
+	$(call stage,views,$(VIEW_INPUTS),$(VIEW_SETTINGS),$(write_views))
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -310,7 +325,7 @@ early: global-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS) \
 		|| { echo "early: FAILED ($(SIGNOFF_OUT)/early)"; exit 1; }
 
-signoff: views
+signoff: layout-views
 	@status=0; start=$$(date +%s); \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
@@ -377,7 +392,7 @@ clock-sinks:
 	@$(call require,$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.spef,clock sinks)
 	@status=0; \
 	CHECK_LEF='$(LEF_FILES)' CHECK_LIBERTY='$(SLOW_LIBERTY)' CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def \
-	CHECK_SPEF=$(LAYOUT_RESULTS)/6_final.spef CHECK_SDC='constraints/func.sdc $(FLOW_SDC)' \
+	CHECK_SPEF=$(LAYOUT_RESULTS)/6_final.spef CHECK_SDC='$(CONSTRAINTS)/func.sdc $(FLOW_SDC)' \
 	CHECK_CLOCK=clk CHECK_SINKS=$(REPORTS)/clock_sinks.tsv \
 		$(call layout_script,checks/clock_sinks.tcl,$(REPORTS)/clock_sinks.log) || status=$$?; \
 	[ $$status = 0 ] || tail -2 $(REPORTS)/clock_sinks.log; \

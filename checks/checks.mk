@@ -59,14 +59,14 @@ clock-tree: $(call after,final)
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
 	CHECK_LEF='$(LEF_FILES)' CHECK_LIBERTY='$(SLOW_LIBERTY)' CHECK_TOP=$(TOP) \
-	CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC='constraints/func.sdc $(FLOW_SDC)' \
+	CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC='$(CONSTRAINTS)/func.sdc $(FLOW_SDC)' \
 	CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
 		$(call layout_script,checks/clock_tree.tcl,$(CHECKS_OUT)/clock_tree.log) || status=$$?; \
 	$(call check_result,clock tree,$(CHECKS_OUT)/clock_tree.log,$$status)
 	@for corner in TT FF; do \
 		status=0; \
 		CHECK_LEF='$(LEF_FILES)' CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${corner}_/g")" CHECK_TOP=$(TOP) \
-		CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC='constraints/func.sdc $(FLOW_SDC)' \
+		CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC='$(CONSTRAINTS)/func.sdc $(FLOW_SDC)' \
 		CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
 			$(call layout_script,checks/clock_tree.tcl,$(CHECKS_OUT)/clock_tree_$$corner.log) || status=$$?; \
 		printf '%s: ' $$corner; \
@@ -80,7 +80,7 @@ vt-share: $(call after,final)
 # BROADCAST PINS AND SEAM
 # West and east broadcast pins in the final layout and in the abstract, and
 # the M6 and M8 straps at both edges.
-broadcast-pins: $(call after,views)
+broadcast-pins: $(call after,layout-views)
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
 	CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) CHECK_DEF=$(FINAL_DEF) CHECK_ABSTRACT=$(ABSTRACT) \
@@ -108,7 +108,7 @@ abutted-timing: $(call after,final)
 # corner, port by port, both with the views' SPEF. The reset ports are
 # asynchronous and bounded by a maximum delay, which a timing model cannot
 # hold, so they are listed apart.
-liberty-agreement: $(call after,views)
+liberty-agreement: $(call after,layout-views)
 	@status=0; \
 	for entry in $(VIEW_CORNERS); do \
 		corner=$$(echo $$entry | cut -d: -f2); name=$${entry##*:}; \
@@ -136,7 +136,7 @@ liberty-agreement: $(call after,views)
 VIEWS_REPORT   ?= $(SIGNOFF_OUT)/full/report.json
 VIEWS_LIMIT_PS := 1
 
-views-check: $(call after,views)
+views-check: $(call after,layout-views)
 	@mkdir -p $(CHECKS_OUT)/views
 	@for mode in $(VIEW_MODES); do \
 		for corner in SS FF; do \

@@ -556,14 +556,20 @@ set status [catch {
   } elseif {$limit_layer ne $top_layer} {
     lappend problems "MAX_ROUTING_LAYER is $top_layer, the limits' top layer $limit_layer"
   }
+  # A placed database has no wires. In a routed one, such as the ECO's, each
+  # wire is walked for the layers of its segments and vias.
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-          lappend problems "[$net getName] is routed on [[$shape getTechLayer] getName]"
-          break
-        }
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        lappend problems "[$net getName] is routed on [$layer getName]"
+        break
       }
     }
   }

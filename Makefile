@@ -303,7 +303,8 @@ write_views = rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) &
 	cp flow/pins.cfg $(VIEWS)/$(TOP)_pins.cfg && \
 	for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
 
-# layout-views writes the views of the flow's own layout.
+# make views writes the ECO's views too (eco/signoff.mk); layout-views
+# writes those of the flow's own layout.
 views: layout-views
 
 layout-views: final
@@ -325,12 +326,15 @@ early: global-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS) \
 		|| { echo "early: FAILED ($(SIGNOFF_OUT)/early)"; exit 1; }
 
+# The ECO is built and signed off after the release, and whether or not the
+# release passed, so that one run reports both.
 signoff: layout-views
 	@status=0; start=$$(date +%s); \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
 	$(MAKE) --no-print-directory checks || status=1; \
 	echo "signoff: project checks done in $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # UNIT TESTS
@@ -363,6 +367,9 @@ clean:
 
 # PROJECT CHECKS
 include checks/checks.mk
+
+# ECO SIGN-OFF
+include eco/signoff.mk
 
 # PICTURES AND LAYOUT REPORTS
 # These read the build named by LAYOUT_BUILD (this checkout's own by default)

@@ -1,0 +1,200 @@
+include = ["signoff/hawkhurst_sce.limits.toml", "signoff/faults_eco1.toml"]
+name = "hawkhurst_sce-$variant"
+
+# The sign-off command reads every path from the project's root. The ECO's
+# sources are the patched copy in build/eco/src, and eco/design_json.py
+# writes its design description with each path into that copy, and each bench
+# run pointed at the copy's test cases (make eco-design).
+design = "build/eco/design.json"
+
+[vars]
+variant = "eco1"
+
+[files]
+synth = "build/eco/synth/hawkhurst_sce.v"
+def = "build/eco/final/hawkhurst_sce.def"
+gds = "build/eco/final/hawkhurst_sce.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["build/eco/src/constraints/func.sdc", "build/eco/src/constraints/hawkhurst_sce.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/src/constraints/shift.sdc", "build/eco/src/constraints/hawkhurst_sce.sdc"]
+
+# PORTS
+# In functional use the scan and test ports keep 40% of their clock period,
+# the share that scan shift gives every port.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/src/tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/src/tb/macros/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the ECO's new flops are swapped and stitched the same way"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_q", "u_apb_bridge.ack_q", "u_control.irq_level", "u_main_reset.hold_q"]
+reason = "the four-phase request and acknowledge, the interrupt level and the main-reset flag each cross through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.write_q", "u_apb_bridge.address_q", "u_apb_bridge.write_data_q", "u_apb_bridge.strobe_q",
+        "u_apb_bridge.read_data_q", "u_apb_bridge.error_q"]
+reason = "held from one request to the next, and read only once the request or the acknowledge has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "outside pins, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset ports reach the registers directly"
+
+# INTENDED STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the interface ignores the APB protection bits and the byte offset of the word address, and a transfer starts on apb_psel with apb_pready never high before the access phase"
+
+# MUTANTS
+# Mutants are drawn from the modules that the ECO changes. The others are
+# those of release 1.0, whose sign-off drew its mutants from every module.
+# The list follows the modules that eco/patches touches.
+[[mutants.keep]]
+module = "sce_sine_table"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_sync"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_reset_sync"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_clock_gate"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_sram_state"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_sram_capture"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_sram_bank"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_input"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_output"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_acquire"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_fft"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_peak"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_apb_bridge"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "sce_broadcast"
+reason = "unchanged since release 1.0"
+
+# FROZEN
+# The start is the final layout of release 1.0, which make rebuilds from the
+# frozen RTL and scripts. The ECO may not touch the ports, the pin shapes and
+# order or the outline. Placement, the clock tree and the logic are kept but
+# for what except names. Routing and fill are not kept, because the new cells
+# take fill sites and their nets are routed among the old wires.
+#
+# The except patterns follow the present patch of the loop, and are renewed
+# with each patch:
+#   g_lane*.u_lane.lock_count_q*     the new count of updates since install, per slot
+#   u_control.lock_shift*            the new LOOP field
+#   g_lane*.u_lane.stage7_proportional*
+#                                    the proportional step, whose shift now follows the count
+#   u_apb_bridge.read_data_q*        read data, which now carries the LOOP field
+[frozen]
+start = "build/flow/results/asap7/hawkhurst_sce/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["g_lane*.u_lane.lock_count_q*", "u_control.lock_shift*", "g_lane*.u_lane.stage7_proportional*",
+          "u_apb_bridge.read_data_q*"]
+reason = "registers that the change adds, and those whose logic it changes on purpose"
+
+# ECO GOALS
+# Placeholders, to be set from the layout of the final patch. The present
+# patch adds 4 register bits in control and 32 in each lane, with their scan
+# swap, the count's increment and the shift's multiplexer, about 150 cells in
+# all, and resynthesis of the two lanes' loop arithmetic may replace as many.
+# Placement adds new cells only, so a moved cell is a legalization of the
+# repair. Each bound is about twice that estimate, so that a larger change
+# than the patch needs fails.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models of the ECO must equal those that
+# make views builds from its layout.
+[[rebuilt]]
+committed = "views/eco1/hawkhurst_sce.lef"
+built = "build/views_eco1/hawkhurst_sce.lef"
+
+[[rebuilt]]
+committed = "views/eco1/hawkhurst_sce_*.lib"
+built = "build/views_eco1/hawkhurst_sce_*.lib"

@@ -3,7 +3,9 @@
 # of the project.
 
 # LOOP FIX TAKEN OUT
-# The bench's new runs must see the loop as it was in release 1.0.
+# The bench's new runs must see the loop as it was in release 1.0. The patch
+# follows the present patch of the loop, and fails names the new run once
+# the bench has it.
 [[fault]]
 name = "loop_fix_removed"
 build = "patch -p1 --batch --forward -d build/eco/src < eco/faults/loop_fix_removed.patch"

@@ -86,13 +86,11 @@ reason = "the interface ignores the APB protection bits and the byte offset of t
 # MUTANTS
 # Mutants are drawn from the modules that the ECO changes. The others are
 # those of release 1.0, whose sign-off drew its mutants from every module.
-# The list follows the modules that eco/patches touches.
+# The list follows the modules that eco/patches touches. A module that only
+# kept modules instantiate (sce_sync, sce_sram_capture, sce_sram_bank) is
+# not elaborated, and needs no entry.
 [[mutants.keep]]
 module = "sce_sine_table"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "sce_sync"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
@@ -105,14 +103,6 @@ reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
 module = "sce_sram_state"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "sce_sram_capture"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "sce_sram_bank"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]

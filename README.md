@@ -113,6 +113,12 @@ is, which corner and mode it serves, and what the models leave out. The
 abstract and the three timing models are also committed in `views/`, and
 sign-off's `rebuilt` check holds them equal to the built ones.
 
+The same recipe writes the views of the ECO's layout into
+`build/views_eco1/`. Their abstract and timing models are committed in
+`views/eco1/`, held by the `rebuilt` check of the ECO's configuration, and
+the abstract must equal the release's in `views/` (`make eco-abstract`),
+because the ECO keeps the outline, the pins and the blockages.
+
 | File | View |
 |---|---|
 | `hawkhurst_sce.gds` | layout |
@@ -122,6 +128,34 @@ sign-off's `rebuilt` check holds them equal to the built ones.
 | `hawkhurst_sce.spef` | parasitics, one file for every corner |
 | `hawkhurst_sce_func.sdc`, `hawkhurst_sce_shift.sdc` | constraints of each mode, standing alone |
 | `hawkhurst_sce_pins.cfg` | pin order |
+
+## ECO sign-off
+
+The functional ECO is signed off as `hawkhurst_sce-eco1` by
+`signoff/hawkhurst_sce_eco1.toml`, which includes the same locked limits.
+Its sources are the copy of the project with the patches of `eco/patches/`
+applied, in `build/eco/src/`, and its layout is an edit of the release's
+final database, in `build/eco/final/` (`eco/build.mk`).
+
+- The sign-off command reads every path from the project's root. So
+  `make eco-design` writes `build/eco/design.json` from the copy's own, with
+  each path into the copy and each bench run given `+cases=` for the copy's
+  test cases. The runs keep the names that the release's runs have.
+- A fault of the ECO's sources is a patch against the copy, in `eco/faults/`,
+  which the fault's build applies in `build/eco/src/`
+  (`signoff/faults_eco1.toml`).
+- Mutants are drawn from the modules that the patches change. The others
+  stand under `[[mutants.keep]]`, and their list follows the patches.
+- The `[frozen]` table takes the release's final DEF as its start. Ports,
+  pin shapes, pin order and outline are kept. Placement, clock tree and
+  logic are kept but for the registers that `except` names. The goals bound
+  the cells added, removed and moved and the nets rerouted.
+- `make eco-checks` runs the release's own checks in a second make that
+  names the ECO's files, and adds the floorplan check on the ECO's routed
+  database and the abstract comparison. The ECO's layout has no extraction
+  of the flow's own, so the clock-tree and abutted-timing checks read the
+  SPEF of the ECO's views, which OpenROAD's extractor writes as sign-off
+  does.
 
 ## Building and testing
 
@@ -145,13 +179,16 @@ The test command, which CI runs through `.ci/run`:
 | `make unit` | the reference model's tests and every unit test in `tests/unit/` |
 | `make global-place` | floorplan, pins, power grid, scan, global placement |
 | `make final` | clock tree, routing, the post-route ECO (`make eco`, `flow/eco.tcl`), fill and the final database |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, pin order |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, pin order, of the release's layout and of the ECO's |
 | `make views-check` | the views' SDC, netlist and SPEF against the last sign-off run's slack, within 1 ps |
 | `make picture` | `doc/layout.png` from the final DEF of `LAYOUT_BUILD` (default `build/`) |
 | `make clock-picture` | the table of `clk` sinks with arrival and place (`build/reports/clock_sinks.tsv`) and `doc/clock_tree.png` |
 | `make congestion` | global-route usage by layer and region, worst gcells and overflow, in `build/reports/` |
 | `make excerpts` | the worst paths, clock sinks and congestion of a sign-off run, for its record in `runs/` |
-| `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks |
+| `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks, then `make eco-signoff` |
+| `make eco-bench` | sign-off's lock, design, testbench, coverage and mutants on the ECO's patched sources, as CI runs them |
+| `make eco-checks` | the project's own checks on the ECO's layout (`make eco-clock-tree` and so on for one of them) |
+| `make eco-signoff` | the ECO's build and views, `signoff run signoff/hawkhurst_sce_eco1.toml`, and `make eco-checks` |
 | `make reset-random` | the reset run and the four-state reset check from random register values, seeds 1 to 10 |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the reference model |
 

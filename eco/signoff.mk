@@ -8,7 +8,7 @@ ECO_LAYOUT        := $(BUILD)/eco/final/$(TOP)
 ECO_DESIGN_JSON   := $(BUILD)/eco/design.json
 ECO_SIGNOFF_OUT   := $(SIGNOFF_OUT)/eco1
 
-.PHONY: eco-design eco-views eco-views-write eco-abstract eco-checks eco-bench eco-signoff
+.PHONY: eco-design eco-views eco-views-write eco-abstract eco-tracking-cases eco-checks eco-bench eco-signoff
 
 # DESIGN DESCRIPTION
 # The copy's design.json with its paths taken from the project's root, where
@@ -38,18 +38,18 @@ eco-views-write:
 
 # PROJECT CHECKS ON THE ECO
 # Each check of the release runs in a second make that names the ECO's files.
-# The SPEF of the ECO's views stands in for the flow's own extraction, which
-# the ECO's layout does not write.
+# The tracking cases and the abstract comparison are the ECO's own.
 ECO_CHECKS_OUT := $(BUILD)/checks_eco1
-ECO_CHECKS     := $(CHECKS) floorplan-check abstract
+ECO_OWN_CHECKS := abstract tracking-cases
+ECO_CHECKS     := $(CHECKS) floorplan-check $(ECO_OWN_CHECKS)
 
 ECO_CHECK_VARIABLES = $(ECO_VIEW_VARIABLES) DESIGN_JSON=$(ECO_DESIGN_JSON) NETLIST=$(ECO_SYNTH_NETLIST) \
-	FINAL_NETLIST=$(ECO_LAYOUT).v FINAL_DEF=$(ECO_LAYOUT).def FINAL_SPEF=$(ECO_VIEWS)/$(TOP).spef \
+	FINAL_NETLIST=$(ECO_LAYOUT).v FINAL_DEF=$(ECO_LAYOUT).def FINAL_SPEF=$(ECO_LAYOUT).spef \
 	PLACED_DB=$(ECO_LAYOUT).odb FLOORPLAN_NETLIST=$(ECO_SYNTH_NETLIST) \
 	FLOORPLAN_LOG=$(ECO_CHECKS_OUT)/floorplan_check.log CHECKS_OUT=$(ECO_CHECKS_OUT) \
 	VIEWS_REPORT=$(ECO_SIGNOFF_OUT)/full/report.json AS_BUILT=1
 
-$(filter-out eco-abstract,$(ECO_CHECKS:%=eco-%)): eco-%:
+$(filter-out $(ECO_OWN_CHECKS:%=eco-%),$(ECO_CHECKS:%=eco-%)): eco-%:
 	@$(MAKE) --no-print-directory $* $(ECO_CHECK_VARIABLES)
 
 # The ECO keeps the outline, the pins and the routing blockages, so its
@@ -58,6 +58,11 @@ eco-abstract:
 	@cmp -s $(ECO_VIEWS)/$(TOP).lef views/$(TOP).lef \
 		&& echo "abstract: $(ECO_VIEWS)/$(TOP).lef equals views/$(TOP).lef" \
 		|| { echo "abstract: FAILED, $(ECO_VIEWS)/$(TOP).lef differs from views/$(TOP).lef or is missing"; exit 1; }
+
+# The model's tracking cases and their 200,000 samples on the ECO's RTL
+# (checks/tracking.mk).
+eco-tracking-cases:
+	@$(MAKE) --no-print-directory tracking-cases
 
 # Every check runs, and the target fails at the end if one failed.
 eco-checks: $(call after,eco-views eco-design)

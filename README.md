@@ -152,10 +152,8 @@ final database, in `build/eco/final/` (`eco/build.mk`).
   the cells added, removed and moved and the nets rerouted.
 - `make eco-checks` runs the release's own checks in a second make that
   names the ECO's files, and adds the floorplan check on the ECO's routed
-  database and the abstract comparison. The ECO's layout has no extraction
-  of the flow's own, so the clock-tree and abutted-timing checks read the
-  SPEF of the ECO's views, which OpenROAD's extractor writes as sign-off
-  does.
+  database, the abstract comparison and the tracking cases
+  (`make tracking-cases`).
 
 ## Building and testing
 

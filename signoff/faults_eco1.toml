@@ -2,14 +2,13 @@
 # build/eco/src, which the fault's build applies there, in the fault's copy
 # of the project.
 
-# LOOP FIX TAKEN OUT
-# The bench's new runs must see the loop as it was in release 1.0. The patch
-# follows the present patch of the loop, and fails names the new run once
-# the bench has it.
+# LOCK GEAR TAKEN OUT
+# The loops keep their wide gear as in release 1.0. The pull run holds a spur
+# against its uncancelled neighbour, and must see this.
 [[fault]]
-name = "loop_fix_removed"
-build = "patch -p1 --batch --forward -d build/eco/src < eco/faults/loop_fix_removed.patch"
-fails = "bench"
+name = "lock_gear_removed"
+build = "patch -p1 --batch --forward -d build/eco/src < eco/faults/lock_gear_removed.patch"
+fails = "bench:run/test=pull"
 
 # OWN CHECKS ON THE ECO'S LAYOUT
 # These show that the checks read the ECO's files and not the release's.

@@ -354,12 +354,12 @@ unit:
 ci: tools
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory bench-full
-	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory placed-check
 	$(MAKE) --no-print-directory equivalence-placed
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory eco-bench
 	@echo "ci: passed"
 
 clean:

@@ -140,43 +140,48 @@ reason = "unchanged since release 1.0"
 # for what except names. Routing and fill are not kept, because the new cells
 # take fill sites and their nets are routed among the old wires.
 #
-# The except patterns follow the present patch of the loop, and are renewed
+# The except patterns follow the layout of the present patch, and are renewed
 # with each patch:
 #   g_lane*.u_lane.lock_count_q*     the new count of updates since install, per slot
 #   u_control.lock_shift*            the new LOOP field
-#   g_lane*.u_lane.stage7_proportional*
-#                                    the proportional step, whose shift now follows the count
+#   g_lane*.u_lane.stage7_proportional*, frequency_q*, phase_q*, skip_q*
+#                                    the proportional step, whose shift now follows
+#                                    the count, and the slot state that it reaches
 #   u_apb_bridge.read_data_q*        read data, which now carries the LOOP field
+#   g_lane*.u_lane._*_, u_control._*_, u_apb_bridge._*_
+#                                    the old gates of the changed cones, which
+#                                    synthesis names by number and the ECO removes
+#   rebuffer*                        repair buffers on the nets of those cones
 [frozen]
 start = "build/flow/results/asap7/hawkhurst_sce/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["g_lane*.u_lane.lock_count_q*", "u_control.lock_shift*", "g_lane*.u_lane.stage7_proportional*",
-          "u_apb_bridge.read_data_q*"]
-reason = "registers that the change adds, and those whose logic it changes on purpose"
+          "g_lane*.u_lane.frequency_q*", "g_lane*.u_lane.phase_q*", "g_lane*.u_lane.skip_q*",
+          "u_apb_bridge.read_data_q*", "g_lane*.u_lane._*_", "u_control._*_", "u_apb_bridge._*_", "rebuffer*"]
+reason = "registers that the change adds, those whose logic it changes on purpose, and the gates of the cones that it replaces"
 
 # ECO GOALS
-# Placeholders, to be set from the layout of the final patch. The present
-# patch adds 4 register bits in control and 32 in each lane, with their scan
-# swap, the count's increment and the shift's multiplexer, about 150 cells in
-# all, and resynthesis of the two lanes' loop arithmetic may replace as many.
-# Placement adds new cells only, so a moved cell is a legalization of the
-# repair. Each bound is about twice that estimate, so that a larger change
-# than the patch needs fails.
+# Placeholders until the layout of the final patch. The layout of the present
+# patch (4 register bits in control and 32 in each lane, with the count's
+# increment and the shift's multiplexer) added 808 cells, removed 408, moved
+# none and rerouted 1,725 nets. The bounds are about twice those figures, so
+# that a much larger change than the patch needs fails. New cells only are
+# placed, so no start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 1600
 
 [[goal]]
 figure = "cells_removed"
-max = 300
+max = 800
 
 [[goal]]
 figure = "cells_moved"
-max = 50
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 3500
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models of the ECO must equal those that

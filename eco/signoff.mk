@@ -49,6 +49,8 @@ ECO_CHECK_VARIABLES = $(ECO_VIEW_VARIABLES) DESIGN_JSON=$(ECO_DESIGN_JSON) NETLI
 	FLOORPLAN_LOG=$(ECO_CHECKS_OUT)/floorplan_check.log CHECKS_OUT=$(ECO_CHECKS_OUT) \
 	VIEWS_REPORT=$(ECO_SIGNOFF_OUT)/full/report.json AS_BUILT=1
 
+.PHONY: $(ECO_CHECKS:%=eco-%)
+
 $(filter-out $(ECO_OWN_CHECKS:%=eco-%),$(ECO_CHECKS:%=eco-%)): eco-%:
 	@$(MAKE) --no-print-directory $* $(ECO_CHECK_VARIABLES)
 

@@ -349,6 +349,9 @@ clean:
 # PROJECT CHECKS
 include checks/checks.mk
 
+# FUNCTIONAL ECO
+include eco/build.mk
+
 # PICTURES AND LAYOUT REPORTS
 # These read the build named by LAYOUT_BUILD (this checkout's own by default)
 # and write only into $(BUILD)/reports and doc/, so another build can be read

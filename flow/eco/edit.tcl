@@ -1,0 +1,379 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db [required_env ECO_START]
+set block [ord::get_db_block]
+set db [ord::get_db]
+write_places [required_env ECO_START_CELLS] [cell_places]
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco edit: no net $name"
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco edit: no instance $name"
+  }
+  return $inst
+}
+
+# Moves a pin to another net, noting both nets.
+proc reconnect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::touched [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::touched [$net getName]
+}
+
+# PATCH
+# The patch comes from the comparison of the netlists: nets and cells to
+# create, pins to connect, output ports to feed, clocks to join and registers
+# to take out.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set touched {}
+set new_cells {}
+set new_flops {}
+set clocks {}
+set removals {}
+set ports 0
+foreach line [read_lines [required_env ECO_PATCH]] {
+  lassign [split $line \t] kind name field third
+  switch $kind {
+    net {
+      if {[$block findNet $name] ne "NULL"} {
+        error "eco edit: net $name exists already"
+      }
+      odb::dbNet_create $block $name
+    }
+    cell {
+      # A new plain flop becomes its scan twin at once, as the floorplan's
+      # scan swap makes it, and joins the scan enable.
+      set master_name $field
+      set twin [regsub {^DFF([HL])QN(x[0-9])} $master_name {SDF\1\2}]
+      set master [$db findMaster $twin]
+      if {$master eq "NULL"} {
+        error "eco edit: no cell $twin for $name"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      lappend new_cells $inst
+      if {$twin ne $master_name} {
+        [$inst findITerm SE] connect $scan_enable
+        lappend new_flops $inst
+      }
+    }
+    connect {
+      reconnect [[find_inst $name] findITerm $field] [find_net $third]
+    }
+    port {
+      # Each output has a buffer of its own next to its pin, which stays.
+      set driver [driver_of [[$block findBTerm $name] getNet]]
+      if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm" ||
+          ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "eco edit: output $name has no buffer of its own"
+      }
+      reconnect [[$driver getInst] findITerm A] [find_net $field]
+      incr ports
+    }
+    clock {
+      lappend clocks [list [find_inst $name] $field $third]
+    }
+    remove {
+      lappend removals [find_inst $name]
+    }
+    default {
+      error "eco edit: cannot read the patch line '$line'"
+    }
+  }
+}
+puts "eco edit: [llength $new_cells] cells added ([llength $new_flops] scan flops), $ports outputs fed anew"
+
+# REMOVED REGISTERS
+# The chain closes over a removed flop: whatever its scan output fed takes its
+# scan input's net.
+foreach inst $removals {
+  set scan_in [[$inst findITerm SI] getNet]
+  set scan_out [[$inst findITerm QN] getNet]
+  if {$scan_in ne "NULL" && $scan_out ne "NULL"} {
+    foreach iterm [$scan_out getITerms] {
+      set load [$iterm getInst]
+      if {([string match SDF* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI") ||
+          [string match scan_out_gate_* [$load getName]]} {
+        reconnect $iterm $scan_in
+      }
+    }
+  }
+  lappend touched {*}[signal_nets $inst]
+  puts "eco edit: removed register [$inst getName]"
+  odb::dbInst_destroy $inst
+}
+
+# DEAD LOGIC
+# Gates whose outputs no longer reach a pin go, and then the gates that fed
+# only them. Registers, clock gates and SRAMs stay.
+set removed 0
+set work [lsort -unique $touched]
+while {[llength $work] > 0} {
+  set name [lindex $work end]
+  set work [lrange $work 0 end-1]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
+    continue
+  }
+  set live 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} {
+          set live 1
+        }
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        set live 1
+      }
+    }
+  }
+  if {$live} {
+    continue
+  }
+  set inputs [signal_nets $inst]
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+  foreach output $outputs {
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  lappend touched {*}$inputs
+  lappend work {*}$inputs
+}
+puts "eco edit: $removed dead cells removed"
+
+# FIRST PLACES
+# Each new cell starts at the centre of the placed cells it connects to, in
+# rounds, so that a chain of new gates spreads between its ends. The
+# legalizer then finds each a free site nearby.
+set core [$block getCoreArea]
+set placed {}
+foreach inst $new_cells {
+  dict set placed $inst 0
+}
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq [$scan_enable getName]} {
+        continue
+      }
+      set others [$net getITerms]
+      if {[llength $others] > 40} {
+        continue
+      }
+      foreach other $others {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ([dict exists $placed $neighbour] && ![dict get $placed $neighbour])} {
+          continue
+        }
+        lassign [centre $neighbour] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+      dict set placed $inst 1
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict get $placed $inst]} {
+    error "eco edit: [$inst getName] connects to no placed cell"
+  }
+}
+
+# CLOCKS
+# A new flop joins the leaf of its clock's tree whose buffer is nearest.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves $net]} {
+    continue
+  }
+  dict set leaves $net [clock_root $net]
+}
+foreach entry $clocks {
+  lassign $entry inst pin root
+  lassign [centre $inst] x y
+  set best NULL
+  set best_distance 0
+  dict for {net net_root} $leaves {
+    if {$net_root ne $root} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} {
+      continue
+    }
+    lassign [centre [$driver getInst]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco edit: no clock leaf comes from $root for [$inst getName]"
+  }
+  reconnect [$inst findITerm $pin] $best
+}
+
+# SCAN CHAINS
+# A new flop goes into the chain after the nearest flop of its own clock. That
+# flop must not be a crossing register or a synchronizer stage, and must not
+# end its chain, so that crossings stay as the flow stitched them.
+proc clock_domain {inst} {
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  while {[string match gate:* $root]} {
+    set gate [[ord::get_db_block] findInst [string range $root 5 end]]
+    set root [clock_root [[$gate findITerm CLK] getNet]]
+  }
+  return $root
+}
+
+proc is_crossing {inst domain} {
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $nets] > 0 && [dict size $seen] < 200} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} {
+      continue
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[string match *DF* [$master getName]]} {
+      if {[clock_domain $source] ne $domain} {
+        return 1
+      }
+    } elseif {[$master getType] ne "BLOCK" && ![string match ICG* [$master getName]]} {
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The flop that shifts after this one, or NULL at a chain's end.
+proc chain_next {inst} {
+  set net [[$inst findITerm QN] getNet]
+  set next NULL
+  set synchronizer 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[string match SDF* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      set next $load
+    }
+  }
+  if {$next ne "NULL" && [[$next findITerm D] getNet] eq $net} {
+    return synchronizer
+  }
+  return $next
+}
+
+set chain_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && $inst ni $new_flops} {
+    lappend chain_flops $inst
+  }
+}
+set unsuitable {}
+foreach inst $new_flops {
+  set domain [clock_domain $inst]
+  lassign [centre $inst] x y
+  set candidates {}
+  foreach flop $chain_flops {
+    lassign [centre $flop] flop_x flop_y
+    lappend candidates [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop]
+  }
+  set after NULL
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set flop [lindex $candidate 1]
+    if {[dict exists $unsuitable $flop]} {
+      continue
+    }
+    set next [chain_next $flop]
+    if {$next in {NULL synchronizer} || [clock_domain $flop] ne $domain || [is_crossing $flop $domain]} {
+      dict set unsuitable $flop 1
+      continue
+    }
+    set after $flop
+    break
+  }
+  if {$after eq "NULL"} {
+    error "eco edit: no chain takes [$inst getName]"
+  }
+  reconnect [$inst findITerm SI] [[$after findITerm QN] getNet]
+  reconnect [$next findITerm SI] [[$inst findITerm QN] getNet]
+  lappend chain_flops $inst
+  puts "eco edit: [$inst getName] shifts after [$after getName]"
+}
+
+global_connect
+
+# NETS TO REROUTE
+# Removed nets stay in the list, so that their old parasitics are not read.
+set stale $touched
+foreach inst $new_cells {
+  lappend stale {*}[signal_nets $inst]
+}
+write_touched [required_env ECO_TOUCHED] $stale
+puts "eco edit: [llength [lsort -unique $stale]] nets to reroute"
+write_db [required_env ECO_OUTPUT]

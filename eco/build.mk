@@ -9,9 +9,7 @@ ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 ECO_COPIED  := Makefile design.json rtl tb tests model doc constraints flow checks tools signoff views eco
 ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' | sort)
 
-.PHONY: eco-source eco-synth eco-layout eco-build
-
-eco-build: eco-layout
+.PHONY: eco-source eco-synth eco-layout eco-diff eco-edit eco-place eco-repair eco-route eco-post eco-final clean-eco
 
 # SOURCES
 eco-source:
@@ -33,6 +31,8 @@ eco-synth: eco-source
 		SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)'
 
 # LAYOUT
+include tools/eco.mk
+
 # The release's final database takes on the new netlist in stages, each with
 # a database of its own: the edit of the netlist, placement of the new cells,
 # repair, incremental routing and fill, the post-route stage of the flow, and
@@ -62,7 +62,7 @@ eco-layout: eco-final
 
 # Changed, new and removed registers, SRAM inputs and outputs, and the patch
 # that rebuilds their cones in the start's netlist.
-eco-diff: eco-synth
+eco-diff: eco-synth final
 	$(call stage,eco-diff,$(NETLIST) $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.v flow/eco/cones.py,$(SLOW_LIBERTY),\
 		rm -rf $(ECO_DIFF) && mkdir -p $(ECO_DIFF) && \
 		python3 flow/eco/cones.py $(NETLIST) $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.v --liberty $(SLOW_LIBERTY) \
@@ -81,12 +81,12 @@ eco-place: eco-edit
 # The start's extracted parasitics time every net that the edit left alone.
 eco-repair: eco-place
 	$(call stage,eco-repair,$(ECO_DB)/2_place.odb $(ECO_DB)/1_edit.nets $(ECO_DB)/2_place.nets flow/eco/repair.tcl \
-		flow/eco/spef_without.py $(ECO_TCL) $(FLOW_SDC) flow/config.mk flow/cts_sram_margin.tcl,,\
+		flow/eco/spef_without.py $(ECO_TCL) $(FLOW_SDC) flow/config.mk flow/cts_sram_margin.tcl tools/eco.mk,,\
 		python3 flow/eco/spef_without.py $(FLOW_RESULTS)/6_final.spef $(ECO_DB)/start_kept.spef \
 			$(ECO_DB)/1_edit.nets $(ECO_DB)/2_place.nets && \
 		mkdir -p $(ECO_LOGS) && ECO_INPUT=$(ECO_DB)/2_place.odb ECO_START_CELLS=$(ECO_DB)/start_cells.txt ECO_SPEF=$(ECO_DB)/start_kept.spef \
 		ECO_TOUCHED_BEFORE='$(ECO_DB)/1_edit.nets $(ECO_DB)/2_place.nets' ECO_TOUCHED=$(ECO_DB)/3_repair.nets \
-		ECO_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+		ECO_REPAIR_OPTIONS='$(local_repair_options)' ECO_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
 		ECO_OUTPUT=$(ECO_DB)/3_repair.odb $(eco_timing) $(call eco_session,flow/eco/repair.tcl,3_repair))
 
 eco-route: eco-repair
@@ -124,3 +124,8 @@ eco-final: eco-post
 		$(call eco_flow,do-finish do-gds,final) && \
 		for suffix in def gds odb v sdc spef; do cp $(ECO_RESULTS)/6_final.$$suffix $(ECO_FINAL)/$(TOP).$$suffix || exit 1; done && \
 		python3 flow/eco/changes.py $(FLOW_RESULTS)/6_final.def $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/changes.txt)
+
+clean: clean-eco
+
+clean-eco:
+	rm -rf $(ECO) $(HASHES)/eco-*

@@ -66,6 +66,7 @@ def main():
     new_nets = sorted(set(eco_nets) - set(start_nets))
     gone_nets = sorted(set(start_nets) - set(eco_nets))
     unrouted = sorted(name for name, (_, _, wired) in eco_nets.items() if not wired)
+    newly_unrouted = sorted(name for name in unrouted if name not in start_nets or start_nets[name][2])
 
     lines = [
         f"cells added      {len(added)}",
@@ -74,7 +75,7 @@ def main():
         f"cells moved      {len(moved)}",
         f"nets rerouted    {len(rerouted)} (of {len(start_nets)}), {len(new_nets)} new and {len(gone_nets)} removed",
         f"fill and taps    {fill_before} before, {fill_after} after",
-        f"unrouted nets    {len(unrouted)} (power and unconnected nets among them)",
+        f"unrouted nets    {len(unrouted)}, {len(newly_unrouted)} of them routed at the start or new",
         "",
     ]
     for label, names in (("added", added), ("removed", removed)):
@@ -86,6 +87,7 @@ def main():
     lines += [f"rerouted\t{name}" for name in rerouted]
     lines += [f"new net\t{name}" for name in new_nets]
     lines += [f"removed net\t{name}" for name in gone_nets]
+    lines += [f"unrouted\t{name}" for name in newly_unrouted]
     with open(sys.argv[3], "w") as out:
         out.write("\n".join(lines) + "\n")
     for line in lines[:7]:

@@ -14,11 +14,24 @@ read_spef [required_env ECO_SPEF]
 slacks "eco repair" "edited"
 
 # REPAIR
-# Only the paths that miss are changed, and no cell of the start is moved for
-# shorter wires, so the edit stays local.
+# The start's cells are held at first, so that the new cells and buffers take
+# the repair. A second pass may then size cells of the start too, but only
+# where a path still misses, so few of them change.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 repair_design
 repair_timing -setup -hold -setup_margin [required_env ECO_SETUP_MARGIN] \
-  -hold_margin [required_env ECO_HOLD_MARGIN] -hold_missed_only -skip_cell_moves
+  -hold_margin [required_env ECO_HOLD_MARGIN] {*}[required_env ECO_REPAIR_OPTIONS]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+slacks "eco repair" "new cells repaired"
+repair_timing -setup -hold -setup_margin 0 -hold_margin 0 {*}[required_env ECO_REPAIR_OPTIONS]
 legalize $start
 check_placement
 slacks "eco repair" "repaired"

@@ -14,16 +14,68 @@ detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lind
   -output_drc [required_env ECO_DRC_REPORT]
 
 # FILL
-# The start's own filler cells go back into the gaps.
-set fillers {}
-dict for {name place} [read_places [required_env ECO_START_CELLS]] {
-  set master [$db findMaster [lindex $place 0]]
-  if {$master ne "NULL" && [$master getType] eq "CORE_SPACER"} {
-    lappend fillers [$master getName]
+# Each filler of the start goes back to its place where that is still free,
+# under its own name, and new fillers close the gaps left beside the new
+# cells. So only the fill that the new cells displaced changes.
+set rows {}
+set row_height 0
+set bottom ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set rows [$box yMin] {}
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+  if {$bottom eq "" || [$box yMin] < $bottom} {
+    set bottom [$box yMin]
   }
 }
-filler_placement [lsort -unique $fillers]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set first [expr {([$box yMin] - $bottom) / $row_height}]
+  set last [expr {([$box yMax] - $bottom - 1) / $row_height}]
+  for {set index $first} {$index <= $last} {incr index} {
+    set y [expr {$bottom + $index * $row_height}]
+    if {[dict exists $rows $y]} {
+      dict lappend rows $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set starts {}
+set ends {}
+dict for {y intervals} $rows {
+  set sorted [lsort -integer -index 0 $intervals]
+  dict set starts $y [lmap interval $sorted {lindex $interval 0}]
+  dict set ends $y [lmap interval $sorted {lindex $interval 1}]
+}
+
+set fillers {}
+set restored 0
+set displaced 0
+dict for {name place} [read_places [required_env ECO_START_CELLS]] {
+  lassign $place master_name x y orient
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL" || [$master getType] ne "CORE_SPACER"} {
+    continue
+  }
+  lappend fillers $master_name
+  if {![dict exists $starts $y]} {
+    incr displaced
+    continue
+  }
+  set right [expr {$x + [$master getWidth]}]
+  set index [lsearch -integer -sorted -bisect [dict get $starts $y] [expr {$right - 1}]]
+  if {$index >= 0 && [lindex [dict get $ends $y] $index] > $x} {
+    incr displaced
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+filler_placement -prefix ECO_FILLER_ [lsort -unique $fillers]
 global_connect
 check_placement
+puts "eco route: $restored fillers of the start kept, $displaced displaced by new cells"
 
 write_db [required_env ECO_OUTPUT]

@@ -444,7 +444,10 @@ class Patch:
         self.resolved = {}
         self.names = set(layout.cells) | set(layout.driver) | set(layout.loads)
         self.registers = reused_registers  # base name -> layout instance
-        self.new_registers = set()
+        self.new_instances = {base_name(name): name for name, (master, _) in new.cells.items()
+                              if cell_kind(master, library) == "register"}
+        self.added_registers = set()
+        self.clocks = {}
         self.cells_added = 0
         self.nets_added = 0
         self.reused = 0
@@ -484,6 +487,29 @@ class Patch:
         self.resolved[net] = name
         return name
 
+    def add_register(self, instance):
+        """A register of the new netlist, its outputs first, so that a cone
+        through its own output ends there."""
+        if instance in self.added_registers:
+            return
+        self.added_registers.add(instance)
+        master, pins = self.new.cells[instance]
+        if instance in self.names:
+            raise ValueError(f"new register {instance} takes a name that the layout already has")
+        self.names.add(instance)
+        self.lines.append(f"cell\t{instance}\t{master}")
+        self.cells_added += 1
+        for pin, net in pins.items():
+            if pin in CLOCK_PINS:
+                key = source_key(self.new, self.library, instance, pin)
+                self.lines.append(f"clock\t{instance}\t{pin}\t{self.clocks[key]}")
+            elif Netlist.direction(master, pin, self.library) == "output":
+                name = self.resolved.get(net) or self.new_net(net)
+                self.lines.append(f"connect\t{instance}\t{pin}\t{name}")
+        for pin, net in pins.items():
+            if pin not in CLOCK_PINS and Netlist.direction(master, pin, self.library) != "output":
+                self.lines.append(f"connect\t{instance}\t{pin}\t{self.resolve(net)}")
+
     def resolve(self, net):
         if net in self.resolved:
             return self.resolved[net]
@@ -504,9 +530,9 @@ class Patch:
         master, pins = self.new.cells[instance]
         kind = cell_kind(master, self.library)
         if kind == "register" and base_name(instance) not in self.registers:
-            if base_name(instance) not in self.new_registers:
-                raise ValueError(f"the patch needs register {instance}, which the layout dropped as unused")
-            return self.new_net(net)  # the new register drives it
+            # A new register, or one that the layout dropped while nothing read it
+            self.add_register(instance)
+            return self.resolved[net]
         if kind not in ("logic", "assign"):
             raise ValueError(f"{net} comes from {instance} ({master}), which the layout lacks or drives otherwise")
         for other_pin, other in pins.items():
@@ -626,30 +652,9 @@ def main():
     patch = Patch(new, new_sim, layout, layout_sim, library, registers)
 
     # NEW REGISTERS
-    new_registers = sorted({instance_of(key) for key in layout_added if key.startswith("reg:")})
-    patch.new_registers = set(new_registers)
-    new_instances = {base_name(name): name for name, (master, _) in new.cells.items()
-                     if cell_kind(master, library) == "register"}
-    for base in new_registers:
-        instance = new_instances[base]
-        master, pins = new.cells[instance]
-        if instance in patch.names:
-            raise ValueError(f"new register {instance} takes a name that the layout already has")
-        patch.names.add(instance)
-        patch.lines.append(f"cell\t{instance}\t{master}")
-        patch.cells_added += 1
-        for pin, net in pins.items():
-            if pin in CLOCK_PINS:
-                patch.lines.append(f"clock\t{instance}\t{pin}\t{new_clocks[source_key(new, library, instance, pin)]}")
-            elif Netlist.direction(master, pin, library) == "output":
-                name = patch.resolved.get(net) or patch.new_net(net)
-                patch.lines.append(f"connect\t{instance}\t{pin}\t{name}")
-    for base in new_registers:
-        instance = new_instances[base]
-        master, pins = new.cells[instance]
-        for pin, net in pins.items():
-            if pin not in CLOCK_PINS and Netlist.direction(master, pin, library) != "output":
-                patch.lines.append(f"connect\t{instance}\t{pin}\t{patch.resolve(net)}")
+    patch.clocks = new_clocks
+    for base in sorted({instance_of(key) for key in layout_added if key.startswith("reg:")}):
+        patch.add_register(patch.new_instances[base])
     if any(key.startswith(("gate:", "macro:")) for key in layout_added):
         raise ValueError("the new netlist adds clock gates or SRAMs, which the patch does not place")
 

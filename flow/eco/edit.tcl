@@ -95,18 +95,53 @@ foreach line [read_lines [required_env ECO_PATCH]] {
 puts "eco edit: [llength $new_cells] cells added ([llength $new_flops] scan flops), $ports outputs fed anew"
 
 # REMOVED REGISTERS
-# The chain closes over a removed flop: whatever its scan output fed takes its
-# scan input's net.
+# The chain closes over a removed flop: what its scan output fed, directly or
+# through the hold buffers of the chain, takes its scan input's net.
+proc chain_step {iterm depth} {
+  set inst [$iterm getInst]
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+    return flop
+  }
+  if {[string match scan_out_gate_* [$inst getName]]} {
+    return end
+  }
+  if {$depth < 8 && [regexp {^(BUF|HB)} $master_name]} {
+    set net [output_net $inst]
+    if {$net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} {
+          set step [chain_step $load [expr {$depth + 1}]]
+          if {$step ne ""} {
+            return $step
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# The pins of a net through which the chain goes on, as {pin step} pairs.
+proc chain_entries {net} {
+  set entries {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set step [chain_step $iterm 0]
+      if {$step ne ""} {
+        lappend entries [list $iterm $step]
+      }
+    }
+  }
+  return $entries
+}
+
 foreach inst $removals {
   set scan_in [[$inst findITerm SI] getNet]
   set scan_out [[$inst findITerm QN] getNet]
   if {$scan_in ne "NULL" && $scan_out ne "NULL"} {
-    foreach iterm [$scan_out getITerms] {
-      set load [$iterm getInst]
-      if {([string match SDF* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI") ||
-          [string match scan_out_gate_* [$load getName]]} {
-        reconnect $iterm $scan_in
-      }
+    foreach entry [chain_entries $scan_out] {
+      reconnect [lindex $entry 0] $scan_in
     }
   }
   lappend touched {*}[signal_nets $inst]
@@ -311,21 +346,20 @@ proc is_crossing {inst domain} {
   return 0
 }
 
-# The flop that shifts after this one, or NULL at a chain's end.
+# The pin through which the chain goes on after a flop, or NULL where the
+# flop ends its chain or is a synchronizer stage.
 proc chain_next {inst} {
   set net [[$inst findITerm QN] getNet]
-  set next NULL
-  set synchronizer 0
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[string match SDF* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-      set next $load
-    }
+  set entries [chain_entries $net]
+  if {[llength $entries] != 1} {
+    return NULL
   }
-  if {$next ne "NULL" && [[$next findITerm D] getNet] eq $net} {
-    return synchronizer
+  lassign [lindex $entries 0] iterm step
+  set next [$iterm getInst]
+  if {$step ne "flop" || ([string match SDF* [[$next getMaster] getName]] && [[$next findITerm D] getNet] eq $net)} {
+    return NULL
   }
-  return $next
+  return $iterm
 }
 
 set chain_flops {}
@@ -350,7 +384,7 @@ foreach inst $new_flops {
       continue
     }
     set next [chain_next $flop]
-    if {$next in {NULL synchronizer} || [clock_domain $flop] ne $domain || [is_crossing $flop $domain]} {
+    if {$next eq "NULL" || [clock_domain $flop] ne $domain || [is_crossing $flop $domain]} {
       dict set unsuitable $flop 1
       continue
     }
@@ -361,7 +395,7 @@ foreach inst $new_flops {
     error "eco edit: no chain takes [$inst getName]"
   }
   reconnect [$inst findITerm SI] [[$after findITerm QN] getNet]
-  reconnect [$next findITerm SI] [[$inst findITerm QN] getNet]
+  reconnect $next [[$inst findITerm QN] getNet]
   lappend chain_flops $inst
   puts "eco edit: [$inst getName] shifts after [$after getName]"
 }

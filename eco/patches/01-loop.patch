@@ -1,3 +1,14 @@
+--- a/model/hawkhurst_model.py
++++ b/model/hawkhurst_model.py
+@@ -38,7 +38,7 @@
+ SEARCH_RESET = 0x00080020
+ THRESHOLD_RESET = 0x00001000
+ 
+-LOOP_MASK = 0x001F1F0F
++LOOP_MASK = 0x0F1F1F0F
+ WEAK_MASK = 0x00FF1F1F
+ SEARCH_MASK = 0x00FF00FF
+ 
 --- a/rtl/hawkhurst_sce.sv
 +++ b/rtl/hawkhurst_sce.sv
 @@ -95,6 +95,7 @@
@@ -115,3 +126,25 @@
  
    // These bits go without reset, because a reset leaves every slot inactive
    // and a slot's own install clears its bits before the slot is active again.
+--- a/tb/hawkhurst_sce_tb.sv
++++ b/tb/hawkhurst_sce_tb.sv
+@@ -452,7 +452,7 @@
+     end
+     case (word)
+       ADDR_CTRL:         return 32'h0000_0001;
+-      ADDR_LOOP:         return 32'h001F_1F0F;
++      ADDR_LOOP:         return 32'h0F1F_1F0F;
+       ADDR_WEAK:         return 32'h00FF_1F1F;
+       ADDR_SEARCH:       return 32'h00FF_00FF;
+       ADDR_THRESHOLD:    return 32'hFFFF_FFFF;
+--- a/tests/cases/overrun/ops.hex
++++ b/tests/cases/overrun/ops.hex
+@@ -80,7 +80,7 @@
+ 0000000010040000fffffffe
+ 000000002004000000000000
+ 0000000010080000ffffffff
+-0000000020080000001f1f0f
++00000000200800000f1f1f0f
+ 00000000100c0000ffffffff
+ 00000000200c000000ff1f1f
+ 0000000010100000ffffffff

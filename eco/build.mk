@@ -74,8 +74,9 @@ eco-edit: eco-diff
 		ECO_TOUCHED=$(ECO_DB)/1_edit.nets ECO_OUTPUT=$(ECO_DB)/1_edit.odb $(call eco_session,flow/eco/edit.tcl,1_edit))
 
 eco-place: eco-edit
-	$(call stage,eco-place,$(ECO_DB)/1_edit.odb flow/eco/place.tcl $(ECO_TCL),,\
+	$(call stage,eco-place,$(ECO_DB)/1_edit.odb flow/eco/place.tcl $(ECO_TCL) flow/config.mk,,\
 		mkdir -p $(ECO_LOGS) && ECO_INPUT=$(ECO_DB)/1_edit.odb ECO_START_CELLS=$(ECO_DB)/start_cells.txt ECO_TOUCHED=$(ECO_DB)/2_place.nets \
+		ECO_PLACE_DENSITY=$(call flow_setting,PLACE_DENSITY) \
 		ECO_OUTPUT=$(ECO_DB)/2_place.odb $(call eco_session,flow/eco/place.tcl,2_place))
 
 # The start's extracted parasitics time every net that the edit left alone.

@@ -94,9 +94,9 @@ proc signal_nets {inst} {
   return $nets
 }
 
-# Every placed cell of the start is locked while the legalizer runs, so only
-# the new and resized cells move. The statuses are given back after it.
-proc legalize {start_cells} {
+# Every placed cell of the start is locked while the placers run, so only the
+# new and resized cells move. The statuses are given back after them.
+proc with_start_locked {start_cells script} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -105,9 +105,15 @@ proc legalize {start_cells} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  uplevel 1 $script
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+}
+
+proc legalize {start_cells} {
+  with_start_locked $start_cells {
+    detailed_placement
   }
 }
 

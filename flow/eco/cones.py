@@ -20,6 +20,7 @@ from collections import defaultdict
 import numpy as np
 
 WORDS = 128  # 8,192 patterns
+DEPTH_ALLOWANCE = 0.0  # gate delays that a reused net may lie deeper
 SKIP_PINS = {"SE", "SI"}
 CLOCK_PINS = {"CLK", "clk"}
 IGNORED_OUTPUTS = re.compile(r"^scan_out\[")
@@ -286,6 +287,20 @@ def source_key(netlist, library, instance, pin):
 
 
 # SIGNATURES
+def level_cost(master, pin):
+    """Rough delay that a cell's output adds, in gate delays, for comparing
+    paths: buffers add none, a full adder's sum about two and a half."""
+    if master == "assign" or re.match(r"^(BUF|HB)", master):
+        return 0.0
+    if master.startswith("INV"):
+        return 0.5
+    if master.startswith(("FA", "HA")):
+        return 2.5 if pin == "SN" else 1.2
+    if master.startswith(("XOR", "XNOR", "MAJ")) or re.match(r"^(AO|OA|AOI|OAI)\d{3}", master):
+        return 1.5
+    return 1.0
+
+
 def pattern(key):
     seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
     generator = np.random.default_rng(seed)
@@ -306,6 +321,7 @@ class Simulation:
         self.functions = functions
         self.alias = alias or {}
         self.values = {}
+        self.levels = {}
 
     def source(self, net):
         """The key of a net's source, or None where logic drives it."""
@@ -327,6 +343,7 @@ class Simulation:
             if current in self.values:
                 stack.pop()
                 continue
+            self.levels[current] = 0.0
             if current.startswith("1'b"):
                 self.values[current] = np.zeros(WORDS, np.uint64) if current == "1'b0" else ~np.zeros(WORDS, np.uint64)
                 stack.pop()
@@ -352,12 +369,18 @@ class Simulation:
                 stack.extend(pending)
                 continue
             values = {name: self.values[other] for name, other in inputs.items()}
+            self.levels[current] = max((self.levels[other] for other in inputs.values()), default=0.0) \
+                + level_cost(master, pin)
             if master == "assign":
                 self.values[current] = values["A"]
             else:
                 self.values[current] = self.functions[master][pin](values)
             stack.pop()
         return self.values[net]
+
+    def level(self, net):
+        self.value(net)
+        return self.levels[net]
 
     def signature(self, net):
         return hashlib.blake2b(self.value(net).tobytes(), digest_size=16).digest()
@@ -452,7 +475,9 @@ class Patch:
         self.nets_added = 0
         self.reused = 0
         # Candidate layout nets by signature: a non-constant net driven by a
-        # cell or a port, the root of a buffer chain first.
+        # cell or a port, the shallowest first and the root of a buffer chain
+        # before its branches.
+        self.layout_sim = layout_sim
         self.index = {}
         ranked = []
         for net, (instance, pin) in layout.driver.items():
@@ -463,8 +488,8 @@ class Patch:
             rank = 2 if instance == "port" else 0
             if instance != "port" and re.match(r"^(BUF|HB)", layout.cells[instance][0]):
                 rank = 1
-            ranked.append((rank, net))
-        for rank, net in sorted(ranked):
+            ranked.append((layout_sim.level(net), rank, net))
+        for _, _, net in sorted(ranked):
             self.index.setdefault(layout_sim.signature(net), net)
 
     def unique(self, name):
@@ -516,8 +541,10 @@ class Patch:
         if net.startswith("1'b"):
             raise ValueError(f"a constant {net} on a pin of the new netlist has no tie cell")
         if not self.new_sim.constant(net):
+            # A net of the layout serves only where it comes no deeper than the
+            # new netlist's own, or the new logic behind it would miss the clock.
             match = self.index.get(self.new_sim.signature(net))
-            if match is not None:
+            if match is not None and self.layout_sim.level(match) <= self.new_sim.level(net) + DEPTH_ALLOWANCE:
                 self.resolved[net] = match
                 self.reused += 1
                 return match
@@ -698,8 +725,9 @@ def main():
 def run(errors):
     try:
         main()
-    except (ValueError, OSError, KeyError) as error:
+    except Exception as error:  # a fault of any kind must fail the stage
         errors.append(error)
+        raise
 
 
 if __name__ == "__main__":

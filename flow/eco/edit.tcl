@@ -217,15 +217,26 @@ puts "eco edit: $removed dead cells removed"
 
 # FIRST PLACES
 # Each new cell starts at the centre of the placed cells it connects to, in
-# rounds, so that a chain of new gates spreads between its ends. The
-# legalizer then finds each a free site nearby.
-set core [$block getCoreArea]
+# rounds until no more cells find a place, so that a chain of new gates
+# spreads between its ends. A cell that reaches no placed cell starts at the
+# centre of its unit's cells. The legalizer then finds each a free site nearby.
+proc unit_of {name} {
+  set path [split [string map {"\\\[" "[" "\\\]" "]"} $name] .]
+  set depth [expr {[string match g_* [lindex $path 0]] ? 2 : 1}]
+  return [join [lrange $path 0 $depth-1] .]
+}
+
 set placed {}
 foreach inst $new_cells {
   dict set placed $inst 0
 }
-for {set round 0} {$round < 8} {incr round} {
+set waiting [llength $new_cells]
+while {$waiting > 0} {
+  set found 0
   foreach inst $new_cells {
+    if {[dict get $placed $inst]} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
@@ -254,13 +265,42 @@ for {set round 0} {$round < 8} {incr round} {
       $inst setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count}]
       $inst setPlacementStatus PLACED
       dict set placed $inst 1
+      incr found
+      incr waiting -1
     }
   }
-}
-foreach inst $new_cells {
-  if {![dict get $placed $inst]} {
-    error "eco edit: [$inst getName] connects to no placed cell"
+  if {$found == 0} {
+    break
   }
+}
+if {$waiting > 0} {
+  set units {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed $inst] && ![is_physical $inst] && [$inst isPlaced]} {
+      lassign [centre $inst] x y
+      set unit [unit_of [$inst getName]]
+      if {[dict exists $units $unit]} {
+        lassign [dict get $units $unit] sum_x sum_y count
+      } else {
+        lassign {0 0 0} sum_x sum_y count
+      }
+      dict set units $unit [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+    }
+  }
+  foreach inst $new_cells {
+    if {[dict get $placed $inst]} {
+      continue
+    }
+    set unit [unit_of [$inst getName]]
+    if {![dict exists $units $unit]} {
+      error "eco edit: [$inst getName] connects to no placed cell, and its unit has none"
+    }
+    lassign [dict get $units $unit] sum_x sum_y count
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+  }
+  puts "eco edit: $waiting new cells placed at the centre of their unit"
 }
 
 # CLOCKS

@@ -4,10 +4,16 @@ read_db [required_env ECO_INPUT]
 set start [read_places [required_env ECO_START_CELLS]]
 set before [cell_places]
 
-# LEGALIZE
-# Fill comes out to give the new cells room, and goes back after routing.
+# PLACE
+# Fill comes out to give the new cells room, and goes back after routing. The
+# global placer spreads the new cells from their first places among the
+# locked cells of the start, which keeps their wires far shorter than
+# legalizing the first places alone. The netlist is left as it is.
 remove_fillers
-legalize $start
+with_start_locked $start {
+  global_placement -incremental -density [required_env ECO_PLACE_DENSITY] -keep_resize_below_overflow 0
+  detailed_placement
+}
 check_placement
 
 set stale [changed_cell_nets $before]

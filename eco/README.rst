@@ -41,7 +41,8 @@ its inputs changes, as the release's stages do. Logs are in
        clocked from the nearest leaf and stitched into the nearest chain
    * - ``eco-place``
      - ``flow/eco/place.tcl``
-     - ``2_place.odb``: new cells legalized with every start cell locked
+     - ``2_place.odb``: new cells spread by the global placer and
+       legalized, with every start cell locked
    * - ``eco-repair``
      - ``flow/eco/repair.tcl``
      - ``3_repair.odb``: setup and hold at SS and FF
@@ -60,8 +61,10 @@ The comparison pairs registers by name, without the synthesis suffix, and
 SRAMs, clock gates and ports by name. It simulates the logic between them on
 8,192 random patterns, some biased towards 0 or 1, and an endpoint whose
 signature, clock or presence differs has changed. The patch rebuilds only the
-cones of changed endpoints from the new netlist, and reuses every net of the
-start whose signature is already there. A register that the layout dropped
+cones of changed endpoints from the new netlist, and reuses a net of the
+start whose signature is already there only where it lies no deeper, in rough
+gate delays, than the new netlist's own. Deeper ones joined old adder chains
+to new logic and cost up to 1.2 ns on the ECO's lanes. A register that the layout dropped
 because nothing read it is rebuilt only if the new cones read it. Random
 signatures can miss a change that shows on very few patterns, so the ECO's
 final netlist must pass sign-off's ``equiv`` and ``rtl`` checks against the

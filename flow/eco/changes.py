@@ -39,8 +39,10 @@ def read_def(path):
                 routing = text.find("+ ROUTED")
                 wiring = text[routing:] if routing >= 0 else ""
                 pins = text[:routing] if routing >= 0 else text
+                # A net of one pin needs no wire, so it counts as routed.
                 nets[name] = (hashlib.blake2b(pins.encode(), digest_size=16).digest(),
-                              hashlib.blake2b(wiring.encode(), digest_size=16).digest(), bool(wiring))
+                              hashlib.blake2b(wiring.encode(), digest_size=16).digest(),
+                              bool(wiring) or pins.count("(") < 2)
     return cells, nets
 
 
@@ -75,7 +77,7 @@ def main():
         f"cells moved      {len(moved)}",
         f"nets rerouted    {len(rerouted)} (of {len(start_nets)}), {len(new_nets)} new and {len(gone_nets)} removed",
         f"fill and taps    {fill_before} before, {fill_after} after",
-        f"unrouted nets    {len(unrouted)}, {len(newly_unrouted)} of them routed at the start or new",
+        f"unrouted nets    {len(unrouted)} of two pins or more, {len(newly_unrouted)} of them routed at the start or new",
         "",
     ]
     for label, names in (("added", added), ("removed", removed)):

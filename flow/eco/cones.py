@@ -458,7 +458,7 @@ def instance_of(key):
 class Patch:
     """Rebuilds nets of the new netlist in the layout's netlist."""
 
-    def __init__(self, new, new_sim, layout, layout_sim, library, reused_registers):
+    def __init__(self, new, new_sim, layout, layout_sim, library, reused_registers, unusable):
         self.new = new
         self.new_sim = new_sim
         self.layout = layout
@@ -481,7 +481,7 @@ class Patch:
         self.index = {}
         ranked = []
         for net, (instance, pin) in layout.driver.items():
-            if layout_sim.constant(net):
+            if net in unusable or layout_sim.constant(net):
                 continue
             if instance != "port" and cell_kind(layout.cells[instance][0], library) == "gate":
                 continue
@@ -676,7 +676,39 @@ def main():
 
     registers = {base_name(name): name for name, (master, _) in layout.cells.items()
                  if cell_kind(master, library) == "register"}
-    patch = Patch(new, new_sim, layout, layout_sim, library, registers)
+    # LOGIC BEHIND REMOVED REGISTERS
+    # Logic of the layout can read a removed register and still compute the
+    # same function (a masked term). Such nets are never reused, and their
+    # endpoints are rebuilt too, or a cone would keep a pin whose driver is gone.
+    removed_registers = sorted(base for base in {instance_of(key) for key in layout_removed if key.startswith("reg:")}
+                               if not any(key.startswith(f"reg:{base}/") for key in new_points))
+    front = []
+    for base in removed_registers:
+        pins = layout.cells[registers[base]][1]
+        front += [net for pin, net in pins.items() if Netlist.direction(layout.cells[registers[base]][0], pin, library) == "output"]
+    seen = set()
+    reached = set()
+    while front:
+        net = front.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, pin in layout.loads.get(net, []):
+            if load == "port":
+                reached.add(f"out:{pin}")
+                continue
+            master, pins = layout.cells[load]
+            if cell_kind(master, library) in ("logic", "assign"):
+                front += [other for other_pin, other in pins.items()
+                          if Netlist.direction(master, other_pin, library) == "output"]
+            elif pin not in SKIP_PINS and pin not in CLOCK_PINS:
+                reached.add(source_key(layout, library, load, pin))
+    masked = sorted(key for key in reached if key in new_points and key not in layout_changed)
+    for key in masked:
+        print(f"reads a removed register\t{key}", file=report)
+    layout_changed = layout_changed + masked
+
+    patch = Patch(new, new_sim, layout, layout_sim, library, registers, seen)
 
     # NEW REGISTERS
     patch.clocks = new_clocks
@@ -701,9 +733,8 @@ def main():
             patch.lines.append(f"connect\t{layout_instance}\t{pin}\t{target}")
 
     # REMOVED REGISTERS
-    for base in sorted({instance_of(key) for key in layout_removed if key.startswith("reg:")}):
-        if not any(key.startswith(f"reg:{base}/") for key in new_points):
-            patch.lines.append(f"remove\t{registers[base]}")
+    for base in removed_registers:
+        patch.lines.append(f"remove\t{registers[base]}")
     if any(key.startswith(("gate:", "macro:")) for key in layout_removed):
         raise ValueError("the new netlist removes clock gates or SRAMs")
 

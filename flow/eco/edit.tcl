@@ -97,24 +97,32 @@ puts "eco edit: [llength $new_cells] cells added ([llength $new_flops] scan flop
 # REMOVED REGISTERS
 # The chain closes over a removed flop: what its scan output fed, directly or
 # through the hold buffers of the chain, takes its scan input's net.
+# Where a pin leads along the chain, through buffers: {flop|end, the scan pin
+# reached, whether every buffer on the way feeds the chain alone}, or empty.
 proc chain_step {iterm depth} {
   set inst [$iterm getInst]
   set master_name [[$inst getMaster] getName]
   if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
-    return flop
+    return [list flop $iterm 1]
   }
   if {[string match scan_out_gate_* [$inst getName]]} {
-    return end
+    return [list end $iterm 1]
   }
   if {$depth < 8 && [regexp {^(BUF|HB)} $master_name]} {
     set net [output_net $inst]
     if {$net ne "NULL"} {
+      set loads {}
       foreach load [$net getITerms] {
         if {![$load isOutputSignal]} {
-          set step [chain_step $load [expr {$depth + 1}]]
-          if {$step ne ""} {
-            return $step
-          }
+          lappend loads $load
+        }
+      }
+      foreach load $loads {
+        set step [chain_step $load [expr {$depth + 1}]]
+        if {$step ne ""} {
+          lassign $step kind terminal alone
+          set alone [expr {$alone && [llength $loads] == 1 && [llength [$net getBTerms]] == 0}]
+          return [list $kind $terminal $alone]
         }
       }
     }
@@ -122,26 +130,30 @@ proc chain_step {iterm depth} {
   return ""
 }
 
-# The pins of a net through which the chain goes on, as {pin step} pairs.
+# The pins of a net through which the chain goes on, as {pin kind scan pin
+# alone} lists.
 proc chain_entries {net} {
   set entries {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       set step [chain_step $iterm 0]
       if {$step ne ""} {
-        lappend entries [list $iterm $step]
+        lappend entries [list $iterm {*}$step]
       }
     }
   }
   return $entries
 }
 
+# A buffer that also feeds logic stays where it is; the scan pin behind it
+# takes the net then.
 foreach inst $removals {
   set scan_in [[$inst findITerm SI] getNet]
   set scan_out [[$inst findITerm QN] getNet]
   if {$scan_in ne "NULL" && $scan_out ne "NULL"} {
     foreach entry [chain_entries $scan_out] {
-      reconnect [lindex $entry 0] $scan_in
+      lassign $entry iterm kind terminal alone
+      reconnect [expr {$alone ? $iterm : $terminal}] $scan_in
     }
   }
   lappend touched {*}[signal_nets $inst]
@@ -394,9 +406,9 @@ proc chain_next {inst} {
   if {[llength $entries] != 1} {
     return NULL
   }
-  lassign [lindex $entries 0] iterm step
+  lassign [lindex $entries 0] iterm kind terminal alone
   set next [$iterm getInst]
-  if {$step ne "flop" || ([string match SDF* [[$next getMaster] getName]] && [[$next findITerm D] getNet] eq $net)} {
+  if {$kind ne "flop" || !$alone || ([string match SDF* [[$next getMaster] getName]] && [[$next findITerm D] getNet] eq $net)} {
     return NULL
   }
   return $iterm

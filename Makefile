@@ -369,6 +369,9 @@ clean:
 # PROJECT CHECKS
 include checks/checks.mk
 
+# FUNCTIONAL ECO
+include eco/build.mk
+
 # ECO SIGN-OFF
 include eco/signoff.mk
 

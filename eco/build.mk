@@ -19,7 +19,8 @@ eco-source:
 			patch -p1 -s -F 0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
 				|| { echo "eco-source: $$patch does not apply"; exit 1; }; \
 			echo "eco-source: applied $$patch"; \
-		done)
+		done && \
+		cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log && echo "eco-source: cases regenerated")
 
 # SYNTHESIS
 # The copy's synth stage keeps its own hash in $(ECO)/hashes.

@@ -108,7 +108,7 @@ index 1c08ca1..dcaffc1 100644
          wmin      <= write_value[4:0];
          rel_level <= write_value[12:8];
 diff --git a/rtl/sce_lane.sv b/rtl/sce_lane.sv
-index d383c3a..7c513e4 100644
+index d383c3a..93791e9 100644
 --- a/rtl/sce_lane.sv
 +++ b/rtl/sce_lane.sv
 @@ -22,6 +22,9 @@ module sce_lane (
@@ -388,18 +388,30 @@ index d383c3a..7c513e4 100644
    logic signed [19:0] stage5_weight_i;
    logic signed [19:0] stage5_weight_q;
    logic [23:0]        stage5_integrator;
-@@ -468,8 +559,8 @@ module sce_lane (
+@@ -467,9 +558,20 @@ module sce_lane (
+   assign sum_i     = stage5_sum_i;
    assign sum_q     = stage5_sum_q;
  
++  // The gain multiplies each part before the parts are added, so that the
++  // products and the sum reduce in one adder tree with one carry chain.
++  logic signed [6:0]  gain;
++  logic signed [32:0] gained_high;
++  logic signed [34:0] gained_middle;
++  logic signed [34:0] gained_low;
++
++  assign gain          = signed'({1'b0, stage4_gain});
++  assign gained_high   = stage4_rotation_high * gain;
++  assign gained_middle = stage4_rotation_middle * gain;
++  assign gained_low    = stage4_rotation_low * gain;
++
    always_ff @(posedge clk) begin
 -    stage5_rotation   <= (41'(stage4_rotation_high) <<< 14) + (41'(stage4_rotation_middle) <<< 7)
 -                       + 41'(stage4_rotation_low);
-+    stage5_rotation   <= ((47'(stage4_rotation_high) <<< 14) + (47'(stage4_rotation_middle) <<< 7)
-+                       + 47'(stage4_rotation_low)) * 47'(signed'({1'b0, stage4_gain}));
++    stage5_rotation   <= (47'(gained_high) <<< 14) + (47'(gained_middle) <<< 7) + 47'(gained_low);
      stage5_weight_i   <= stage4_weight_i;
      stage5_weight_q   <= stage4_weight_q;
      stage5_integrator <= stage4_integrator;
-@@ -479,11 +570,11 @@ module sce_lane (
+@@ -479,11 +581,11 @@ module sce_lane (
    end
  
    // CYCLE C + 5: NORMALIZATION
@@ -415,7 +427,7 @@ index d383c3a..7c513e4 100644
    logic               scale_up;
    logic               scale_high;
    logic               scale_low;
-@@ -494,18 +585,19 @@ module sce_lane (
+@@ -494,18 +596,19 @@ module sce_lane (
    logic signed [19:0] stage6_weight_q;
    logic [23:0]        stage6_integrator;
    logic               stage6_weak;
@@ -443,7 +455,7 @@ index d383c3a..7c513e4 100644
  
    always_comb begin
      if (!stage5_normalize) begin
-@@ -525,6 +617,7 @@ module sce_lane (
+@@ -525,6 +628,7 @@ module sce_lane (
      stage6_weight_q   <= stage5_weight_q;
      stage6_integrator <= stage5_integrator;
      stage6_weak       <= stage5_weak;
@@ -451,7 +463,7 @@ index d383c3a..7c513e4 100644
    end
  
    // CYCLE C + 6: INTEGRATOR AND SLOT WRITE-BACK
-@@ -551,7 +644,7 @@ module sce_lane (
+@@ -551,7 +655,7 @@ module sce_lane (
    assign back_update = back_active && skip_q[back_slot] == 2'd0;
  
    assign integral_step     = shift_round(32'(stage6_normalized), ki_shift);
@@ -460,7 +472,7 @@ index d383c3a..7c513e4 100644
    assign integrator_sum    = 25'(signed'(stage6_integrator)) + 25'(signed'(integral_step[23:0]))
                             + 25'(integral_step[32]);
    assign integrator_new    = saturate24(integrator_sum);
-@@ -577,6 +670,20 @@ module sce_lane (
+@@ -577,6 +681,20 @@ module sce_lane (
      end
    end
  
@@ -481,7 +493,7 @@ index d383c3a..7c513e4 100644
    // These bits go without reset, because a reset leaves every slot inactive
    // and a slot's own install clears its bits before the slot is active again.
    always_ff @(posedge clk) begin
-@@ -660,6 +767,20 @@ module sce_lane (
+@@ -660,6 +778,20 @@ module sce_lane (
      return 18'(signed'(value[35:19])) + 18'(up);
    endfunction
  

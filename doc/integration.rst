@@ -334,3 +334,46 @@ What the chip must still time
 * The broadcast seam is timed flat by the ``abutted-timing`` check, two
   copies side by side at SS and FF. Its worst slacks (setup +494.4 ps and hold +182.1 ps at SS, setup +695.6 ps and hold +91.4 ps at FF) are the
   figures to use for the seam, not the models' port arcs.
+
+Functional ECO 1
+----------------
+
+Functional ECO 1 changes the tracking loop and the hand-off. It is built as
+an edit of the release 1.0 layout (``eco/README.rst``), with the same
+outline, pins, pin order, SRAMs and SRAM word format, so the abstract is the
+release's. Its timing models are committed in ``views/eco1/``. The ECO is not
+released yet; the README says what stands open.
+
+Software sees these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - ECO 1
+   * - ``LOOP`` reset
+     - 0x0014_0406
+     - 0x001F_060A (``mu_shift`` 10, ``kp_shift`` 6, ``ki_shift`` 31)
+   * - ``WEAK`` reset
+     - 0x0000_0304
+     - 0x0000_0704 (``rel_level`` 7)
+   * - ``SEARCH`` reset
+     - 0x0008_0020
+     - 0x00A0_0020 (``settle`` 160)
+   * - ``LOCK`` at 0x03C
+     - unmapped (``apb_pslverr``)
+     - RW, reset 0x0002_0208 (``lock_time``, ``lock_mu``, ``lock_kp``)
+
+* A record hands off only its strongest candidate, and nothing when that
+  candidate lies within 3 bins of a slot of the same entry (1.0: the first
+  of four candidates outside 2 bins).
+* Slots installed by software should be at least 3 bins apart. Two slots
+  2 bins apart are suppressed by only about 25 dB.
+* With the dither, an empty slot's weight wanders by up to about 60 LSB,
+  so ``rel_level`` must be 7 or more for the weak release. A tracked spur
+  that vanishes is released about 20,000 rounds later in the lock gear
+  (about 550 in 1.0) at ``rel_time`` 1.
+* A slot needs about 3,500 samples after its install to reach 30 dB, and the
+  lock gear dips to about 17 dB for some 12,000 samples when an uncancelled
+  near spur has left the wide gear 0.25 to 0.4 bin off.

@@ -194,7 +194,7 @@ index d4c13cd..3696fbb 100644
       - register values
     * - ``acq_run``, ``acq_word[31:0]``
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 12cff7c..24c3bce 100644
+index 12cff7c..0dd402c 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -10,6 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -250,6 +250,23 @@ index 12cff7c..24c3bce 100644
      }
      for address, mask in masks.items():
          case.write(address, 0xFFFF_FFFE if address == hm.CTRL else hm.MASK32)
+@@ -509,6 +510,16 @@ def case_overrun():
+     case.read(hm.EVENT, hm.EVENT_OVERRUN)
+     case.read(hm.ACTIVE, slot_bits(1))
+     case.read(hm.SLOT_FREQ_BASE + 4 * 20, 0)
++
++    # every slot's word and entry register takes each bit both ways
++    words = [((0x0F0F_3355 << g | 0x0F0F_3355 >> (32 - g)) & hm.MASK32) ^ (hm.MASK32 if g % 2 else 0)
++             for g in range(LANES * 8)]
++    for g, word in enumerate(words):
++        case.install(g, word, g)
++        case.run(2)
++    for g, word in enumerate(words):
++        case.read(hm.SLOT_FREQ_BASE + 4 * g, word)
++        case.read(hm.SLOT_ENTRY_BASE + 4 * g, g & 0xF)
+     assert sum(1 for value in case.exp if not value >> 32) >= 10
+     return case
+ 
 diff --git a/model/hawkhurst_model.py b/model/hawkhurst_model.py
 index 0261982..0dbb8de 100644
 --- a/model/hawkhurst_model.py

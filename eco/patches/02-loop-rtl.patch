@@ -108,7 +108,7 @@ index 1c08ca1..dcaffc1 100644
          wmin      <= write_value[4:0];
          rel_level <= write_value[12:8];
 diff --git a/rtl/sce_lane.sv b/rtl/sce_lane.sv
-index d383c3a..93791e9 100644
+index d383c3a..f591413 100644
 --- a/rtl/sce_lane.sv
 +++ b/rtl/sce_lane.sv
 @@ -22,6 +22,9 @@ module sce_lane (
@@ -388,30 +388,35 @@ index d383c3a..93791e9 100644
    logic signed [19:0] stage5_weight_i;
    logic signed [19:0] stage5_weight_q;
    logic [23:0]        stage5_integrator;
-@@ -467,9 +558,20 @@ module sce_lane (
+@@ -467,9 +558,25 @@ module sce_lane (
    assign sum_i     = stage5_sum_i;
    assign sum_q     = stage5_sum_q;
  
-+  // The gain multiplies each part before the parts are added, so that the
-+  // products and the sum reduce in one adder tree with one carry chain.
++  // The gain multiplies each part, and the three products are reduced to a
++  // sum and a carry word here. Their carry chain is left to the next cycle,
++  // which has the slack for it.
 +  logic signed [6:0]  gain;
-+  logic signed [32:0] gained_high;
-+  logic signed [34:0] gained_middle;
-+  logic signed [34:0] gained_low;
++  logic [46:0]        gained_high;
++  logic [46:0]        gained_middle;
++  logic [46:0]        gained_low;
++  logic [46:0]        stage5_rotation_sum;
++  logic [46:0]        stage5_rotation_carry;
 +
 +  assign gain          = signed'({1'b0, stage4_gain});
-+  assign gained_high   = stage4_rotation_high * gain;
-+  assign gained_middle = stage4_rotation_middle * gain;
-+  assign gained_low    = stage4_rotation_low * gain;
++  assign gained_high   = 47'(stage4_rotation_high * gain) << 14;
++  assign gained_middle = 47'(stage4_rotation_middle * gain) << 7;
++  assign gained_low    = 47'(stage4_rotation_low * gain);
 +
    always_ff @(posedge clk) begin
 -    stage5_rotation   <= (41'(stage4_rotation_high) <<< 14) + (41'(stage4_rotation_middle) <<< 7)
 -                       + 41'(stage4_rotation_low);
-+    stage5_rotation   <= (47'(gained_high) <<< 14) + (47'(gained_middle) <<< 7) + 47'(gained_low);
++    stage5_rotation_sum   <= gained_high ^ gained_middle ^ gained_low;
++    stage5_rotation_carry <= ((gained_high & gained_middle) | (gained_high & gained_low)
++                             | (gained_middle & gained_low)) << 1;
      stage5_weight_i   <= stage4_weight_i;
      stage5_weight_q   <= stage4_weight_q;
      stage5_integrator <= stage4_integrator;
-@@ -479,11 +581,11 @@ module sce_lane (
+@@ -479,11 +586,11 @@ module sce_lane (
    end
  
    // CYCLE C + 5: NORMALIZATION
@@ -427,7 +432,7 @@ index d383c3a..93791e9 100644
    logic               scale_up;
    logic               scale_high;
    logic               scale_low;
-@@ -494,18 +596,19 @@ module sce_lane (
+@@ -494,18 +601,20 @@ module sce_lane (
    logic signed [19:0] stage6_weight_q;
    logic [23:0]        stage6_integrator;
    logic               stage6_weak;
@@ -436,6 +441,7 @@ index d383c3a..93791e9 100644
 -  // dn = sat24(rne(d * 2^24, 2L))
 -  assign scaled         = {stage5_rotation, 24'd0};
 +  // dn = sat24(rne(d * R * 2^19, 2L))
++  assign stage5_rotation = stage5_rotation_sum + stage5_rotation_carry;
 +  assign scaled         = {stage5_rotation, 19'd0};
    assign scale_shift    = {stage5_level, 1'b0};
 -  assign scale_below    = ~({65{1'b1}} << scale_shift);
@@ -455,7 +461,7 @@ index d383c3a..93791e9 100644
  
    always_comb begin
      if (!stage5_normalize) begin
-@@ -525,6 +628,7 @@ module sce_lane (
+@@ -525,6 +634,7 @@ module sce_lane (
      stage6_weight_q   <= stage5_weight_q;
      stage6_integrator <= stage5_integrator;
      stage6_weak       <= stage5_weak;
@@ -463,7 +469,7 @@ index d383c3a..93791e9 100644
    end
  
    // CYCLE C + 6: INTEGRATOR AND SLOT WRITE-BACK
-@@ -551,7 +655,7 @@ module sce_lane (
+@@ -551,7 +661,7 @@ module sce_lane (
    assign back_update = back_active && skip_q[back_slot] == 2'd0;
  
    assign integral_step     = shift_round(32'(stage6_normalized), ki_shift);
@@ -472,7 +478,7 @@ index d383c3a..93791e9 100644
    assign integrator_sum    = 25'(signed'(stage6_integrator)) + 25'(signed'(integral_step[23:0]))
                             + 25'(integral_step[32]);
    assign integrator_new    = saturate24(integrator_sum);
-@@ -577,6 +681,20 @@ module sce_lane (
+@@ -577,6 +687,20 @@ module sce_lane (
      end
    end
  
@@ -493,7 +499,7 @@ index d383c3a..93791e9 100644
    // These bits go without reset, because a reset leaves every slot inactive
    // and a slot's own install clears its bits before the slot is active again.
    always_ff @(posedge clk) begin
-@@ -660,6 +778,20 @@ module sce_lane (
+@@ -660,6 +784,20 @@ module sce_lane (
      return 18'(signed'(value[35:19])) + 18'(up);
    endfunction
  

@@ -140,48 +140,62 @@ reason = "unchanged since release 1.0"
 # for what except names. Routing and fill are not kept, because the new cells
 # take fill sites and their nets are routed among the old wires.
 #
-# The except patterns follow the layout of the present patch, and are renewed
-# with each patch:
-#   g_lane*.u_lane.lock_count_q*     the new count of updates since install, per slot
-#   u_control.lock_shift*            the new LOOP field
-#   g_lane*.u_lane.stage7_proportional*, frequency_q*, phase_q*, skip_q*
-#                                    the proportional step, whose shift now follows
-#                                    the count, and the slot state that it reaches
-#   u_apb_bridge.read_data_q*        read data, which now carries the LOOP field
-#   g_lane*.u_lane._*_, u_control._*_, u_apb_bridge._*_
-#                                    the old gates of the changed cones, which
-#                                    synthesis names by number and the ECO removes
-#   rebuffer*                        repair buffers on the nets of those cones
+# The except patterns name what ECO 1 changes on purpose:
+#   registers it adds: the dither LFSR, the lock counts, the round count, the
+#     magnitude, gain, tick and gear-shift stages, the gain product's sum and
+#     carry words (which replace stage5_rotation), and the LOCK fields
+#   registers whose next state it changes: the dithered weight step, the
+#     level and normalized stages, the proportional step, and the control
+#     registers with new reset values
+#   registers it removes: stage3_level, and the exclusion and valid bits of
+#     candidates 1 to 3, which the strongest-only hand-off no longer reads
+#   the old gates of the changed cones, which synthesis names by number and
+#     the ECO removes, and the repair buffers (rebuffer, remap, hold) on them
+#   two lane flops and one leaf buffer that legalization shifted by one site
+#     beside resized cells, and two leaf buffers left with no sink
+#   the scan path where the new flops join a chain: the scan input of three
+#     broadcast flops and the end of chain 0
 [frozen]
 start = "build/flow/results/asap7/hawkhurst_sce/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["g_lane*.u_lane.lock_count_q*", "u_control.lock_shift*", "g_lane*.u_lane.stage7_proportional*",
-          "g_lane*.u_lane.frequency_q*", "g_lane*.u_lane.phase_q*", "g_lane*.u_lane.skip_q*",
-          "u_apb_bridge.read_data_q*", "g_lane*.u_lane._*_", "u_control._*_", "u_apb_bridge._*_", "rebuffer*"]
-reason = "registers that the change adds, those whose logic it changes on purpose, and the gates of the cones that it replaces"
+except = ["g_lane*.u_lane.dither_q*", "g_lane*.u_lane.lock_count_q*", "g_lane*.u_lane.round_count_q*",
+          "g_lane*.u_lane.stage1_step_shift*", "g_lane*.u_lane.stage3_magnitude*", "g_lane*.u_lane.stage4_gain*",
+          "g_lane*.u_lane.stage5_rotation*", "g_lane*.u_lane.stage6_kp_shift*", "g_lane*.u_lane.stage_tick*",
+          "u_control.lock_*",
+          "g_lane*.u_lane.stage2_step_*", "g_lane*.u_lane.stage4_level*", "g_lane*.u_lane.stage6_normalized*",
+          "g_lane*.u_lane.stage7_proportional*", "u_control.ki_shift*", "u_control.kp_shift*",
+          "u_control.mu_shift*", "u_control.rel_level*", "u_control.settle_q*",
+          "g_lane*.u_lane.stage3_level*", "u_control.exclude_q*", "u_control.candidate_valid_q*",
+          "g_lane*.u_lane._*_", "g_lane*.u_lane.u_table._*_", "u_control._*_", "u_peak._*_", "u_input._*_",
+          "u_apb_bridge._*_", "rebuffer*", "remap*", "hold*",
+          "g_lane[0].u_lane.stage3_estimate_q_high[25]$_DFF_P_", "g_lane[1].u_lane.stage4_weight_i[9]$_DFF_P_",
+          "clkbuf_leaf_412_clk", "clkbuf_leaf_414_clk", "clkbuf_leaf_420_clk",
+          "scan_out[0]", "u_broadcast.bc_data[2]", "u_broadcast.bc_data[23]", "u_broadcast.bc_data[36]"]
+reason = "registers that the change adds, alters or removes, the gates of the cones that it replaces, and the few cells that its repair shifted"
 
 # ECO GOALS
-# Placeholders until the layout of the final patch. The layout of the present
-# patch (4 register bits in control and 32 in each lane, with the count's
-# increment and the shift's multiplexer) added 808 cells, removed 408, moved
-# none and rerouted 1,725 nets. The bounds are about twice those figures, so
-# that a much larger change than the patch needs fails. New cells only are
-# placed, so no start cell may move.
+# Bounds about 10% over the layout of ECO 1, so that a larger change fails.
+# The change rebuilds the weight step, the discriminator's product and
+# normalization and the proportional step in both lanes, and the control
+# unit's hand-off and registers: 5,700 cells of new cones and 256 scan flops,
+# with repair buffers. The cones' old gates go. Repair resizes some start cells
+# and legalization shifts their neighbours by a site or two, and every net of a
+# new, removed, resized or moved cell is routed again.
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 9000
 
 [[goal]]
 figure = "cells_removed"
-max = 800
+max = 3000
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 280
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3500
+max = 17000
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models of the ECO must equal those that

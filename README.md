@@ -150,9 +150,8 @@ final database, in `build/eco/final/` (`eco/build.mk`).
   pin shapes, pin order and outline are kept. Placement, clock tree and
   logic are kept but for what `except` names: the registers that the change
   adds or changes, and the numbered gates of the cones that it replaces. The
-  goals bound the cells added, removed and moved and the nets rerouted. The
-  patterns and bounds were set on the ECO layout of a stand-in patch, and
-  follow the layout of the final patch.
+  goals bound the cells added, removed and moved and the nets rerouted,
+  about 10% over the figures of the ECO 1 layout.
 - `make eco-checks` runs the release's own checks in a second make that
   names the ECO's files, and adds the floorplan check on the ECO's routed
   database, the abstract comparison and the tracking cases

@@ -101,6 +101,26 @@ Open and known weaknesses:
   what `make views` builds by sign-off's `rebuilt` check. The models leave
   out the exceptions inside the block, and the views' SDC files time setup
   at SS and hold at FF only. The three SRAM cells are empty in the GDS.
+- The sign-off `rtl` check of release 1.0 (run r04) proves 8,402 of the
+  final netlist's 9,237 register next states against the RTL and rests the
+  other 835 on its 64 random runs of 20,000 cycles. Its note names the
+  lanes' `history_q` first, but only 29 of the 835 are `history_q` bits: 544
+  are the lanes' multiplier product registers, 201 those of the acquisition,
+  FFT and peak search, and 61 other datapath registers. All of them are
+  proved by two runs together. The sign-off `equiv` check of r04 proves every
+  next state of the final netlist equal to the synthesized netlist, and the
+  equivalence run (`make equivalence`, EQUIVALENT at `3a9eb39`; CI's
+  `make equivalence-placed` on the placed netlist also EQUIVALENT) proves that
+  netlist equal to the RTL at all 117 outputs and 610 SRAM pins for every
+  input sequence with `scan_en` at 0. It checks these registers through what
+  they drive, not one by one.
+- Release 1.0's mutants check passed with six survivors. Mutant 101 (the
+  peak window's load at `record_done`) is caught by the ECO's new
+  `+test=candidates` run. The other five change nothing that a port shows,
+  and the ECO's bench notes give each one's reason: 2 (the weak release of
+  odd-parity rounds), 11 (an inverted clock at a harmonic entry's gate), 13
+  and 106 (an FFT bank's enable held at 1) and 29 (the beaten-neighbour rule,
+  which after the ECO only changes candidate 3, which no port shows).
 - Equivalence at `LANES` = 3 ended with no answer
   ([runs/lane_count_synthesis.rst](runs/lane_count_synthesis.rst)); only
   `LANES` = 2 is built and signed off.

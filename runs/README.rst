@@ -87,3 +87,13 @@ needs is missing or does not parse.
      - no layout
      - no layout
      - ``tracking_release_1_0.rst``
+   * - e01
+     - ``259eb3a``
+     - ECO 1's layout and sign-off of ``hawkhurst_sce-eco1``, SIGNOFF FAIL (equiv, rtl, gatesim, structure, clocks, constrained; scan-shift and floorplan checks failed)
+     - +8.8
+     - 0
+     - +5.0
+     - not read
+     - 0
+     - 9,881
+     - ``e01_eco1_first_signoff.rst``

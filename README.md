@@ -13,6 +13,15 @@ with the sign-off command's release bars (`SIGNOFF_FLAGS=--release`), gave
 SIGNOFF PASS with nothing pending, and every one of the project's own checks
 passed (run r04, [runs/r04_release_1_0.rst](runs/r04_release_1_0.rst)).
 
+**Release 1.1 is not released.** It is functional ECO 1 on the 1.0 layout,
+which holds a tracking slot on its spur against noise and an uncancelled
+near spur. Its RTL, model, testbench and specification changes are patches
+in `eco/patches/`, and its layout is an edit of the 1.0 database
+([eco/README.rst](eco/README.rst)). On its model and RTL the three
+tracking cases pass; its first layout sign-off (run e01 at `259eb3a`,
+[runs/e01_eco1_first_signoff.rst](runs/e01_eco1_first_signoff.rst)) gave
+SIGNOFF FAIL, as listed below.
+
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
 The picture is generated from the final DEF by `flow/picture.py`
@@ -62,6 +71,59 @@ estimates.
 | Power on the workload | | 56.7 mW at TT | sign-off `power` |
 
 ## What is closed and what is open
+
+### ECO 1 (release 1.1), from run e01 and CI at `c117457`
+
+| Target | Limit | Result | Measured by |
+|---|---|---|---|
+| Slot stays on S from sample 20,000, (a) noise, (b) near spur, (c) both | 0.5 bin | 0.019, 0.101, 0.111 bin (1.0: 9.5, 62.5, 74.4) | `make tracking-cases`, model and RTL |
+| Suppression of S over the last 100,000 samples, (a), (b), (c) | 20, 30, 20 dB | 66.6, 56.8, 56.1 dB (1.0: 55.9, 27.1, 20.0) | `make tracking-cases` |
+| Noise-free suppression within 20,000 samples | 30 dB | 65.2 dB | `make tracking-cases`, model tests |
+| Strong and weak spur pull-in (second review's first case) | 0.1 bin at 20,000 samples | met | model tests |
+| Throughput and latency | 8 cycles, 18 cycles | 8.0, 15 | testbench |
+| Setup at SS, func / shift | 0 | +8.8 / +67.0 ps (1.0: +47.8 / +123.3) | sign-off `slack`, e01 |
+| Hold at FF | 0 | +5.0 ps (1.0: +4.2) | sign-off `slack`, e01 |
+| Power on the workload at TT | | 60.1 mW (1.0: 56.7) | sign-off `power`, e01 |
+| Cells added, removed, moved; nets rerouted | goals of the ECO's configuration | 8,174, 2,758, 249; 15,442 | sign-off `frozen`, `goals`, e01 |
+
+Closed for ECO 1: the cause and the change (specification
+`doc/plan.rst` with the patches, "Loop gears"), the design review
+(E1-1 to E1-4 in [doc/design_review.rst](doc/design_review.rst)), the
+tracking cases on model and RTL, the bench (12 runs, with the pull run that
+release 1.0 fails), coverage, mutants (26 of 30 and 15 of 20), the ECO's
+fault that takes the lock gear out, and CI with the ECO's bench. In e01 the
+ECO's layout passed frozen, goals, slack, DRC, LVS, routing, drop, power and
+the rebuilt views, whose abstract equals 1.0's.
+
+Open for ECO 1:
+
+- The layout's netlist is not equivalent to the patched RTL in 642
+  registers of the install path, so `equiv`, `rtl` and `gatesim` fail. The
+  layout stage matches nets by random-pattern signatures, and a hand-off
+  happens in about one pattern of 4,096, so the new hand-off rule was not
+  seen and nets were reused wrongly. The comparison needs a proof, not
+  signatures, for the endpoints it reuses.
+- The removed last flop of scan chain 0 leaves the chain's output gate
+  open (`structure`, `constrained`, `make scan-shift`); the fix is
+  described in the run record and not committed.
+- New flops on the nearest clock leaf give 101 ps of clock slew at TT on
+  148 pins, against 60 ps.
+- The floorplan check fails on the ECO: starting utilization 58.6% against
+  56%, which an ECO on the 1.0 floorplan cannot meet, and chains of 584 to
+  696 flops.
+- Two slots installed by software closer than 3 bins are suppressed by only
+  about 25 dB, and a neighbour 4 dB or more stronger can capture a slot at
+  its install (E1-1, E1-4). The lock gear dips to about 17 dB for some
+  12,000 samples when a near spur has left the wide gear 0.25 to 0.4 bin off.
+- The ECO's mutant survivors 1, 18, 96, 98 and 99 (the weak release by round
+  parity, as 1.0's survivor 2), 2 (`test_mode` at the main reset
+  synchronizer), 24 (a constant bit of the weight's saturation), 101 and
+  106 have no better test yet.
+- With the change, the release run from a fresh clone (`make signoff` with
+  `--release`) for both configurations, the ECO's record in
+  `runs/signoff.csv`, and the 1.1 figures in this README are still to come.
+
+### Release 1.0
 
 Closed: release 1.0 (`9a2ee0c`) gives SIGNOFF PASS on `hawkhurst_sce` with
 the release bars from a clean checkout, with the committed views equal to the

@@ -1,4 +1,4 @@
-deliberate test bug: the ECO's lock gear taken out, so every loop keeps its wide gear as in release 1.0
+Fault of the ECO: the ECO's lock gear taken out, so every loop keeps its wide gear as in release 1.0
 --- a/rtl/sce_lane.sv
 +++ b/rtl/sce_lane.sv
 @@ -242,8 +242,8 @@

@@ -89,10 +89,14 @@ What failed, and why
   ``install_freq``, ``install_slot``, ``exclude_q``, ``u_apb_bridge``'s read
   data). The layout stage's comparison (``flow/eco/cones.py``) gives each
   net a signature from 8,192 random patterns, and reuses a layout net whose
-  signature matches. A hand-off happens only when a 12-bit round count
-  equals the due round, about once in 4,096 patterns, so the new hand-off
-  rule left these signatures unchanged: the registers were not rebuilt, and
-  nets were reused that differ only in that case. ``gatesim`` fails for the
+  signature matches. The new exclusion range differs from the old only for
+  a word difference between 2^18 and 3 * 2^17, which random words of 32 bits
+  almost never give, and the strongest-only rule acts only in a hand-off
+  round, when a 12-bit round count equals the due round. So these endpoints
+  kept their signatures: they were not rebuilt, and nets were reused that
+  differ only in those cases. The comparison needs a proof (a SAT or
+  equivalence check of each endpoint that it keeps or reuses), not
+  signatures alone. ``gatesim`` fails for the
   same reason (no hand-off or install in ``search``, ``two_entries``,
   ``tones``), and ``overrun`` fails because the netlist still answers
   0x03C with ``apb_pslverr``.

@@ -99,10 +99,11 @@ Open for ECO 1:
 
 - The layout's netlist is not equivalent to the patched RTL in 642
   registers of the install path, so `equiv`, `rtl` and `gatesim` fail. The
-  layout stage matches nets by random-pattern signatures, and a hand-off
-  happens in about one pattern of 4,096, so the new hand-off rule was not
-  seen and nets were reused wrongly. The comparison needs a proof, not
-  signatures, for the endpoints it reuses.
+  layout stage matches nets by random-pattern signatures, and the new
+  3-bin exclusion and strongest-only rule differ from 1.0's only for word
+  differences and round counts that random patterns almost never give, so
+  those endpoints were not rebuilt. The comparison needs a proof, not
+  signatures, for the endpoints it keeps or reuses.
 - The removed last flop of scan chain 0 leaves the chain's output gate
   open (`structure`, `constrained`, `make scan-shift`); the fix is
   described in the run record and not committed.

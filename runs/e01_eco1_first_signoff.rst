@@ -114,6 +114,10 @@ What failed, and why
 * ``clocks``: 148 clock pins over the 60 ps slew limit at TT (101.4 ps),
   at new flops (the gain's sum and carry words) hung on the nearest leaf
   buffer, which the stage neither resizes nor splits.
+  A limit of 18 sinks per leaf for the new flops was tried after e01: the
+  stage then stopped at -2.2 ps of setup by the layout tool's extraction
+  (which reads about 17 ps below sign-off), and a second repair pass aimed
+  10 ps higher gave -6.8 ps. It is not committed either.
 * Own floorplan check: starting utilization 58.59% against 56%, which the
   ECO cannot meet by construction since the floorplan is the release's, and
   the 15 chains on ``clk`` out of balance (584 to 696 flops).

@@ -62,11 +62,15 @@ eco_session = $(call layout_script,$(1),$(ECO_LOGS)/$(2).log) || { tail -20 $(EC
 eco-layout: eco-final
 
 # Changed, new and removed registers, SRAM inputs and outputs, and the patch
-# that rebuilds their cones in the start's netlist.
+# that rebuilds their cones in the start's netlist. ABC's SAT sweeping proves
+# each endpoint that the patch keeps and each net that it reuses.
+ECO_PROVER := yosys-abc
+
 eco-diff: eco-synth final
-	$(call stage,eco-diff,$(NETLIST) $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.v flow/eco/cones.py,$(SLOW_LIBERTY),\
+	$(call stage,eco-diff,$(NETLIST) $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.v flow/eco/cones.py,$(SLOW_LIBERTY) $(ECO_PROVER),\
+		command -v $(ECO_PROVER) > /dev/null || { echo "eco-diff: $(ECO_PROVER) is not installed"; exit 1; }; \
 		rm -rf $(ECO_DIFF) && mkdir -p $(ECO_DIFF) && \
-		python3 flow/eco/cones.py $(NETLIST) $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.v --liberty $(SLOW_LIBERTY) \
+		ECO_PROVER=$(ECO_PROVER) python3 flow/eco/cones.py $(NETLIST) $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.v --liberty $(SLOW_LIBERTY) \
 			--patch $(ECO_PATCH) --report $(ECO_DIFF)/report.txt)
 
 eco-edit: eco-diff

@@ -7,13 +7,22 @@ Each net gets a signature by simulating the logic between them on the same
 random patterns. An endpoint whose signature, clock or presence differs has
 changed. The patch rebuilds the changed endpoints' fan-in cones from the new
 netlist and reuses every net of the layout whose signature is already there.
+
+Equal signatures are only candidates. Every endpoint that the patch keeps and
+every net that it reuses is proved equal to the new netlist's by SAT sweeping
+of one miter of both netlists. An endpoint that is not proved counts as
+changed, a net that is not proved is not reused, and the patch is built again
+until each of its claims is proved.
 """
 
 import argparse
 import gzip
 import hashlib
+import os
 import re
+import subprocess
 import sys
+import tempfile
 import threading
 from collections import defaultdict
 
@@ -25,6 +34,8 @@ SKIP_PINS = {"SE", "SI"}
 CLOCK_PINS = {"CLK", "clk"}
 IGNORED_OUTPUTS = re.compile(r"^scan_out\[")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+PROVER = os.environ.get("ECO_PROVER", "yosys-abc")
+PROOF_ROUNDS = 6
 
 
 # LIBERTY
@@ -454,11 +465,144 @@ def instance_of(key):
     return key.split(":", 1)[1].rsplit("/", 1)[0]
 
 
+# PROOF
+def truth_table(library, master, pin):
+    """The inputs of a cell output's function and the rows where it is 1."""
+    pins = library[master]["pins"]
+    function = pins[pin][1]
+    inputs = [name for name, (direction, _) in pins.items()
+              if direction == "input" and re.search(rf"(?<![\w\[]){re.escape(name)}(?![\w\]])", function)]
+    if len(inputs) > 12:
+        raise ValueError(f"{master}/{pin} has {len(inputs)} inputs, too many for a table")
+    rows = np.arange(WORDS * 64, dtype=np.uint64)
+    values = {}
+    for index, name in enumerate(inputs):
+        bits = ((rows >> np.uint64(index)) & np.uint64(1)).reshape(WORDS, 64)
+        values[name] = (bits << np.arange(64, dtype=np.uint64)).sum(axis=1, dtype=np.uint64)
+    for name, (direction, _) in pins.items():
+        if direction == "input" and name not in values:
+            values[name] = np.zeros(WORDS, np.uint64)
+    result = compile_function(function, list(values))(values)
+    bits = ((result[:, None] >> np.arange(64, dtype=np.uint64)) & np.uint64(1)).reshape(-1)
+    ones = [row for row in range(1 << len(inputs)) if bits[row]]
+    return inputs, ones
+
+
+class Miter:
+    """Both netlists' logic between paired sources, as one BLIF model whose
+    outputs are the XOR of each claimed pair of nets."""
+
+    def __init__(self, library, sims):
+        self.library = library
+        self.sims = sims  # tag -> Simulation
+        self.tables = {}
+        self.nodes = {}
+        self.inputs = {}
+        self.lines = []
+        self.count = 0
+
+    def node(self):
+        self.count += 1
+        return f"n{self.count}"
+
+    def source(self, key):
+        if key not in self.inputs:
+            self.inputs[key] = f"i{len(self.inputs)}"
+        return self.inputs[key]
+
+    def table(self, master, pin):
+        if (master, pin) not in self.tables:
+            self.tables[master, pin] = truth_table(self.library, master, pin)
+        return self.tables[master, pin]
+
+    def gate(self, inputs, ones, width):
+        name = self.node()
+        self.lines.append(".names " + " ".join(inputs + [name]))
+        for row in ones:
+            self.lines.append("".join("1" if row >> bit & 1 else "0" for bit in range(width)) + " 1" if width else "1")
+        return name
+
+    def net(self, tag, net):
+        simulation = self.sims[tag]
+        netlist = simulation.netlist
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.nodes:
+                stack.pop()
+                continue
+            if current.startswith("1'b"):
+                self.nodes[tag, current] = self.gate([], [0] if current == "1'b1" else [], 0)
+                stack.pop()
+                continue
+            key = simulation.source(current)
+            if key == "undriven":
+                # An undriven net may take any value, so it proves nothing
+                self.nodes[tag, current] = self.source(f"undriven:{tag}:{current}")
+                stack.pop()
+                continue
+            if key is not None:
+                other, inverted = simulation.alias.get(key, (key, False))
+                node = self.source(other)
+                self.nodes[tag, current] = self.gate([node], [0], 1) if inverted else node
+                stack.pop()
+                continue
+            instance, pin = netlist.driver[current]
+            master, pins = netlist.cells[instance]
+            if master == "assign":
+                inputs, ones, nets = ["A"], [1], [pins["A"]]
+            else:
+                inputs, ones = self.table(master, pin)
+                nets = [pins.get(name, "1'b0") for name in inputs]
+            pending = [other for other in nets if (tag, other) not in self.nodes]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.nodes[tag, current] = self.gate([self.nodes[tag, other] for other in nets], ones, len(nets))
+            stack.pop()
+        return self.nodes[tag, net]
+
+    def prove(self, claims, folder):
+        """The claims (layout net, new net) that SAT sweeping proves equal."""
+        if not claims:
+            return []
+        outputs = []
+        for layout_net, new_net in claims:
+            outputs.append(self.gate([self.net("layout", layout_net), self.net("new", new_net)], [1, 2], 2))
+        names = [f"o{index}" for index in range(len(outputs))]
+        blif = os.path.join(folder, "miter.blif")
+        aiger = os.path.join(folder, "swept.aig")
+        with open(blif, "w") as handle:
+            print(".model miter", file=handle)
+            print(".inputs " + " ".join(self.inputs.values()), file=handle)
+            print(".outputs " + " ".join(names), file=handle)
+            for line in self.lines:
+                print(line, file=handle)
+            for name, node in zip(names, outputs):
+                print(f".names {node} {name}\n1 1", file=handle)
+            print(".end", file=handle)
+        script = f"read_blif {blif}; strash; &get -n; &fraig -C 1000000; &put; strash; write_aiger {aiger}"
+        result = subprocess.run([PROVER, "-c", script], capture_output=True, text=True)
+        with open(os.path.join(folder, "prover.log"), "a") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode != 0 or not os.path.exists(aiger):
+            raise ValueError(f"the prover stopped ({PROVER}, exit {result.returncode})")
+        with open(aiger, "rb") as handle:
+            header = handle.readline().split()
+            if header[0] != b"aig" or len(header) < 6:
+                raise ValueError(f"cannot read the prover's output {aiger}")
+            latches, count = int(header[3]), int(header[4])
+            if latches or count != len(claims):
+                raise ValueError(f"the prover's output has {count} outputs and {latches} latches, for {len(claims)} claims")
+            literals = [int(handle.readline()) for _ in range(count)]
+        return [claim for claim, literal in zip(claims, literals) if literal == 0]
+
+
 # PATCH
 class Patch:
     """Rebuilds nets of the new netlist in the layout's netlist."""
 
-    def __init__(self, new, new_sim, layout, layout_sim, library, reused_registers, unusable):
+    def __init__(self, new, new_sim, layout, layout_sim, library, reused_registers, unusable, forbidden):
         self.new = new
         self.new_sim = new_sim
         self.layout = layout
@@ -474,6 +618,8 @@ class Patch:
         self.cells_added = 0
         self.nets_added = 0
         self.reused = 0
+        self.forbidden = forbidden  # new nets whose match was not proved
+        self.claims = []
         # Candidate layout nets by signature: a non-constant net driven by a
         # cell or a port, the shallowest first and the root of a buffer chain
         # before its branches.
@@ -540,13 +686,14 @@ class Patch:
             return self.resolved[net]
         if net.startswith("1'b"):
             raise ValueError(f"a constant {net} on a pin of the new netlist has no tie cell")
-        if not self.new_sim.constant(net):
+        if not self.new_sim.constant(net) and net not in self.forbidden:
             # A net of the layout serves only where it comes no deeper than the
             # new netlist's own, or the new logic behind it would miss the clock.
             match = self.index.get(self.new_sim.signature(net))
             if match is not None and self.layout_sim.level(match) <= self.new_sim.level(net) + DEPTH_ALLOWANCE:
                 self.resolved[net] = match
                 self.reused += 1
+                self.claims.append((match, net))
                 return match
         driver = self.new.driver.get(net)
         if driver is None:
@@ -579,6 +726,40 @@ class Patch:
                 else connections[other_pin]
             self.lines.append(f"connect\t{name}\t{other_pin}\t{target}")
         return self.resolved[net]
+
+
+def build_patch(new, new_sim, new_points, new_clocks, layout, layout_sim, library, registers, unusable,
+                forbidden, layout_added, layout_removed, layout_changed, removed_registers):
+    patch = Patch(new, new_sim, layout, layout_sim, library, registers, unusable, forbidden)
+
+    # NEW REGISTERS
+    patch.clocks = new_clocks
+    for base in sorted({instance_of(key) for key in layout_added if key.startswith("reg:")}):
+        patch.add_register(patch.new_instances[base])
+    if any(key.startswith(("gate:", "macro:")) for key in layout_added):
+        raise ValueError("the new netlist adds clock gates or SRAMs, which the patch does not place")
+
+    # CHANGED ENDPOINTS
+    for key in layout_changed:
+        if key not in new_points:
+            instance = registers.get(instance_of(key)) if key.startswith("reg:") else instance_of(key)
+            clock = new_clocks[key]
+            patch.lines.append(f"clock\t{instance}\t{key.rsplit('/', 1)[1]}\t{clock}")
+            continue
+        instance, pin, net = new_points[key]
+        target = patch.resolve(net)
+        if key.startswith("out:"):
+            patch.lines.append(f"port\t{pin}\t{target}")
+        else:
+            layout_instance = registers[base_name(instance)] if key.startswith("reg:") else instance
+            patch.lines.append(f"connect\t{layout_instance}\t{pin}\t{target}")
+
+    # REMOVED REGISTERS
+    for base in removed_registers:
+        patch.lines.append(f"remove\t{registers[base]}")
+    if any(key.startswith(("gate:", "macro:")) for key in layout_removed):
+        raise ValueError("the new netlist removes clock gates or SRAMs")
+    return patch
 
 
 def main():
@@ -708,35 +889,34 @@ def main():
         print(f"reads a removed register\t{key}", file=report)
     layout_changed = layout_changed + masked
 
-    patch = Patch(new, new_sim, layout, layout_sim, library, registers, seen)
+    # PROOF OF THE KEPT ENDPOINTS
+    folder = os.path.dirname(os.path.abspath(arguments.patch))
+    miter = Miter(library, {"layout": layout_sim, "new": new_sim})
+    kept = [(layout_points[key][2], new_points[key][2], key)
+            for key in sorted(set(layout_points) & set(new_points)) if key not in layout_changed]
+    proved = set(miter.prove([(a, b) for a, b, _ in kept], folder))
+    unproved = [key for a, b, key in kept if (a, b) not in proved]
+    print(f"cones: {len(kept) - len(unproved)} of {len(kept)} kept endpoints proved equal to the new netlist",
+          file=report)
+    for key in unproved:
+        print(f"not proved\t{key}", file=report)
+    layout_changed = layout_changed + unproved
 
-    # NEW REGISTERS
-    patch.clocks = new_clocks
-    for base in sorted({instance_of(key) for key in layout_added if key.startswith("reg:")}):
-        patch.add_register(patch.new_instances[base])
-    if any(key.startswith(("gate:", "macro:")) for key in layout_added):
-        raise ValueError("the new netlist adds clock gates or SRAMs, which the patch does not place")
-
-    # CHANGED ENDPOINTS
-    for key in layout_changed:
-        if key not in new_points:
-            instance = registers.get(instance_of(key)) if key.startswith("reg:") else instance_of(key)
-            clock = new_clocks[key]
-            patch.lines.append(f"clock\t{instance}\t{key.rsplit('/', 1)[1]}\t{clock}")
-            continue
-        instance, pin, net = new_points[key]
-        target = patch.resolve(net)
-        if key.startswith("out:"):
-            patch.lines.append(f"port\t{pin}\t{target}")
-        else:
-            layout_instance = registers[base_name(instance)] if key.startswith("reg:") else instance
-            patch.lines.append(f"connect\t{layout_instance}\t{pin}\t{target}")
-
-    # REMOVED REGISTERS
-    for base in removed_registers:
-        patch.lines.append(f"remove\t{registers[base]}")
-    if any(key.startswith(("gate:", "macro:")) for key in layout_removed):
-        raise ValueError("the new netlist removes clock gates or SRAMs")
+    # PATCH, UNTIL EVERY REUSED NET IS PROVED
+    forbidden = set()
+    for attempt in range(1, PROOF_ROUNDS + 1):
+        patch = build_patch(new, new_sim, new_points, new_clocks, layout, layout_sim, library, registers, seen,
+                            forbidden, layout_added, layout_removed, layout_changed, removed_registers)
+        claims = sorted(set(patch.claims) - proved)
+        proved |= set(miter.prove(claims, folder))
+        failed = [claim for claim in claims if claim not in proved]
+        print(f"cones: patch {attempt} reuses {patch.reused} nets, {len(claims)} newly claimed, "
+              f"{len(failed)} not proved", file=report)
+        if not failed:
+            break
+        forbidden |= {new_net for _, new_net in failed}
+    else:
+        raise ValueError(f"reused nets still unproved after {PROOF_ROUNDS} patches")
 
     print(f"cones: patch adds {patch.cells_added} cells and {patch.nets_added} nets, "
           f"and reuses {patch.reused} nets of the layout", file=report)

@@ -96,9 +96,36 @@ puts "eco edit: [llength $new_cells] cells added ([llength $new_flops] scan flop
 
 # REMOVED REGISTERS
 # The chain closes over a removed flop: what its scan output fed, directly or
-# through the hold buffers of the chain, takes its scan input's net.
-# Where a pin leads along the chain, through buffers: {flop|end, the scan pin
-# reached, whether every buffer on the way feeds the chain alone}, or empty.
+# through the buffers and inverters of the chain, takes its scan input's net.
+# The stitch takes a flop's true output from an inverter where the logic has
+# one, so the chain passes inverters as well as hold buffers.
+
+# A scan output's gate ends its chain. Repair may have renamed it, so a gate
+# that is not a buffer or inverter and reaches a scan_out port counts as one too.
+proc reaches_scan_out {net depth} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out\[*} [$bterm getName]]} {
+      return 1
+    }
+  }
+  if {$depth >= 8} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+        && [reaches_scan_out [output_net $inst] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Where a pin leads along the chain: {flop|end, the scan pin reached, whether
+# every buffer and inverter on the way feeds the chain alone}, or empty.
 proc chain_step {iterm depth} {
   set inst [$iterm getInst]
   set master_name [[$inst getMaster] getName]
@@ -108,7 +135,11 @@ proc chain_step {iterm depth} {
   if {[string match scan_out_gate_* [$inst getName]]} {
     return [list end $iterm 1]
   }
-  if {$depth < 8 && [regexp {^(BUF|HB)} $master_name]} {
+  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] getType] eq "CORE"
+      && ![regexp {^(BUF|HB|INV|SDF|DFF|ICG)} $master_name] && [reaches_scan_out [output_net $inst] 0]} {
+    return [list end $iterm 1]
+  }
+  if {$depth < 8 && [regexp {^(BUF|HB|INV)} $master_name]} {
     set net [output_net $inst]
     if {$net ne "NULL"} {
       set loads {}
@@ -316,7 +347,10 @@ if {$waiting > 0} {
 }
 
 # CLOCKS
-# A new flop joins the leaf of its clock's tree whose buffer is nearest.
+# A new flop joins the nearest leaf of its clock's tree that has room. The
+# tree's x4 leaf buffers drive up to 13 sinks and the larger ones up to 16,
+# so a leaf takes new flops only up to 13 and 18 sinks, to keep the clock
+# pins' slew within its limit.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -326,22 +360,30 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [dict exists $leaves $net]} {
     continue
   }
-  dict set leaves $net [clock_root $net]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr sinks
+    }
+  }
+  set room [expr {[string match BUFx4_* [[[$driver getInst] getMaster] getName]] ? 13 : 18}]
+  lassign [centre [$driver getInst]] leaf_x leaf_y
+  dict set leaves $net [list [clock_root $net] $leaf_x $leaf_y [expr {$room - $sinks}]]
 }
 foreach entry $clocks {
   lassign $entry inst pin root
   lassign [centre $inst] x y
   set best NULL
   set best_distance 0
-  dict for {net net_root} $leaves {
-    if {$net_root ne $root} {
+  dict for {net leaf} $leaves {
+    lassign $leaf net_root leaf_x leaf_y room
+    if {$net_root ne $root || $room <= 0} {
       continue
     }
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} {
-      continue
-    }
-    lassign [centre [$driver getInst]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
@@ -349,15 +391,17 @@ foreach entry $clocks {
     }
   }
   if {$best eq "NULL"} {
-    error "eco edit: no clock leaf comes from $root for [$inst getName]"
+    error "eco edit: no clock leaf from $root has room for [$inst getName]"
   }
   reconnect [$inst findITerm $pin] $best
+  dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] - 1}]]
 }
 
 # SCAN CHAINS
-# A new flop goes into the chain after the nearest flop of its own clock. That
-# flop must not be a crossing register or a synchronizer stage, and must not
-# end its chain, so that crossings stay as the flow stitched them.
+# A new flop goes into a chain after the nearest flop of its own clock whose
+# chain has room. That flop must not be a crossing register or a synchronizer
+# stage, and must not end its chain, so that crossings stay as the flow
+# stitched them.
 proc clock_domain {inst} {
   set root [clock_root [[$inst findITerm CLK] getNet]]
   while {[string match gate:* $root]} {
@@ -414,15 +458,78 @@ proc chain_next {inst} {
   return $iterm
 }
 
-set chain_flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && $inst ni $new_flops} {
-    lappend chain_flops $inst
+# The chains as the flow stitched them, less the removed flops, from their
+# scan_in ports.
+set chain_of {}
+set lengths {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  dict set lengths $chain 0
+  while {$net ne "NULL"} {
+    set next {}
+    foreach entry [chain_entries $net] {
+      lassign $entry iterm kind terminal alone
+      if {$kind eq "flop"} {
+        lappend next [$terminal getInst]
+      }
+    }
+    if {[llength $next] != 1 || [dict exists $chain_of [lindex $next 0]]} {
+      break
+    }
+    set flop [lindex $next 0]
+    dict set chain_of $flop $chain
+    dict incr lengths $chain
+    set net [[$flop findITerm QN] getNet]
   }
 }
+
+# The chains of a clock share its new flops so that their lengths stay
+# within one of each other: a chain takes new flops up to the floor of the
+# mean length, and only once none has room there, up to one more.
+set chain_domain {}
+set new_by_domain {}
+dict for {flop chain} $chain_of {
+  if {![dict exists $chain_domain $chain]} {
+    dict set chain_domain $chain [clock_domain $flop]
+  }
+}
+foreach inst $new_flops {
+  dict incr new_by_domain [clock_domain $inst]
+}
+set floor_length {}
+dict for {domain count} $new_by_domain {
+  set total $count
+  set chains 0
+  dict for {chain chain_clock} $chain_domain {
+    if {$chain_clock eq $domain} {
+      incr total [dict get $lengths $chain]
+      incr chains
+    }
+  }
+  if {$chains == 0} {
+    error "eco edit: no scan chain is on $domain"
+  }
+  dict set floor_length $domain [expr {$total / $chains}]
+}
+
+proc chain_cap {domain} {
+  set cap [dict get $::floor_length $domain]
+  dict for {chain chain_clock} $::chain_domain {
+    if {$chain_clock eq $domain && [dict get $::lengths $chain] < $cap} {
+      return $cap
+    }
+  }
+  return [expr {$cap + 1}]
+}
+
+set chain_flops [dict keys $chain_of]
 set unsuitable {}
 foreach inst $new_flops {
   set domain [clock_domain $inst]
+  set cap [chain_cap $domain]
   lassign [centre $inst] x y
   set candidates {}
   foreach flop $chain_flops {
@@ -432,7 +539,7 @@ foreach inst $new_flops {
   set after NULL
   foreach candidate [lsort -integer -index 0 $candidates] {
     set flop [lindex $candidate 1]
-    if {[dict exists $unsuitable $flop]} {
+    if {[dict exists $unsuitable $flop] || [dict get $lengths [dict get $chain_of $flop]] >= $cap} {
       continue
     }
     set next [chain_next $flop]
@@ -448,9 +555,13 @@ foreach inst $new_flops {
   }
   reconnect [$inst findITerm SI] [[$after findITerm QN] getNet]
   reconnect $next [[$inst findITerm QN] getNet]
+  set chain [dict get $chain_of $after]
+  dict set chain_of $inst $chain
+  dict incr lengths $chain
   lappend chain_flops $inst
-  puts "eco edit: [$inst getName] shifts after [$after getName]"
+  puts "eco edit: [$inst getName] shifts after [$after getName] on chain $chain"
 }
+puts "eco edit: chain lengths [lmap chain [lsort -integer [dict keys $lengths]] {dict get $lengths $chain}]"
 
 global_connect
 

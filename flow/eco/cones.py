@@ -36,6 +36,11 @@ IGNORED_OUTPUTS = re.compile(r"^scan_out\[")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 PROVER = os.environ.get("ECO_PROVER", "yosys-abc")
 PROOF_ROUNDS = 6
+# A pair that SAT sweeping matches only after more conflicts than this has
+# structures too far apart: kept, it made the sign-off equivalence of the
+# ECO's netlist give up on 35 multiplier bits. It counts as not proved, so
+# its cone comes from the new netlist.
+PROOF_CONFLICTS = 100
 
 
 # LIBERTY
@@ -581,7 +586,7 @@ class Miter:
             for name, node in zip(names, outputs):
                 print(f".names {node} {name}\n1 1", file=handle)
             print(".end", file=handle)
-        script = f"read_blif {blif}; strash; &get -n; &fraig -C 1000000; &put; strash; write_aiger {aiger}"
+        script = f"read_blif {blif}; strash; &get -n; &fraig -C {PROOF_CONFLICTS}; &put; strash; write_aiger {aiger}"
         result = subprocess.run([PROVER, "-c", script], capture_output=True, text=True)
         with open(os.path.join(folder, "prover.log"), "a") as handle:
             handle.write(result.stdout + result.stderr)

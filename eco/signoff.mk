@@ -38,14 +38,16 @@ eco-views-write:
 
 # PROJECT CHECKS ON THE ECO
 # Each check of the release runs in a second make that names the ECO's files.
-# The tracking cases and the abstract comparison are the ECO's own.
+# The tracking cases and the abstract comparison are the ECO's own. The ECO
+# keeps the release's floorplan, so the floorplan check sizes it against the
+# netlist it was made for, and judges the rest on the ECO's layout.
 ECO_CHECKS_OUT := $(BUILD)/checks_eco1
 ECO_OWN_CHECKS := abstract tracking-cases
 ECO_CHECKS     := $(CHECKS) floorplan-check $(ECO_OWN_CHECKS)
 
 ECO_CHECK_VARIABLES = $(ECO_VIEW_VARIABLES) DESIGN_JSON=$(ECO_DESIGN_JSON) NETLIST=$(ECO_SYNTH_NETLIST) \
 	FINAL_NETLIST=$(ECO_LAYOUT).v FINAL_DEF=$(ECO_LAYOUT).def FINAL_SPEF=$(ECO_LAYOUT).spef \
-	PLACED_DB=$(ECO_LAYOUT).odb FLOORPLAN_NETLIST=$(ECO_SYNTH_NETLIST) \
+	PLACED_DB=$(ECO_LAYOUT).odb FLOORPLAN_NETLIST=$(NETLIST) \
 	FLOORPLAN_LOG=$(ECO_CHECKS_OUT)/floorplan_check.log CHECKS_OUT=$(ECO_CHECKS_OUT) \
 	VIEWS_REPORT=$(ECO_SIGNOFF_OUT)/full/report.json AS_BUILT=1
 

@@ -151,8 +151,8 @@ reason = "unchanged since release 1.0"
 #     candidates 1 to 3, which the strongest-only hand-off no longer reads
 #   the old gates of the changed cones, which synthesis names by number and
 #     the ECO removes, and the repair buffers (rebuffer, remap, hold) on them
-#   two lane flops and one leaf buffer that legalization shifted by one site
-#     beside resized cells, and two leaf buffers left with no sink
+#   two lane flops that legalization shifted by one site beside resized
+#     cells, and two leaf buffers left with no sink
 #   the scan path where the new flops join a chain: the scan input of three
 #     broadcast flops and the end of chain 0
 [frozen]
@@ -168,34 +168,37 @@ except = ["g_lane*.u_lane.dither_q*", "g_lane*.u_lane.lock_count_q*", "g_lane*.u
           "g_lane*.u_lane.stage3_level*", "u_control.exclude_q*", "u_control.candidate_valid_q*",
           "g_lane*.u_lane._*_", "g_lane*.u_lane.u_table._*_", "u_control._*_", "u_peak._*_", "u_input._*_",
           "u_apb_bridge._*_", "rebuffer*", "remap*", "hold*",
-          "g_lane[0].u_lane.stage3_estimate_q_high[25]$_DFF_P_", "g_lane[1].u_lane.stage4_weight_i[9]$_DFF_P_",
-          "clkbuf_leaf_412_clk", "clkbuf_leaf_414_clk", "clkbuf_leaf_420_clk",
+          "g_lane[1].u_lane.stage2_memory[44]$_DFF_P_", "g_lane[1].u_lane.stage3_estimate_q_high[4]$_DFF_P_",
+          "clkbuf_leaf_412_clk", "clkbuf_leaf_414_clk",
           "scan_out[0]", "u_broadcast.bc_data[2]", "u_broadcast.bc_data[23]", "u_broadcast.bc_data[36]"]
 reason = "registers that the change adds, alters or removes, the gates of the cones that it replaces, and the few cells that its repair shifted"
 
 # ECO GOALS
-# Bounds about 10% over the layout of ECO 1, so that a larger change fails.
+# Bounds about 10% over the layout of ECO 1 (10,123 cells added, 4,341
+# removed, 187 moved, 20,587 nets rerouted), so that a larger change fails.
 # The change rebuilds the weight step, the discriminator's product and
 # normalization and the proportional step in both lanes, and the control
-# unit's hand-off and registers: 5,700 cells of new cones and 256 scan flops,
-# with repair buffers. The cones' old gates go. Repair resizes some start cells
-# and legalization shifts their neighbours by a site or two, and every net of a
-# new, removed, resized or moved cell is routed again.
+# unit's hand-off and registers, with 256 new scan flops and repair buffers.
+# The patch also rebuilds 167 kept registers' cones, mostly multiplier bits,
+# whose old structure a short proof cannot match with the new netlist, and
+# the cones' old gates go. Repair resizes some start cells and legalization
+# shifts their neighbours by a site or two, and every net of a new, removed,
+# resized or moved cell is routed again.
 [[goal]]
 figure = "cells_added"
-max = 9000
+max = 11200
 
 [[goal]]
 figure = "cells_removed"
-max = 3000
+max = 4800
 
 [[goal]]
 figure = "cells_moved"
-max = 280
+max = 210
 
 [[goal]]
 figure = "nets_rerouted"
-max = 17000
+max = 22700
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models of the ECO must equal those that

@@ -73,15 +73,21 @@ Equal signatures are only candidates, because random patterns miss a change
 that shows on very few of them (ECO 1's exclusion range differs only for
 word differences between 2^18 and 3 * 2^17). Both netlists' logic between the
 paired registers, SRAMs and ports goes into one miter, and ABC's SAT sweeping
-(``&fraig``, ``yosys-abc``) must reduce the XOR of each pair to a constant 0:
+(``&fraig``, ``yosys-abc``) must reduce the XOR of each pair to a constant 0
+within 100 conflicts:
 
 * an endpoint that the patch keeps and that is not proved counts as changed,
   and its cone is rebuilt,
 * a net of the start that the patch reuses and that is not proved is
   refused, and the patch is built again without it, up to six times.
 
-An undriven net enters the miter as an input of its own, so it proves
-nothing. A prover that stops or writes an output that cannot be read stops
+The bound keeps the patch to logic whose structure matches the new
+netlist's closely. With a bound of a million conflicts every kept multiplier
+bit was proved, but the sign-off ``equiv`` check could not decide 35 of
+them against the resynthesized netlist. With 100, ECO 1 rebuilds 167 kept
+registers' cones (multiplier bits of the lanes, for the most part) and
+``equiv`` proves every register. An undriven net enters the miter as an
+input of its own, so it proves nothing. A prover that stops or writes an output that cannot be read stops
 the stage. ``tests/unit/eco_cones`` feeds the stage a change that random
 patterns miss (a 32-bit word match) and checks that the endpoint is rebuilt
 and the net's reuse refused; the signature-only comparison fails that test.

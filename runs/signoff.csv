@@ -14,3 +14,18 @@ hawkhurst_sce,setup_slack_ns,0.047763
 hawkhurst_sce,synth_cells,56281
 hawkhurst_sce,timed_endpoints,38176
 hawkhurst_sce,wire_length_um,319022
+hawkhurst_sce-eco1,bench_cycles_per_sample,8
+hawkhurst_sce-eco1,bench_latency_cycles,15
+hawkhurst_sce-eco1,cell_area_um2,9934.78
+hawkhurst_sce-eco1,core_area_um2,21135.2
+hawkhurst_sce-eco1,die_area_um2,22418.2
+hawkhurst_sce-eco1,excepted_endpoints,6798
+hawkhurst_sce-eco1,exceptions,10
+hawkhurst_sce-eco1,hold_slack_ns,0.001338
+hawkhurst_sce-eco1,max_delays_ns,0.943
+hawkhurst_sce-eco1,period_ns,0.943
+hawkhurst_sce-eco1,power_mw,60.4859
+hawkhurst_sce-eco1,setup_slack_ns,0.013114
+hawkhurst_sce-eco1,synth_cells,61240
+hawkhurst_sce-eco1,timed_endpoints,39301
+hawkhurst_sce-eco1,wire_length_um,365474

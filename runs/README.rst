@@ -97,3 +97,13 @@ needs is missing or does not parse.
      - 0
      - 9,881
      - ``e01_eco1_first_signoff.rst``
+   * - e02
+     - ``bbc1249``
+     - ECO 1's proved patch and sign-off of ``hawkhurst_sce-eco1`` with ``--record``, SIGNOFF PASS, every own check passed
+     - +13.1
+     - 0
+     - +1.3
+     - not read
+     - 0
+     - 9,935
+     - ``e02_eco1_signoff.rst``

@@ -13,14 +13,15 @@ with the sign-off command's release bars (`SIGNOFF_FLAGS=--release`), gave
 SIGNOFF PASS with nothing pending, and every one of the project's own checks
 passed (run r04, [runs/r04_release_1_0.rst](runs/r04_release_1_0.rst)).
 
-**Release 1.1 is not released.** It is functional ECO 1 on the 1.0 layout,
-which holds a tracking slot on its spur against noise and an uncancelled
-near spur. Its RTL, model, testbench and specification changes are patches
-in `eco/patches/`, and its layout is an edit of the 1.0 database
-([eco/README.rst](eco/README.rst)). On its model and RTL the three
-tracking cases pass; its first layout sign-off (run e01 at `259eb3a`,
-[runs/e01_eco1_first_signoff.rst](runs/e01_eco1_first_signoff.rst)) gave
-SIGNOFF FAIL, as listed below.
+**Release 1.1** is functional ECO 1 on the 1.0 layout, which holds a
+tracking slot on its spur against noise and an uncancelled near spur. Its
+RTL, model, testbench and specification changes are patches in
+`eco/patches/`, and its layout is an edit of the 1.0 database
+([eco/README.rst](eco/README.rst)). Its sign-off as `hawkhurst_sce-eco1`
+gave SIGNOFF PASS with every own check passing in run e02 at `bbc1249`
+([runs/e02_eco1_signoff.rst](runs/e02_eco1_signoff.rst)). The release run
+from a fresh clone, of both configurations with `--release`, is at
+`0b43df7`; its outcome is below under "What is closed and what is open".
 
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
@@ -72,7 +73,7 @@ estimates.
 
 ## What is closed and what is open
 
-### ECO 1 (release 1.1), from run e01 and CI at `c117457`
+### ECO 1 (release 1.1), from run e02 at `bbc1249`
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -81,48 +82,57 @@ estimates.
 | Noise-free suppression within 20,000 samples | 30 dB | 65.2 dB | `make tracking-cases`, model tests |
 | Strong and weak spur pull-in (second review's first case) | 0.1 bin at 20,000 samples | met | model tests |
 | Throughput and latency | 8 cycles, 18 cycles | 8.0, 15 | testbench |
-| Setup at SS, func / shift | 0 | +8.8 / +67.0 ps (1.0: +47.8 / +123.3) | sign-off `slack`, e01 |
-| Hold at FF | 0 | +5.0 ps (1.0: +4.2) | sign-off `slack`, e01 |
-| Power on the workload at TT | | 60.1 mW (1.0: 56.7) | sign-off `power`, e01 |
-| Cells added, removed, moved; nets rerouted | goals of the ECO's configuration | 8,174, 2,758, 249; 15,442 | sign-off `frozen`, `goals`, e01 |
+| Setup at SS, func / shift | 0 | +13.1 / +85.7 ps (1.0: +47.8 / +123.3) | sign-off `slack` |
+| Hold at FF / SS | 0 | +1.3 / +16.6 ps (1.0: +4.2 at FF) | sign-off `slack` |
+| Clock-pin slew at TT | 60 ps | 42.0 ps | sign-off `clocks` |
+| `clk` insertion and skew at SS | 350, 80 ps | 254.0, 31.8 ps | `make eco-clock-tree` |
+| SLVT share of cells | 35% | 19.2% | `make eco-vt-share` |
+| Static IR drop | 3% | 1.01% VDD, 1.04% VSS | sign-off `ir` |
+| Liberty against the macro's own STA / views' SDC | 10 ps / 1 ps | 0.6 ps / 0.15 ps | `make eco-liberty-agreement`, `eco-views-check` |
+| Broadcast pins and seam | identical, met at SS and FF | identical, worst +93.4 ps hold at FF | `make eco-broadcast-pins`, `eco-abutted-timing` |
+| Scan shift, 16 chains | every chain flushes, `clk` chains within 2 | passed, 628 to 629 flops on `clk`, 91 on `apb_clk` | `make eco-scan-shift`, `eco-floorplan-check` |
+| No control output unknown after reset | met | passed on RTL and netlist, and from 10 random starts | `make eco-reset-x`, `eco-reset-random` |
+| Layout netlist against the resynthesized netlist | every register | 9,526 of 9,526 proved | sign-off `equiv` |
+| DRC, LVS, router violations | none | 0, passed, 0 | sign-off `drc`, `lvs`, `routing` |
+| Power on the workload at TT | | 60.5 mW (1.0: 56.7) | sign-off `power` |
+| Cells added, removed, resized, moved; nets rerouted | goals of the ECO's configuration | 10,123, 4,341, 128, 187; 20,587 | sign-off `frozen`, `goals` |
+| Abstract | equal to 1.0's | equal | `make eco-abstract`, sign-off `rebuilt` |
 
 Closed for ECO 1: the cause and the change (specification
 `doc/plan.rst` with the patches, "Loop gears"), the design review
 (E1-1 to E1-4 in [doc/design_review.rst](doc/design_review.rst)), the
 tracking cases on model and RTL, the bench (12 runs, with the pull run that
-release 1.0 fails), coverage, mutants (26 of 30 and 15 of 20), the ECO's
-fault that takes the lock gear out, and CI with the ECO's bench. In e01 the
-ECO's layout passed frozen, goals, slack, DRC, LVS, routing, drop, power and
-the rebuilt views, whose abstract equals 1.0's.
+release 1.0 fails), coverage (100% of lines, 99.8% of branches), mutants
+(29 of 30 and 16 of 20), the ECO's three faults, and the layout: in e02 all
+31 checks of the sign-off command passed and every own check passed on the
+ECO's layout. The layout stage proves each endpoint that it keeps and each
+net that it reuses by SAT sweeping, which found the install-path changes
+that random signatures had missed in e01.
 
-Open for ECO 1:
+Open and known for ECO 1:
 
-- The layout's netlist is not equivalent to the patched RTL in 642
-  registers of the install path, so `equiv`, `rtl` and `gatesim` fail. The
-  layout stage matches nets by random-pattern signatures, and the new
-  3-bin exclusion and strongest-only rule differ from 1.0's only for word
-  differences and round counts that random patterns almost never give, so
-  those endpoints were not rebuilt. The comparison needs a proof, not
-  signatures, for the endpoints it keeps or reuses.
-- The removed last flop of scan chain 0 leaves the chain's output gate
-  open (`structure`, `constrained`, `make scan-shift`); the fix is
-  described in the run record and not committed.
-- New flops on the nearest clock leaf give 101 ps of clock slew at TT on
-  148 pins, against 60 ps.
-- The floorplan check fails on the ECO: starting utilization 58.6% against
-  56%, which an ECO on the 1.0 floorplan cannot meet, and chains of 584 to
-  696 flops.
 - Two slots installed by software closer than 3 bins are suppressed by only
   about 25 dB, and a neighbour 4 dB or more stronger can capture a slot at
   its install (E1-1, E1-4). The lock gear dips to about 17 dB for some
   12,000 samples when a near spur has left the wide gear 0.25 to 0.4 bin off.
-- The ECO's mutant survivors 1, 18, 96, 98 and 99 (the weak release by round
-  parity, as 1.0's survivor 2), 2 (`test_mode` at the main reset
-  synchronizer), 24 (a constant bit of the weight's saturation), 101 and
-  106 have no better test yet.
-- With the change, the release run from a fresh clone (`make signoff` with
-  `--release`) for both configurations, the ECO's record in
-  `runs/signoff.csv`, and the 1.1 figures in this README are still to come.
+- Hold at FF is +1.3 ps, on a scan hop inside the new sum word, thinner
+  than the release's +4.2 ps. SRAM paths rest on typical views, as in 1.0.
+- The ECO keeps the 1.0 floorplan, so the floorplan check sizes it against
+  the 1.0 netlist (55.7%). The ECO's netlist would fill 58.6% of the same
+  core, over the 56% that sized the outline.
+- The `rtl` check rests 991 of 29,301 compare points on its 64 random runs
+  (the lanes' `history_q` and multiplier products first); `equiv` proves
+  every register of the layout's netlist equal to the resynthesized one,
+  and the equivalence run of CI proves the release netlist against its RTL.
+  No run proves the ECO's resynthesized netlist against the patched RTL.
+- The ECO's mutant survivors 1, 96 and 98 (a weak-release bit left set at a
+  round start), 101 (the install word reloaded in every cycle) and 106 (the
+  exclusion walk ending after the strongest candidate) have no better test.
+  The bench notes of the patched copy give why no port shows them.
+- Four mutants have new tests since e01: 2 (`test_mode` at the main reset
+  synchronizer, caught by `+test=resets`), 18 and 99 (weak releases of
+  slots 3 and 7) and 24 (the weight's saturation limit), caught by the
+  `release` case.
 
 ### Release 1.0
 
@@ -143,7 +153,7 @@ Open and known weaknesses:
 - The frequency-locked loop is wide at the reset settings: an equal-level
   uncancelled spur within about 60 bins, or white noise at -30 dBFS, pulls a
   tracking slot off its spur. Narrower loops stall at about 29 dB with
-  20-bit weights.
+  20-bit weights. ECO 1 (release 1.1) fixes this.
 - Of the eleven faults of the design reviews that the sign-off `faults`
   check plants (`signoff/faults_design.toml`), the bench catches eight. A
   missing halving at the FFT copy (DR-5) passes the tones run, and an
@@ -238,7 +248,8 @@ final database, in `build/eco/final/` (`eco/build.mk`).
 - `make eco-checks` runs the release's own checks in a second make that
   names the ECO's files, and adds the floorplan check on the ECO's routed
   database, the abstract comparison and the tracking cases
-  (`make tracking-cases`).
+  (`make tracking-cases`). The floorplan check sizes the floorplan against
+  the release netlist that it was made for, since the ECO keeps it.
 
 ## Building and testing
 

@@ -341,8 +341,8 @@ Functional ECO 1
 Functional ECO 1 changes the tracking loop and the hand-off. It is built as
 an edit of the release 1.0 layout (``eco/README.rst``), with the same
 outline, pins, pin order, SRAMs and SRAM word format, so the abstract is the
-release's. Its timing models are committed in ``views/eco1/``. The ECO is not
-released yet; the README says what stands open.
+release's. Its timing models are committed in ``views/eco1/``, and the
+README says which run signed it off and what stands open.
 
 Software sees these changes:
 
@@ -377,3 +377,47 @@ Software sees these changes:
 * A slot needs about 3,500 samples after its install to reach 30 dB, and the
   lock gear dips to about 17 dB for some 12,000 samples when an uncancelled
   near spur has left the wide gear 0.25 to 0.4 bin off.
+
+The ECO's views differ from the release's as follows:
+
+* The abstract (``hawkhurst_sce.lef``) is the same file.
+* The three timing models have the same pins, arcs and tables (1,218 at
+  each corner). Values change where the ECO's logic and its scan stitching
+  do. The table below gives the largest entry of each changed arc at SS,
+  the corner where they differ most. At TT and FF they move by about 75%
+  and 60% of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc at SS
+     - Release 1.0
+     - ECO 1
+   * - ``clk`` minimum period
+     - 895.3 ps
+     - 930.8 ps
+   * - ``clk`` minimum pulse width
+     - 101.7 ps
+     - 117.2 ps
+   * - ``scan_out`` from ``clk`` (new last flops of the chains)
+     - 509.5 ps
+     - 548.6 ps
+   * - ``scan_out`` from ``test_mode``
+     - 231.7 ps
+     - 267.1 ps
+   * - ``scan_en`` setup to ``apb_clk``
+     - 175.0 ps
+     - 213.4 ps
+   * - ``scan_en`` hold to ``apb_clk``
+     - 34.7 ps
+     - -2.4 ps
+   * - ``clk`` clock tree path (max, min)
+     - 253.9, 230.6 ps
+     - 254.3, 231.1 ps
+
+Entry by entry at SS, the functional ports' arcs move by up to 18.4 ps
+(``bc_out_data`` from ``clk``), 12.6 ps (``rx_data`` setup), 9.3 ps
+(``cln_data`` from ``clk``) and 1.2 ps (``apb_``). A chip that has timed the
+release's models must time the ECO's again, for scan shift above all, where
+the arcs of ``scan_out`` and ``scan_en`` grow by up to 43 ps.
+

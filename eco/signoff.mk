@@ -77,6 +77,13 @@ eco-checks: $(call after,eco-views eco-design)
 	done; \
 	exit $$status
 
+# PICTURE
+.PHONY: eco-picture
+eco-picture:
+	@$(call require,$(ECO_LAYOUT).def,eco-picture)
+	@python3 flow/picture.py floorplan $(ECO_LAYOUT).def doc/layout_eco1.png --lef $(LEF_FILES)
+	@echo "eco-picture: doc/layout_eco1.png written from $(ECO_LAYOUT).def"
+
 # SIGN-OFF
 # The testbench with its coverage and mutants on the patched sources, as CI
 # runs it.

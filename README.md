@@ -30,7 +30,11 @@ The picture is generated from the final DEF by `flow/picture.py`
 pin side dark, pins by interface on their edges, and the M9 supply straps
 faint (133.920 x 167.400 um). It shows the layout of release 1.0, which
 run r03 (commit `f48e0ff`) built the same; [doc/layout.rst](doc/layout.rst)
-has its clock arrivals and routing congestion.
+has its clock arrivals and routing congestion. The layout of ECO 1 is in
+[doc/layout_eco1.png](doc/layout_eco1.png) (`make eco-picture`, from the
+build of run e02), drawn the same way: its new cells take free sites among
+the lanes' and the control unit's cells, and the outline, SRAMs and pins
+are the release's.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in

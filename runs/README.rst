@@ -107,3 +107,13 @@ needs is missing or does not parse.
      - 0
      - 9,935
      - ``e02_eco1_signoff.rst``
+   * - r05
+     - ``0b43df7``
+     - release 1.1: 1.0 and ECO 1 from a fresh clone with ``--release``, SIGNOFF PASS on both, every own check passed
+     - +13.1 (ECO), +47.8 (1.0)
+     - 0
+     - +1.3 (ECO), +4.2 (1.0)
+     - not read
+     - 0
+     - 9,935 (ECO)
+     - ``r05_release_1_1.rst``

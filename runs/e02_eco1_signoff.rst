@@ -41,7 +41,7 @@ Results
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (r04)
+     - Release 1.0 (r04, and r05 for setup at FF and hold at SS)
      - ECO 1, e01
      - ECO 1, e02
    * - Setup at SS, ``func`` / ``shift``
@@ -52,8 +52,12 @@ Results
      - +4.2 ps
      - +5.0 ps
      - +1.3 ps
-   * - Hold at SS
+   * - Setup at FF, ``func``
+     - +314.5 ps
      - 
+     - +313.2 ps
+   * - Hold at SS
+     - +19.7 ps
      - 
      - +16.6 ps
    * - Power on the workload at TT

@@ -13,15 +13,20 @@ with the sign-off command's release bars (`SIGNOFF_FLAGS=--release`), gave
 SIGNOFF PASS with nothing pending, and every one of the project's own checks
 passed (run r04, [runs/r04_release_1_0.rst](runs/r04_release_1_0.rst)).
 
-**Release 1.1** is functional ECO 1 on the 1.0 layout, which holds a
+**Release 1.1**, tagged `release-1.1`, is functional ECO 1 on the 1.0 layout, which holds a
 tracking slot on its spur against noise and an uncancelled near spur. Its
 RTL, model, testbench and specification changes are patches in
 `eco/patches/`, and its layout is an edit of the 1.0 database
-([eco/README.rst](eco/README.rst)). Its sign-off as `hawkhurst_sce-eco1`
-gave SIGNOFF PASS with every own check passing in run e02 at `bbc1249`
-([runs/e02_eco1_signoff.rst](runs/e02_eco1_signoff.rst)). The release run
-from a fresh clone, of both configurations with `--release`, is at
-`0b43df7`; its outcome is below under "What is closed and what is open".
+([eco/README.rst](eco/README.rst)). Its `make signoff` from a fresh clone of `0b43df7` with
+`SIGNOFF_FLAGS=--release` built 1.0, signed it off, built the ECO on it and
+signed that off: SIGNOFF PASS on `hawkhurst_sce` and on
+`hawkhurst_sce-eco1`, with every own check passing on both layouts (run r05,
+[runs/r05_release_1_1.rst](runs/r05_release_1_1.rst)). Its figures equal
+those of run e02 at `bbc1249`
+([runs/e02_eco1_signoff.rst](runs/e02_eco1_signoff.rst)), recorded in
+[runs/signoff.csv](runs/signoff.csv). The tagged commit differs from
+`0b43df7` only in documents, the ECO's picture and its `make eco-picture`
+target.
 
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
@@ -77,7 +82,7 @@ estimates.
 
 ## What is closed and what is open
 
-### ECO 1 (release 1.1), from run e02 at `bbc1249`
+### Release 1.1 (ECO 1), from runs e02 at `bbc1249` and r05 at `0b43df7`
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -133,6 +138,10 @@ Open and known for ECO 1:
   round start), 101 (the install word reloaded in every cycle) and 106 (the
   exclusion walk ending after the strongest candidate) have no better test.
   The bench notes of the patched copy give why no port shows them.
+- CI (`.ci/run`) last passed at `c117457`. The commits since add the
+  comparison's unit test (`tests/unit/eco_cones`, run here by `make unit`)
+  and longer `release` and `resets` runs to the ECO's bench (run here by
+  e02 and r05); `.ci/run` itself has not been run on them.
 - Four mutants have new tests since e01: 2 (`test_mode` at the main reset
   synchronizer, caught by `+test=resets`), 18 and 99 (weak releases of
   slots 3 and 7) and 24 (the weight's saturation limit), caught by the

@@ -107,4 +107,5 @@ As in r04: no antenna rules in the kit, paths that touch the SRAMs rest on
 their typical views, and the views' SDC files are compared with sign-off for
 setup at SS and hold at FF only. The locked limits were not compared in the
 clone (``lock`` not applicable); run e02 compared them in the working
-checkout and passed. CI was not run on this commit in this run.
+checkout and passed. CI (``.ci/run``) passed on ``14298fd``, which adds only documents, in
+another fresh clone in 1,656 s.

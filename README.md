@@ -26,7 +26,8 @@ those of run e02 at `bbc1249`
 ([runs/e02_eco1_signoff.rst](runs/e02_eco1_signoff.rst)), recorded in
 [runs/signoff.csv](runs/signoff.csv). The tagged commit differs from
 `0b43df7` only in documents, the ECO's picture and its `make eco-picture`
-target.
+target. CI (`.ci/run`, with the ECO's bench, coverage and mutants) passed on
+`14298fd` in a fresh clone in 1,656 s.
 
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
@@ -138,10 +139,6 @@ Open and known for ECO 1:
   round start), 101 (the install word reloaded in every cycle) and 106 (the
   exclusion walk ending after the strongest candidate) have no better test.
   The bench notes of the patched copy give why no port shows them.
-- CI (`.ci/run`) last passed at `c117457`. The commits since add the
-  comparison's unit test (`tests/unit/eco_cones`, run here by `make unit`)
-  and longer `release` and `resets` runs to the ECO's bench (run here by
-  e02 and r05); `.ci/run` itself has not been run on them.
 - Four mutants have new tests since e01: 2 (`test_mode` at the main reset
   synchronizer, caught by `+test=resets`), 18 and 99 (weak releases of
   slots 3 and 7) and 24 (the weight's saturation limit), caught by the

@@ -91,7 +91,7 @@ synth:
 
 equivalence: synth
 	$(call stage,equivalence,$(NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/equivalence_job.tcl tools/tools.mk,,\
-		$(call prove,$(BUILD)/equivalence/synth,$(CURDIR)/$(NETLIST),$(CURDIR)/$(SYNTH_DIR)/stages))
+		$(call prove,$(BUILD)/equivalence/synth,$(abspath $(NETLIST)),$(abspath $(SYNTH_DIR))/stages))
 
 # NETLIST AS A LAYOUT
 # The synthesized netlist, linked and unplaced, as a DEF beside it. A fault's
@@ -216,7 +216,7 @@ placed-script:
 
 equivalence-placed: global-place synth
 	$(call stage,equivalence-placed,$(PLACED_NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/equivalence_job.tcl tools/tools.mk,,\
-		$(call prove,$(BUILD)/equivalence/placed,$(PLACED_NETLIST),$(CURDIR)/$(SYNTH_DIR)/stages))
+		$(call prove,$(BUILD)/equivalence/placed,$(PLACED_NETLIST),$(abspath $(SYNTH_DIR))/stages))
 
 # VIEWS
 # The hand-off views of the final layout, in one folder. The intermediate
@@ -334,7 +334,10 @@ signoff: layout-views
 	echo "signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
 	$(MAKE) --no-print-directory checks || status=1; \
 	echo "signoff: project checks done in $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 # UNIT TESTS
@@ -374,6 +377,12 @@ include eco/build.mk
 
 # ECO SIGN-OFF
 include eco/signoff.mk
+
+# POWER ECO
+include eco2/build.mk
+
+# POWER ECO SIGN-OFF
+include eco2/signoff.mk
 
 # PICTURES AND LAYOUT REPORTS
 # These read the build named by LAYOUT_BUILD (this checkout's own by default)

@@ -77,6 +77,14 @@ eco-checks: $(call after,eco-views eco-design)
 	done; \
 	exit $$status
 
+# EQUIVALENCE
+# The copy's own equivalence run proves the ECO's synthesized netlist equal
+# to its patched RTL, as the release's run does for the release.
+.PHONY: eco-equivalence
+eco-equivalence: eco-synth
+	@$(MAKE) --no-print-directory -C $(ECO_COPY) equivalence BUILD=$(abspath $(BUILD)/eco) THREADS=$(THREADS) \
+		SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)'
+
 # PICTURE
 .PHONY: eco-picture
 eco-picture:

@@ -664,8 +664,8 @@ class Patch:
         return name
 
     def add_register(self, instance):
-        """A register of the new netlist, its outputs first, so that a cone
-        through its own output ends there."""
+        """A register or clock gate of the new netlist, its outputs first, so
+        that a cone through its own output ends there."""
         if instance in self.added_registers:
             return
         self.added_registers.add(instance)
@@ -741,8 +741,13 @@ def build_patch(new, new_sim, new_points, new_clocks, layout, layout_sim, librar
     patch.clocks = new_clocks
     for base in sorted({instance_of(key) for key in layout_added if key.startswith("reg:")}):
         patch.add_register(patch.new_instances[base])
-    if any(key.startswith(("gate:", "macro:")) for key in layout_added):
-        raise ValueError("the new netlist adds clock gates or SRAMs, which the patch does not place")
+    # NEW CLOCK GATES
+    # A gate is added as a register is. The sinks that it clocks move under
+    # it by their clock lines below, and the edit places it on their branch.
+    for instance in sorted({instance_of(key) for key in layout_added if key.startswith("gate:")}):
+        patch.add_register(instance)
+    if any(key.startswith("macro:") for key in layout_added):
+        raise ValueError("the new netlist adds SRAMs, which the patch does not place")
 
     # CHANGED ENDPOINTS
     for key in layout_changed:

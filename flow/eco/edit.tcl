@@ -374,6 +374,80 @@ foreach inst [$block getInsts] {
   lassign [centre [$driver getInst]] leaf_x leaf_y
   dict set leaves $net [list [clock_root $net] $leaf_x $leaf_y [expr {$room - $sinks}]]
 }
+# A sink that moves under a new clock gate joins the gate's output, and the
+# gate takes the place of the buffer that clocked the sink, so the branch
+# keeps its depth. The buffer goes once no sink is left on it, and the gate
+# then sits where it stood.
+set new_gates {}
+foreach inst $new_cells {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set new_gates "gate:[$inst getName]" $inst
+  }
+}
+set gate_branch {}
+set leaf_entries {}
+set gate_roots {}
+foreach entry $clocks {
+  lassign $entry inst pin root
+  if {[dict exists $new_gates "gate:[$inst getName]"]} {
+    dict set gate_roots $inst $root
+    continue
+  }
+  if {![dict exists $new_gates $root]} {
+    lappend leaf_entries $entry
+    continue
+  }
+  set gate [dict get $new_gates $root]
+  set iterm [$inst findITerm $pin]
+  set old_net [$iterm getNet]
+  if {$old_net eq "NULL"} {
+    error "eco edit: [$inst getName]/$pin has no clock to take over"
+  }
+  if {[dict exists $gate_branch $gate] && [dict get $gate_branch $gate] ne $old_net} {
+    error "eco edit: the sinks of [$gate getName] come from different branches"
+  }
+  dict set gate_branch $gate $old_net
+  reconnect $iterm [output_net $gate]
+}
+set removed_buffers {}
+dict for {gate old_net} $gate_branch {
+  set branch $old_net
+  set buffer NULL
+  set driver [driver_of $old_net]
+  if {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm"
+      && [string match BUF* [[[$driver getInst] getMaster] getName]]
+      && [llength [$old_net getITerms]] == 1} {
+    set buffer [$driver getInst]
+    set branch [[$buffer findITerm A] getNet]
+    dict set removed_buffers $buffer $old_net
+  }
+  if {[clock_root $branch] ne [dict get $gate_roots $gate]} {
+    error "eco edit: [$gate getName] belongs under [dict get $gate_roots $gate], not [clock_root $branch]"
+  }
+  reconnect [$gate findITerm CLK] $branch
+  if {$buffer ne "NULL"} {
+    $gate setLocation {*}[lrange [[$buffer getBBox] ll] 0 1]
+  } else {
+    foreach iterm [[output_net $gate] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [centre [$iterm getInst]] x y
+        $gate setLocation $x $y
+        break
+      }
+    }
+  }
+  $gate setPlacementStatus PLACED
+}
+dict for {buffer output} $removed_buffers {
+  lappend touched [$output getName] [[[$buffer findITerm A] getNet] getName]
+  puts "eco edit: [$buffer getName] removed, its sinks moved under new gates"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+set entries_for_gates [expr {[llength $clocks] - [llength $leaf_entries] - [dict size $gate_roots]}]
+puts "eco edit: $entries_for_gates clock pins moved under [dict size $gate_branch] new gates, [dict size $removed_buffers] clock buffers removed"
+set clocks $leaf_entries
+
 foreach entry $clocks {
   lassign $entry inst pin root
   lassign [centre $inst] x y

@@ -5,10 +5,10 @@
 ECO2         := $(BUILD)/eco2
 ECO2_SRC     := $(ECO2)/src
 ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco2/patches/*.patch))
-ECO2_COPIED  := $(ECO_COPIED) eco2
+ECO2_COPIED  := $(ECO_COPIED)
 ECO2_COPIED_FILES = $(shell find $(ECO2_COPIED) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' | sort)
 
-.PHONY: eco2-source eco2-synth eco2-layout eco2-diff eco2-edit eco2-place eco2-repair eco2-route eco2-post eco2-final \
+.PHONY: eco2-source eco2-synth eco2-layout eco2-diff eco2-edit eco2-place eco2-repair eco2-hops eco2-route eco2-post eco2-final \
 	clean-eco2
 
 # SOURCES
@@ -47,11 +47,16 @@ eco2_session = $(call layout_script,$(1),$(ECO2_LOGS)/$(2).log) || { tail -20 $(
 
 eco2-layout: eco2-final
 
+# ECO 1's layout holds cones that the sign-off equivalence has proved against
+# the same RTL, so the proof of a kept endpoint may run longer than ECO 1's.
+ECO2_PROOF_CONFLICTS := 20000
+ECO2_CLOCK_PINS      := CLK clk rclk wclk
+
 eco2-diff: eco2-synth eco-final
-	$(call stage,eco2-diff,$(ECO_NETLIST) $(ECO2_NETLIST) $(ECO_FINAL)/$(TOP).v flow/eco/cones.py,$(SLOW_LIBERTY) $(ECO_PROVER),\
+	$(call stage,eco2-diff,$(ECO_NETLIST) $(ECO2_NETLIST) $(ECO_FINAL)/$(TOP).v flow/eco/cones.py,$(SLOW_LIBERTY) $(ECO_PROVER) $(ECO2_PROOF_CONFLICTS) $(ECO2_CLOCK_PINS),\
 		command -v $(ECO_PROVER) > /dev/null || { echo "eco2-diff: $(ECO_PROVER) is not installed"; exit 1; }; \
 		rm -rf $(ECO2_DIFF) && mkdir -p $(ECO2_DIFF) && \
-		ECO_PROVER=$(ECO_PROVER) python3 flow/eco/cones.py $(ECO_NETLIST) $(ECO2_NETLIST) $(ECO_FINAL)/$(TOP).v \
+		ECO_PROVER=$(ECO_PROVER) ECO_PROOF_CONFLICTS=$(ECO2_PROOF_CONFLICTS) ECO_CLOCK_PINS='$(ECO2_CLOCK_PINS)' python3 flow/eco/cones.py $(ECO_NETLIST) $(ECO2_NETLIST) $(ECO_FINAL)/$(TOP).v \
 			--liberty $(SLOW_LIBERTY) --patch $(ECO2_PATCH) --report $(ECO2_DIFF)/report.txt)
 
 eco2-edit: eco2-diff
@@ -77,10 +82,21 @@ eco2-repair: eco2-place
 		ECO_REPAIR_OPTIONS='$(local_repair_options)' ECO_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
 		ECO_OUTPUT=$(ECO2_DB)/3_repair.odb $(eco_timing) $(call eco2_session,flow/eco/repair.tcl,3_repair))
 
-eco2-route: eco2-repair
-	$(call stage,eco2-route,$(ECO2_DB)/3_repair.odb $(ECO2_DB)/3_repair.nets flow/eco/route.tcl $(ECO_TCL) flow/config.mk,,\
+# Scan hops that the repair left under the flow's hold target at FF get a
+# hold buffer each, and nothing else changes.
+eco2-hops: eco2-repair
+	$(call stage,eco2-hops,$(ECO2_DB)/3_repair.odb $(ECO2_DB)/3_repair.nets flow/eco/hold_hops.tcl $(ECO_TCL) \
+		$(FLOW_SDC) flow/config.mk flow/cts_sram_margin.tcl,,\
 		mkdir -p $(ECO2_LOGS) && ECO_INPUT=$(ECO2_DB)/3_repair.odb ECO_START_CELLS=$(ECO2_DB)/start_cells.txt \
+		ECO_SPEF=$(ECO2_DB)/start_kept.spef ECO_TOUCHED=$(ECO2_DB)/3_hops.nets \
 		ECO_TOUCHED_BEFORE='$(ECO2_DB)/1_edit.nets $(ECO2_DB)/2_place.nets $(ECO2_DB)/3_repair.nets' \
+		ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+		ECO_OUTPUT=$(ECO2_DB)/3_hops.odb $(eco_timing) $(call eco2_session,flow/eco/hold_hops.tcl,3_hops))
+
+eco2-route: eco2-hops
+	$(call stage,eco2-route,$(ECO2_DB)/3_hops.odb $(ECO2_DB)/3_repair.nets $(ECO2_DB)/3_hops.nets flow/eco/route.tcl $(ECO_TCL) flow/config.mk,,\
+		mkdir -p $(ECO2_LOGS) && ECO_INPUT=$(ECO2_DB)/3_hops.odb ECO_START_CELLS=$(ECO2_DB)/start_cells.txt \
+		ECO_TOUCHED_BEFORE='$(ECO2_DB)/1_edit.nets $(ECO2_DB)/2_place.nets $(ECO2_DB)/3_repair.nets $(ECO2_DB)/3_hops.nets' \
 		ECO_DRC_REPORT=$(abspath $(ECO2_DB))/4_route_drc.rpt ECO_OUTPUT=$(ECO2_DB)/4_route.odb \
 		$(eco_timing) $(call eco2_session,flow/eco/route.tcl,4_route) && \
 		grep -E '^\[INFO DRT-[0-9]+\] .*violation|Number of violations' $(ECO2_LOGS)/4_route.log | tail -2)

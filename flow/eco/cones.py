@@ -31,7 +31,10 @@ import numpy as np
 WORDS = 128  # 8,192 patterns
 DEPTH_ALLOWANCE = 0.0  # gate delays that a reused net may lie deeper
 SKIP_PINS = {"SE", "SI"}
-CLOCK_PINS = {"CLK", "clk"}
+# The register files' rclk and wclk count as clock pins only where an ECO
+# moves them to other clocks (ECO_CLOCK_PINS). ECO 1 read them as data pins,
+# and still does, so that it rebuilds exactly as released.
+CLOCK_PINS = set(os.environ.get("ECO_CLOCK_PINS", "CLK clk").split())
 IGNORED_OUTPUTS = re.compile(r"^scan_out\[")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 PROVER = os.environ.get("ECO_PROVER", "yosys-abc")
@@ -39,8 +42,10 @@ PROOF_ROUNDS = 6
 # A pair that SAT sweeping matches only after more conflicts than this has
 # structures too far apart: kept, it made the sign-off equivalence of the
 # ECO's netlist give up on 35 multiplier bits. It counts as not proved, so
-# its cone comes from the new netlist.
-PROOF_CONFLICTS = 100
+# its cone comes from the new netlist. An ECO on a layout whose cones the
+# sign-off equivalence has already proved against the same RTL may allow
+# more (ECO_PROOF_CONFLICTS).
+PROOF_CONFLICTS = int(os.environ.get("ECO_PROOF_CONFLICTS", "100"))
 
 
 # LIBERTY
@@ -845,6 +850,10 @@ def main():
         alias[f"reg:{base_name(name)}/QN"] = kept
         print(f"merged\t{base_name(name)}\t{kept[0]}{' inverted' if kept[1] else ''}", file=report)
     new_sim = Simulation(new, library, functions, alias)
+    if alias:
+        # A merged register reads as its keeper in both netlists, or its own
+        # cone would seem to change.
+        old_sim = Simulation(old, library, functions, alias)
 
     # LOGIC CHANGE
     changed, added, removed = compare(old, old_sim, old_points, old_clocks, new, new_sim, new_points, new_clocks)

@@ -124,19 +124,25 @@ module = "sce_control"
 reason = "unchanged since release 1.1"
 
 # FROZEN
-# The start is ECO 1's final layout, which make rebuilds from the frozen RTL,
-# ECO 1's patches and the scripts. ECO 2 keeps the ports, the pin shapes and
-# order, the outline, placement, the clock tree and the logic, but for what
-# except names: the eight clock gates that it adds in front of the SRAMs'
-# clock pins, the SRAM clock buffers that they replace, and the repair
-# buffers on the paths that the gates join.
+# The start is ECO 1's final layout, which make rebuilds from the frozen
+# RTL, ECO 1's patches and the scripts. ECO 2 keeps the ports, the pin shapes
+# and order, the outline, placement, the clock tree and the logic, but for
+# what except names:
+#   the ten clock gates that it adds in front of the SRAMs' clock pins
+#   the eight SRAMs, whose clock pins move under those gates
+#   the eight SRAM clock buffers that the gates replace
+#   two cells that legalization shifted by one site beside new repair
+#     buffers
+# The repair and hold buffers that the change adds are new cells and change
+# nothing that is kept.
 [frozen]
 start = "build/eco/final/hawkhurst_sce.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["u_acquire.g_capture*.u_capture.u_clock_gate.*", "u_fft.g_bank*.u_bank.u_clock_gate.*",
           "g_lane*.u_lane.u_state.u_read_gate.*", "g_lane*.u_lane.u_state.u_write_gate.*",
-          "sram_clock_buffer_*", "rebuffer*", "hold*"]
-reason = "clock gates that the change adds in front of the SRAM clock pins, the buffers that they replace, and the repair buffers on the paths that they join"
+          "u_acquire.g_capture*.u_capture.u_ram", "u_fft.g_bank*.u_bank.u_ram", "g_lane*.u_lane.u_state.u_ram",
+          "sram_clock_buffer_*", "g_lane[0].u_lane.u_table._1956_", "g_lane[1].u_lane.eco_25983_"]
+reason = "clock gates that the change adds in front of the SRAM clock pins, the SRAMs that they clock, the buffers that they replace, and two cells that legalization shifted"
 
 # ECO GOALS
 # The workload power at TT must fall at least 10% below release 1.1's

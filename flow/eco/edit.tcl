@@ -374,82 +374,172 @@ foreach inst [$block getInsts] {
   lassign [centre [$driver getInst]] leaf_x leaf_y
   dict set leaves $net [list [clock_root $net] $leaf_x $leaf_y [expr {$room - $sinks}]]
 }
-# A sink that moves under a new clock gate joins the gate's output, and the
-# gate takes the place of the buffer that clocked the sink, so the branch
-# keeps its depth. The buffer goes once no sink is left on it, and the gate
-# then sits where it stood.
+# NEW CLOCK GATES
+# A new gate's sinks leave the leaves that clocked them. Where they are the
+# only sinks of one buffer (an SRAM's clock pin), the gate takes the place of
+# that buffer, so the branch keeps its depth, and sits where it stood.
+# Registers get new leaves below the gate, a buffer of their old leaves' size
+# for each group of up to 16 that lie together, and the gate joins the tree
+# one level above their old leaves' parent, so that it takes the place of
+# one level of the tree. A buffer left with no sink goes.
 set new_gates {}
 foreach inst $new_cells {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     dict set new_gates "gate:[$inst getName]" $inst
   }
 }
-set gate_branch {}
-set leaf_entries {}
 set gate_roots {}
+set gate_sinks {}
+set leaf_entries {}
 foreach entry $clocks {
   lassign $entry inst pin root
   if {[dict exists $new_gates "gate:[$inst getName]"]} {
     dict set gate_roots $inst $root
-    continue
-  }
-  if {![dict exists $new_gates $root]} {
-    lappend leaf_entries $entry
-    continue
-  }
-  set gate [dict get $new_gates $root]
-  set iterm [$inst findITerm $pin]
-  set old_net [$iterm getNet]
-  if {$old_net eq "NULL"} {
-    error "eco edit: [$inst getName]/$pin has no clock to take over"
-  }
-  if {[dict exists $gate_branch $gate] && [dict get $gate_branch $gate] ne $old_net} {
-    error "eco edit: the sinks of [$gate getName] come from different branches"
-  }
-  dict set gate_branch $gate $old_net
-  reconnect $iterm [output_net $gate]
-}
-set removed_buffers {}
-dict for {gate old_net} $gate_branch {
-  set branch $old_net
-  set buffer NULL
-  set driver [driver_of $old_net]
-  if {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm"
-      && [string match BUF* [[[$driver getInst] getMaster] getName]]
-      && [llength [$old_net getITerms]] == 1} {
-    set buffer [$driver getInst]
-    set branch [[$buffer findITerm A] getNet]
-    dict set removed_buffers $buffer $old_net
-  }
-  if {[clock_root $branch] ne [dict get $gate_roots $gate]} {
-    error "eco edit: [$gate getName] belongs under [dict get $gate_roots $gate], not [clock_root $branch]"
-  }
-  reconnect [$gate findITerm CLK] $branch
-  if {$buffer ne "NULL"} {
-    # The buffer drove 25 fF of SRAM clock pin. At that load an x1 gate
-    # takes 140 ps at SS and breaks the clock slew limit, and the x8 gate
-    # comes within 10 ps of the buffer.
-    $gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
-    $gate setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
+  } elseif {[dict exists $new_gates $root]} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+      error "eco edit: [$inst getName]/$pin has no clock to take over"
+    }
+    dict lappend gate_sinks [dict get $new_gates $root] $iterm
   } else {
-    foreach iterm [[output_net $gate] getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lassign [centre [$iterm getInst]] x y
-        $gate setLocation $x $y
-        break
-      }
+    lappend leaf_entries $entry
+  }
+}
+
+proc buffer_input {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"
+      || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Sinks split in halves across their longer side until each part has at
+# most the given number.
+proc clusters {iterms most} {
+  if {[llength $iterms] <= $most} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list $iterm {*}[centre [$iterm getInst]]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $sorted $half end] {lindex $point 0}]
+  return [concat [clusters $low $most] [clusters $high $most]]
+}
+
+proc place_at {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
+set branch_buffers 0
+set left_nets {}
+dict for {gate sinks} $gate_sinks {
+  set groups {}
+  foreach iterm $sinks {
+    dict lappend groups [$iterm getNet] $iterm
+  }
+  set output [output_net $gate]
+  $output setSigType CLOCK
+  $gate swapMaster $gate_master
+  set macros 0
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      incr macros
     }
   }
-  $gate setPlacementStatus PLACED
+  set only [lindex [dict keys $groups] 0]
+  if {$macros == [llength $sinks] && [dict size $groups] == 1 && [buffer_input $only] ne "NULL"} {
+    # SRAM pins: the gate replaces their buffer
+    set buffer [[driver_of $only] getInst]
+    set tap [buffer_input $only]
+    foreach iterm $sinks {
+      reconnect $iterm $output
+    }
+    $gate setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
+    $gate setPlacementStatus PLACED
+    dict set left_nets $only 1
+  } else {
+    # Registers: new leaves below the gate, each for up to 16 sinks that lie
+    # together
+    set parents {}
+    foreach old_net [dict keys $groups] {
+      set parent [buffer_input $old_net]
+      if {$parent eq "NULL"} {
+        error "eco edit: [$gate getName] has a sink on an unbuffered clock net"
+      }
+      dict incr parents $parent
+      dict set left_nets $old_net 1
+    }
+    set master [[[[driver_of [lindex [dict keys $groups] 0]] getInst] getMaster] getName]
+    set sum_x 0
+    set sum_y 0
+    set clusters [clusters $sinks 16]
+    foreach group $clusters {
+      set name "clkbuf_gate_$branch_buffers"
+      set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+      set leaf [odb::dbNet_create $block "clknet_gate_$branch_buffers"]
+      $leaf setSigType CLOCK
+      incr branch_buffers
+      [$buffer findITerm A] connect $output
+      [$buffer findITerm Y] connect $leaf
+      set leaf_x 0
+      set leaf_y 0
+      foreach iterm $group {
+        reconnect $iterm $leaf
+        lassign [centre [$iterm getInst]] x y
+        incr leaf_x $x
+        incr leaf_y $y
+      }
+      set leaf_x [expr {$leaf_x / [llength $group]}]
+      set leaf_y [expr {$leaf_y / [llength $group]}]
+      place_at $buffer $leaf_x $leaf_y
+      lappend new_cells $buffer
+      incr sum_x $leaf_x
+      incr sum_y $leaf_y
+    }
+    set count [llength $clusters]
+    place_at $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    # The parent of most old leaves, and the net one level above it
+    set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]
+    set tap [buffer_input $parent]
+    if {$tap eq "NULL"} {
+      set tap $parent
+    }
+  }
+  if {[clock_root $tap] ne [dict get $gate_roots $gate]} {
+    error "eco edit: [$gate getName] belongs under [dict get $gate_roots $gate], not [clock_root $tap]"
+  }
+  reconnect [$gate findITerm CLK] $tap
+  puts "eco edit: [$gate getName] on [$tap getName], [llength $sinks] sinks from [dict size $groups] leaves"
 }
-dict for {buffer output} $removed_buffers {
-  lappend touched [$output getName] [[[$buffer findITerm A] getNet] getName]
+
+# Leaf buffers left with no sink
+set buffers_removed 0
+foreach old_net [dict keys $left_nets] {
+  if {[llength [$old_net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[driver_of $old_net] getInst]
+  lappend touched [$old_net getName] [[[$buffer findITerm A] getNet] getName]
   puts "eco edit: [$buffer getName] removed, its sinks moved under new gates"
   odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  odb::dbNet_destroy $old_net
+  incr buffers_removed
 }
-set entries_for_gates [expr {[llength $clocks] - [llength $leaf_entries] - [dict size $gate_roots]}]
-puts "eco edit: $entries_for_gates clock pins moved under [dict size $gate_branch] new gates, [dict size $removed_buffers] clock buffers removed"
+puts "eco edit: [dict size $gate_sinks] new gates, $branch_buffers leaf buffers added below them, $buffers_removed clock buffers removed"
 set clocks $leaf_entries
 
 foreach entry $clocks {

@@ -230,8 +230,10 @@ VIEWS_SPEF    := $(VIEWS)/$(TOP).spef
 VIEWS_NETLIST := $(VIEWS)/$(TOP).v
 VIEW_MODES    := func shift
 
-# Flow corner, sign-off corner and the name that the timing model carries.
+# Flow corner, sign-off corner and the name that the timing model and the
+# corner's SDC files carry.
 VIEW_CORNERS := slow:SS:ss_0p63v_100c typ:TT:tt_0p70v_25c fast:FF:ff_0p77v_0c
+corner_field  = $(foreach entry,$(VIEW_CORNERS),$(word $(1),$(subst :, ,$(entry))))
 
 # The SPEF is extracted by OpenROAD's extractor with the platform's rules
 # and via resistances, as sign-off extracts it. The layout tool's own
@@ -240,8 +242,8 @@ EXTRACTOR       := openroad
 TIMING_SETTINGS := tools/timing_settings.tcl
 VIEW_SCRIPTS    := flow/views/extract.tcl flow/views/clock_arrival.tcl flow/views/write_sdc.tcl \
 	checks/load_design.tcl $(TIMING_SETTINGS)
-VIEW_FILES      := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _pins.cfg $(VIEW_MODES:%=_%.sdc) \
-	$(foreach entry,$(VIEW_CORNERS),_$(lastword $(subst :, ,$(entry))).lib))
+VIEW_FILES      := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _pins.cfg \
+	$(foreach name,$(call corner_field,3),_$(name).lib $(VIEW_MODES:%=_%_$(name).sdc)))
 
 view_spef = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(SLOW_LIBERTY)' VIEWS_DEF=$(VIEWS_LAYOUT).def \
 	VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_OUT=$(VIEWS_SPEF) \
@@ -280,17 +282,23 @@ view_arrival = VIEWS_LEF='$(LEF_FILES)' VIEWS_LIBERTY='$(call corner_liberty,$(1
 	|| { tail -5 $(VIEWS_WORK)/$(2)_$(1).log; false; } && \
 	if grep -E $(layout_gaps) $(VIEWS_WORK)/$(2)_$(1).log; then echo "views: a constraint names nothing"; false; fi
 
-# One SDC for each mode that needs no other file. The port budgets become
-# numbers: the late arrival at SS on -max, the early arrival at FF on -min.
-# The arrivals are those of the tree at every register, which the mode does
-# not change, so they are read once with the func constraints. In shift the
-# clock gates' test enable is held at 1, and OpenROAD's timer then passes no
-# edge to 3,412 registers, which sign-off's mean still counts (run r03).
+# One SDC for each mode and corner that needs no other file. The port
+# budgets become numbers, from that corner's clock arrivals: the late arrival
+# on -max and the early arrival on -min. A file therefore times setup and
+# hold at its own corner only, as sign-off does in its session of that
+# corner. The arrivals are those of the tree at every register, which the
+# mode does not change, so they are read once per corner with the func
+# constraints. In shift the clock gates' test enable is held at 1, and
+# OpenROAD's timer then passes no edge to 3,412 registers, which sign-off's
+# mean still counts (run r03).
 view_sdc = tclsh flow/views/write_sdc.tcl $(VIEWS_WORK)/func_bare.sdc func $(CONSTRAINTS)/func.sdc $(FLOW_SDC) && \
-	$(call view_arrival,SS,func) && $(call view_arrival,FF,func) && \
-	for mode in $(VIEW_MODES); do \
-		tclsh flow/views/write_sdc.tcl $(VIEWS)/$(TOP)_$$mode.sdc $$mode $(CONSTRAINTS)/$$mode.sdc $(FLOW_SDC) \
-			-arrivals $(VIEWS_WORK)/func_SS.arrival $(VIEWS_WORK)/func_FF.arrival || exit 1; \
+	$(foreach corner,$(call corner_field,2),$(call view_arrival,$(corner),func) && ) \
+	for entry in $(VIEW_CORNERS); do \
+		corner=$$(echo $$entry | cut -d: -f2); name=$$(echo $$entry | cut -d: -f3); \
+		for mode in $(VIEW_MODES); do \
+			tclsh flow/views/write_sdc.tcl $(VIEWS)/$(TOP)_$${mode}_$$name.sdc $$mode $(CONSTRAINTS)/$$mode.sdc $(FLOW_SDC) \
+				-arrivals $(VIEWS_WORK)/func_$$corner.arrival $$corner || exit 1; \
+		done; \
 	done
 
 VIEW_INPUTS   = $(addprefix $(VIEWS_LAYOUT).,odb def v gds sdc) $(FLOW_SDC) $(MODE_SDC) \

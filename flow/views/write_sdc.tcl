@@ -1,16 +1,17 @@
 # ARGUMENTS
-# tclsh flow/views/write_sdc.tcl OUTPUT MODE SDC... [-arrivals SLOW FAST]
-set usage "usage: write_sdc.tcl OUTPUT MODE SDC... \[-arrivals SLOW FAST\]"
+# tclsh flow/views/write_sdc.tcl OUTPUT MODE SDC... [-arrivals FILE CORNER]
+set usage "usage: write_sdc.tcl OUTPUT MODE SDC... \[-arrivals FILE CORNER\]"
 set arguments $argv
-set arrival_files {}
+set arrival_file ""
+set corner ""
 set at [lsearch -exact $arguments -arrivals]
 if {$at >= 0} {
-  set arrival_files [lrange $arguments $at+1 end]
-  set arguments [lrange $arguments 0 $at-1]
-  if {[llength $arrival_files] != 2} {
+  if {[llength $arguments] != $at + 3} {
     puts stderr $usage
     exit 1
   }
+  lassign [lrange $arguments $at+1 end] arrival_file corner
+  set arguments [lrange $arguments 0 $at-1]
 }
 if {[llength $arguments] < 3} {
   puts stderr $usage
@@ -20,7 +21,7 @@ set sources [lassign $arguments output mode]
 set root [pwd]
 
 # ARRIVALS
-# Each file holds one line per clock, as clock_arrival.tcl writes it: the
+# The file holds one line per clock, as clock_arrival.tcl writes it: the
 # clock's name and a dictionary of its mean arrival, the register nearest
 # that mean and the early and late arrival there, in ps.
 proc read_arrivals {path} {
@@ -46,9 +47,8 @@ proc read_arrivals {path} {
 }
 
 set arrivals {}
-if {[llength $arrival_files]} {
-  lassign $arrival_files slow_file fast_file
-  set arrivals [dict create slow [read_arrivals $slow_file] fast [read_arrivals $fast_file]]
+if {$arrival_file ne ""} {
+  set arrivals [read_arrivals $arrival_file]
 }
 
 # RECORDING INTERPRETER
@@ -182,12 +182,12 @@ proc number {value} {
 }
 
 # PORT BUDGETS
-# A delay against the mean arrival becomes a number on the clock's edge. The
-# -max budget takes the late arrival at SS and the -min budget the early
-# arrival at FF, the corners at which setup and hold bind. An input delay
-# adds the arrival and an output delay subtracts it. A delay that names
-# neither side is split in two. The result is a list of commands, each the
-# command's words and a note on how its value was found.
+# A delay against the mean arrival becomes a number on the clock's edge, at
+# the one corner whose arrivals were given. The -max budget takes the late
+# arrival and the -min budget the early arrival. An input delay adds the
+# arrival and an output delay subtracts it. A delay that names neither side
+# is split in two. The result is a list of commands, each the command's
+# words and a note on how its value was found.
 proc port_delay {command arguments} {
   global arrivals
   set flags {}
@@ -238,12 +238,11 @@ proc port_delay {command arguments} {
     set total $value
     set note ""
     if {[dict size $arrivals]} {
-      set corner [expr {$side eq "-max" ? "slow" : "fast"}]
       set edge [expr {$side eq "-max" ? "late" : "early"}]
-      if {![dict exists $arrivals $corner $clock]} {
-        error "no $corner arrival for clock $clock"
+      if {![dict exists $arrivals $clock]} {
+        error "no arrival for clock $clock"
       }
-      set arrival [dict get $arrivals $corner $clock $edge]
+      set arrival [dict get $arrivals $clock $edge]
       set total [expr {$value + $sign * $arrival}]
       set note "[number $value] [expr {$sign > 0 ? "+" : "-"}] [number $arrival]"
     }
@@ -317,21 +316,23 @@ set sections {
 }
 
 set names [lmap file $sources { string map [list $root/ {}] [file join $root $file] }]
+set scope "the $mode mode"
+if {$corner ne ""} {
+  append scope " at $corner"
+}
 set lines [list "# Written by make views (flow/views/write_sdc.tcl) from [join $names { and }];\
-  the $mode mode, times in ps and capacitances in fF."]
+  $scope, times in ps and capacitances in fF."]
 
 dict for {heading commands} $sections {
   set block {}
   if {$heading eq "PORT BUDGETS" && [dict size $arrivals]} {
-    lappend block "# Budgets count from the mean arrival of the routed tree at the registers. -max delays"
-    lappend block "# take the late arrival at SS and -min delays the early arrival at FF, at the register"
-    lappend block "# nearest that corner's mean, so these delays time setup at SS and hold at FF."
-    foreach {corner name} {slow SS fast FF} {
-      dict for {clock values} [dict get $arrivals $corner] {
-        lappend block "# $clock at $name: mean [number [dict get $values mean]] over [dict get $values sinks]\
-          registers, early [number [dict get $values early]] and late [number [dict get $values late]]\
-          at [dict get $values pin]"
-      }
+    lappend block "# Budgets count from the mean arrival of the routed tree at the registers, at $corner."
+    lappend block "# -max delays take the late arrival and -min delays the early arrival at the register"
+    lappend block "# nearest that mean, so this file times setup and hold at $corner only."
+    dict for {clock values} $arrivals {
+      lappend block "# $clock at $corner: mean [number [dict get $values mean]] over [dict get $values sinks]\
+        registers, early [number [dict get $values early]] and late [number [dict get $values late]]\
+        at [dict get $values pin]"
     }
   }
   set count 0

@@ -130,20 +130,26 @@ liberty-agreement: $(call after,layout-views)
 		$(foreach entry,$(VIEW_CORNERS),$(CHECKS_OUT)/liberty/$(word 2,$(subst :, ,$(entry))))
 
 # VIEWS AGAINST SIGN-OFF
-# A fresh session reads each mode's SDC with the views' netlist and SPEF,
-# and its worst setup at SS and hold at FF, over all paths and at the output
-# ports, must lie within VIEWS_LIMIT_PS of the last sign-off run's.
+# A fresh session reads the SDC of each mode and corner with the views'
+# netlist and SPEF and that corner's Liberty. Its worst setup and hold, over
+# all paths and at the output ports, must lie within VIEWS_LIMIT_PS of the
+# last sign-off run's at the same corner. A missing SDC fails, and so does a
+# corner that sign-off times and the views leave out, or the reverse.
 VIEWS_REPORT   ?= $(SIGNOFF_OUT)/full/report.json
 VIEWS_LIMIT_PS := 1
 
 views-check: $(call after,layout-views)
 	@mkdir -p $(CHECKS_OUT)/views
-	@for mode in $(VIEW_MODES); do \
-		for corner in SS FF; do \
+	@rm -f $(CHECKS_OUT)/views/*.tsv
+	@for entry in $(VIEW_CORNERS); do \
+		corner=$$(echo $$entry | cut -d: -f2); name=$$(echo $$entry | cut -d: -f3); \
+		for mode in $(VIEW_MODES); do \
+			sdc=$(VIEWS)/$(TOP)_$${mode}_$$name.sdc; \
+			test -s $$sdc || { echo "views timing: FAILED, no SDC for $$mode at $$corner ($$sdc)"; exit 1; }; \
 			log=$(CHECKS_OUT)/views/$${mode}_$$corner.log; \
 			CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) CHECK_NETLIST=$(VIEWS_NETLIST) \
 			CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${corner}_/g")" \
-			CHECK_SDC=$(VIEWS)/$(TOP)_$$mode.sdc CHECK_SPEF=$(VIEWS_SPEF) CHECK_TIMING_SETTINGS=$(TIMING_SETTINGS) \
+			CHECK_SDC=$$sdc CHECK_SPEF=$(VIEWS_SPEF) CHECK_TIMING_SETTINGS=$(TIMING_SETTINGS) \
 			CHECK_OUT=$(CHECKS_OUT)/views/$${mode}_$$corner.tsv \
 				$(call layout_script,checks/views_timing.tcl,$$log) \
 			|| { tail -5 $$log; echo "views timing: FAILED, the $$mode session at $$corner did not run ($$log)"; exit 1; }; \
@@ -151,7 +157,8 @@ views-check: $(call after,layout-views)
 				echo "views timing: FAILED, a name matched nothing ($$log)"; exit 1; fi; \
 		done; \
 	done
-	@python3 checks/views_timing.py $(VIEWS_REPORT) $(VIEWS_LIMIT_PS) '$(VIEW_MODES)' $(CHECKS_OUT)/views
+	@python3 checks/views_timing.py $(VIEWS_REPORT) $(VIEWS_LIMIT_PS) '$(VIEW_MODES)' '$(call corner_field,2)' \
+		$(CHECKS_OUT)/views
 
 # SCAN SHIFT
 # The chains are traced in the final netlist, and a pattern is shifted

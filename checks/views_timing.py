@@ -9,9 +9,12 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 5:
-    fail("usage: views_timing.py REPORT LIMIT_PS MODES FOLDER")
-report_path, limit, modes, folder = sys.argv[1], float(sys.argv[2]), sys.argv[3].split(), sys.argv[4]
+if len(sys.argv) != 6:
+    fail("usage: views_timing.py REPORT LIMIT_PS MODES CORNERS FOLDER")
+report_path, limit, folder = sys.argv[1], float(sys.argv[2]), sys.argv[5]
+modes, corners = sys.argv[3].split(), sys.argv[4].split()
+if not modes or not corners:
+    fail("no mode or no corner to compare")
 
 try:
     report = json.load(open(report_path))
@@ -37,6 +40,25 @@ def signoff_item(name):
     return 1000.0 * float(match.group(1))
 
 
+# CORNERS
+# Every corner that sign-off times in a mode must have its own views' file,
+# and every corner of the views a sign-off figure.
+for mode in modes:
+    timed = set()
+    for name in figures:
+        match = re.fullmatch(rf"(?:setup|hold)_slack_{re.escape(mode)}_([A-Za-z0-9]+)_ns", name)
+        if match:
+            timed.add(match.group(1))
+    if not timed:
+        fail(f"{report_path} times no corner in {mode}")
+    left_out = sorted(timed - set(corners))
+    if left_out:
+        fail(f"sign-off times {mode} at {', '.join(left_out)}, which the views leave out")
+    unsigned = sorted(set(corners) - timed)
+    if unsigned:
+        fail(f"{report_path} has no {mode} figures at {', '.join(unsigned)}")
+
+
 # FRESH SESSIONS
 # One file for each mode and corner: kind and slack in ps, one a line.
 def session(mode, corner):
@@ -57,33 +79,23 @@ def session(mode, corner):
 
 rows = []
 for mode in modes:
-    slow = session(mode, "SS")
-    fast = session(mode, "FF")
-    pairs = [
-        (f"setup {mode} SS", slow.get("setup"), signoff_figure(f"setup_slack_{mode}_SS_ns")),
-        (f"output setup {mode} SS", slow.get("output_setup"), signoff_item(f"output_setup/{mode}/SS")),
-        (f"hold {mode} FF", fast.get("hold"), signoff_figure(f"hold_slack_{mode}_FF_ns")),
-        (f"output hold {mode} FF", fast.get("output_hold"), signoff_item(f"output_hold/{mode}/FF")),
-    ]
-    for name, views, signoff in pairs:
-        if views is None:
-            fail(f"the session gave no figure for {name}")
-        rows.append((name, views, signoff, abs(views - signoff)))
+    for corner in corners:
+        views = session(mode, corner)
+        pairs = [
+            (f"setup {mode} {corner}", views.get("setup"), signoff_figure(f"setup_slack_{mode}_{corner}_ns")),
+            (f"output setup {mode} {corner}", views.get("output_setup"), signoff_item(f"output_setup/{mode}/{corner}")),
+            (f"hold {mode} {corner}", views.get("hold"), signoff_figure(f"hold_slack_{mode}_{corner}_ns")),
+            (f"output hold {mode} {corner}", views.get("output_hold"), signoff_item(f"output_hold/{mode}/{corner}")),
+        ]
+        for name, measured, signoff in pairs:
+            if measured is None:
+                fail(f"the session gave no figure for {name}")
+            rows.append((name, measured, signoff, abs(measured - signoff)))
 
 over = [row for row in rows if row[3] > limit]
-for name, views, signoff, difference in rows:
+for name, measured, signoff, difference in rows:
     mark = "  over" if difference > limit else ""
-    print(f"views timing: {name}: views {views:.2f} ps, sign-off {signoff:.2f} ps, {difference:.2f} ps apart{mark}")
-
-# The other corner of each side is shown, not compared: the -min budgets
-# hold the arrival at FF and the -max budgets that at SS.
-for mode in modes:
-    for name, corner, kind, figure in ((f"hold {mode} SS", "SS", "hold", f"hold_slack_{mode}_SS_ns"),
-                                       (f"setup {mode} FF", "FF", "setup", f"setup_slack_{mode}_FF_ns")):
-        views = session(mode, corner).get(kind)
-        signoff = f"{1000.0 * float(figures[figure]):.2f} ps" if figure in figures else "no figure"
-        shown = f"{views:.2f} ps" if views is not None else "no figure"
-        print(f"views timing: {name}: views {shown}, sign-off {signoff}, not compared")
+    print(f"views timing: {name}: views {measured:.2f} ps, sign-off {signoff:.2f} ps, {difference:.2f} ps apart{mark}")
 
 worst = max(rows, key=lambda row: row[3])
 verdict = "FAILED" if over else "passed"

@@ -199,13 +199,17 @@ flow's stages first only where their inputs have changed.
      - parasitics of every routed signal net
      - nominal RC, for SS, TT and FF
      - 
-   * - ``hawkhurst_sce_func.sdc``
+   * - ``hawkhurst_sce_func_ss_0p63v_100c.sdc``,
+       ``hawkhurst_sce_func_tt_0p70v_25c.sdc``,
+       ``hawkhurst_sce_func_ff_0p77v_0c.sdc``
      - constraints, standing alone
-     - setup at SS, hold at FF
+     - SS, TT and FF, setup and hold, one file each
      - ``func``
-   * - ``hawkhurst_sce_shift.sdc``
+   * - ``hawkhurst_sce_shift_ss_0p63v_100c.sdc``,
+       ``hawkhurst_sce_shift_tt_0p70v_25c.sdc``,
+       ``hawkhurst_sce_shift_ff_0p77v_0c.sdc``
      - constraints, standing alone
-     - setup at SS, hold at FF
+     - SS, TT and FF, setup and hold, one file each
      - ``shift``
    * - ``hawkhurst_sce_pins.cfg``
      - pin order: edge, layer, span and order of every port, as the
@@ -235,52 +239,97 @@ Constraints
 Each SDC needs no other file. It holds the clocks (propagated), the derates,
 the port drivers and loads, the mode's case analysis, the port budgets and
 the exceptions as sign-off timed them, with their reasons, in ps and fF.
-``flow/views/write_sdc.tcl`` writes it from ``constraints/``.
+There is one file for each mode and corner, and it carries the name of the
+timing model of its corner (``hawkhurst_sce_func_tt_0p70v_25c.sdc`` goes
+with ``hawkhurst_sce_tt_0p70v_25c.lib``). ``flow/views/write_sdc.tcl``
+writes them from ``constraints/``.
 
 The port budgets count from the mean clock arrival at the registers of the
-routed tree, and the SDC gives them as numbers. A ``-max`` delay takes the
-late arrival at SS, and a ``-min`` delay the early arrival at FF, each at
-the register nearest that corner's mean. The arrivals are read once, by
-OpenROAD's timer with the ``func`` constraints, for both modes, since the
-mode does not change the tree. The files therefore time setup at SS and hold
-at FF as sign-off did. At the other corners the port paths are
-off by the difference of the tree's arrival between corners: on the layout
-of run r03, the ``func`` file gives a hold slack of -38.6 ps at SS, where
-sign-off has +19.7 ps, and a setup slack of 218.0 ps at FF, where sign-off
-has 314.5 ps. Each file's header lists the early and late arrival of both
-clocks at SS and FF, from which the budgets can be moved to another corner.
+routed tree, and the SDC gives them as numbers for its own corner. A
+``-max`` delay takes the late arrival and a ``-min`` delay the early
+arrival, both at the register nearest that corner's mean. The arrivals are
+read by OpenROAD's timer in one session per corner with the ``func``
+constraints, and serve both modes, since the mode does not change the
+tree. Each file's header lists the arrivals that it was written from.
 
-``make views-check`` reads each SDC with the netlist and the SPEF in a
-fresh session and compares its worst slack, over all paths and at the
-output ports, with the last sign-off run. It fails beyond 1 ps. On the
-build of run r03, after the fixes that the run's record describes:
+The chip uses the files as follows:
+
+* Every analysis view of the chip (mode and corner) reads the block's SDC
+  of the same mode and corner, with the timing model of that corner. Setup
+  and hold at SS both come from the SS file, and so on.
+* A file must not be read at another corner. Its budgets hold that
+  corner's clock arrival, and the mean arrival of ``clk`` moves by about
+  90 ps between SS and FF. The files of releases 1.0 and 1.1, one per mode,
+  took the late arrival at SS and the early arrival at FF, so they were
+  right only for setup at SS and hold at FF. Read at SS for hold, the
+  ``func`` file of 1.1 gave -39.6 ps where sign-off had +16.6 ps.
+
+We give numbers per corner rather than budgets that follow the clock
+arrival. A budget that follows the arrival needs a ``-reference_pin`` on a
+register's clock pin inside the block. That pin exists only in the flat
+netlist, so a chip that times the block through its Liberty models cannot
+read it. The register nearest the mean also differs from corner to corner
+(for ``clk`` in this build, three different lane registers at SS, TT and
+FF), so one reference pin would not give sign-off's budgets at all three
+corners. Numbers are read by every timer, and the cost is six files
+instead of two.
+
+``make views-check`` reads each SDC with the netlist, the SPEF and the
+Liberty of its corner in a fresh session, and compares its worst setup and
+hold, over all paths and at the output ports, with the sign-off figures of
+the same mode and corner. It fails beyond 1 ps, on a missing file, and on a
+corner that sign-off times and the views leave out or the reverse. The
+table gives the worst slacks over all paths on the release layout as built
+at commit ``3a22a9e``, against sign-off's ``slack`` check run alone on
+the same layout (``signoff run --only slack``). Of the 24 comparisons, the
+largest difference was 0.17 ps (``shift`` setup at FF), and at the output
+ports 0.11 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Check
-     - Views (ps)
-     - Sign-off (ps)
+     - Corner
+     - Setup, views (ps)
+     - Setup, sign-off (ps)
+     - Hold, views (ps)
+     - Hold, sign-off (ps)
    * - ``func``
-     - setup at SS
+     - SS
      - 47.73
      - 47.76
+     - 19.70
+     - 19.70
    * - ``func``
-     - hold at FF
+     - TT
+     - 265.75
+     - 265.80
+     - 8.54
+     - 8.55
+   * - ``func``
+     - FF
+     - 314.46
+     - 314.50
      - 4.24
      - 4.23
    * - ``shift``
-     - setup at SS
+     - SS
      - 123.36
      - 123.26
+     - 19.70
+     - 19.70
    * - ``shift``
-     - hold at FF
+     - TT
+     - 350.98
+     - 351.05
+     - 8.54
+     - 8.55
+   * - ``shift``
+     - FF
+     - 474.03
+     - 474.20
      - 4.24
      - 4.23
-
-The largest difference was 0.11 ps, at the output ports in ``shift`` setup
-at SS.
 
 What the timing models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -72,7 +72,7 @@ estimates.
 | Latency | 18 cycles | 15 | testbench, every run |
 | Cells | 100,000 (estimate 50,000) | 56,281 synthesized, 63,809 placed | sign-off `size`, `placement` |
 | Liberty against the macro's own STA | 10 ps | 0.6 ps SS, 0.6 ps TT, 0.4 ps FF | `make liberty-agreement` |
-| Views' SDC against sign-off's slack | 1 ps | 0.11 ps worst | `make views-check` |
+| Views' SDC against sign-off's slack, setup and hold of each mode at SS, TT and FF | 1 ps | 0.17 ps worst on the build of `3a22a9e` (r04: 0.11 ps, setup at SS and hold at FF only) | `make views-check` |
 | West and east broadcast pins | identical offsets and layers | identical, seam straps aligned | `make broadcast-pins` |
 | Broadcast chain across two abutted instances | met at SS and FF | worst +91.4 ps hold at FF | `make abutted-timing` |
 | DRC, LVS, router violations | none | 0, passed, 0 | sign-off `drc`, `lvs`, `routing` |
@@ -182,8 +182,10 @@ Open and known weaknesses:
   conservatively.
 - The abstract and timing models are committed in `views/` and held to
   what `make views` builds by sign-off's `rebuilt` check. The models leave
-  out the exceptions inside the block, and the views' SDC files time setup
-  at SS and hold at FF only. The three SRAM cells are empty in the GDS.
+  out the exceptions inside the block. The views' SDC files of 1.0 and 1.1
+  time setup at SS and hold at FF only. The views now carry one SDC for
+  each mode and corner ([doc/integration.rst](doc/integration.rst)). The
+  three SRAM cells are empty in the GDS.
 - The sign-off `rtl` check of release 1.0 (run r04) proves 8,402 of the
   final netlist's 9,237 register next states against the RTL and rests the
   other 835 on its 64 random runs of 20,000 cycles. Its note names the
@@ -229,7 +231,7 @@ because the ECO keeps the outline, the pins and the blockages.
 | `hawkhurst_sce_ss_0p63v_100c.lib`, `_tt_0p70v_25c.lib`, `_ff_0p77v_0c.lib` | timing models at SS, TT and FF (committed) |
 | `hawkhurst_sce.v` | final netlist |
 | `hawkhurst_sce.spef` | parasitics, one file for every corner |
-| `hawkhurst_sce_func.sdc`, `hawkhurst_sce_shift.sdc` | constraints of each mode, standing alone |
+| `hawkhurst_sce_func_ss_0p63v_100c.sdc` and the same for `shift` and for `_tt_0p70v_25c`, `_ff_0p77v_0c` | constraints of each mode at each corner, standing alone |
 | `hawkhurst_sce_pins.cfg` | pin order |
 
 ## ECO sign-off
@@ -283,8 +285,8 @@ The test command, which CI runs through `.ci/run`:
 | `make unit` | the reference model's tests and every unit test in `tests/unit/` |
 | `make global-place` | floorplan, pins, power grid, scan, global placement |
 | `make final` | clock tree, routing, the post-route ECO (`make eco`, `flow/eco.tcl`), fill and the final database |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode, pin order, of the release's layout and of the ECO's |
-| `make views-check` | the views' SDC, netlist and SPEF against the last sign-off run's slack, within 1 ps |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and corner, pin order, of the release's layout and of the ECO's |
+| `make views-check` | the views' SDC, netlist and SPEF against the last sign-off run's setup and hold at every corner, within 1 ps (with `AS_BUILT=1`, `VIEWS_REPORT` can name another run's `report.json`, since a variable given to make counts in every stage's hash) |
 | `make picture` | `doc/layout.png` from the final DEF of `LAYOUT_BUILD` (default `build/`) |
 | `make clock-picture` | the table of `clk` sinks with arrival and place (`build/reports/clock_sinks.tsv`) and `doc/clock_tree.png` |
 | `make congestion` | global-route usage by layer and region, worst gcells and overflow, in `build/reports/` |

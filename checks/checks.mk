@@ -146,6 +146,12 @@ views-check: $(call after,layout-views)
 		for mode in $(VIEW_MODES); do \
 			sdc=$(VIEWS)/$(TOP)_$${mode}_$$name.sdc; \
 			test -s $$sdc || { echo "views timing: FAILED, no SDC for $$mode at $$corner ($$sdc)"; exit 1; }; \
+		done; \
+	done
+	@for entry in $(VIEW_CORNERS); do \
+		corner=$$(echo $$entry | cut -d: -f2); name=$$(echo $$entry | cut -d: -f3); \
+		for mode in $(VIEW_MODES); do \
+			sdc=$(VIEWS)/$(TOP)_$${mode}_$$name.sdc; \
 			log=$(CHECKS_OUT)/views/$${mode}_$$corner.log; \
 			CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) CHECK_NETLIST=$(VIEWS_NETLIST) \
 			CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${corner}_/g")" \

@@ -269,8 +269,8 @@ arrival. A budget that follows the arrival needs a ``-reference_pin`` on a
 register's clock pin inside the block. That pin exists only in the flat
 netlist, so a chip that times the block through its Liberty models cannot
 read it. The register nearest the mean also differs from corner to corner
-(for ``clk`` in this build, three different lane registers at SS, TT and
-FF), so one reference pin would not give sign-off's budgets at all three
+(for ``clk``, three different lane registers at SS, TT and FF on both
+the release and the ECO layout), so one reference pin would not give sign-off's budgets at all three
 corners. Numbers are read by every timer, and the cost is six files
 instead of two.
 
@@ -330,6 +330,24 @@ ports 0.11 ps.
      - 474.20
      - 4.24
      - 4.23
+
+On the ECO 1 layout, as built at ``a7c8e3d`` and against the ECO's
+``slack`` check run alone, the largest difference was 0.19 ps (``shift``
+setup at FF). Hold at SS in ``func`` read +16.65 ps there, against
+sign-off's +16.61 ps.
+
+The check was seen to fail on the same builds:
+
+* The ``func`` file at TT with the ``scan_in[15]`` hold budget 10 ps low
+  (``tests/faults/shift_budget.py``) gave -1.46 ps for hold at TT, against
+  sign-off's 8.55 ps.
+* The ECO's FF files read at SS, which is what the 1.1 files did for hold,
+  gave -39.62 ps for hold at SS, against sign-off's +16.61 ps.
+* A removed file fails before the first session.
+
+``tests/unit/views_timing`` runs the comparison on written figures in
+``make unit``, and checks that a budget off by more than 1 ps, a missing
+session and a missing corner each fail.
 
 What the timing models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

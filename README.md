@@ -98,7 +98,7 @@ estimates.
 | `clk` insertion and skew at SS | 350, 80 ps | 254.0, 31.8 ps | `make eco-clock-tree` |
 | SLVT share of cells | 35% | 19.2% | `make eco-vt-share` |
 | Static IR drop | 3% | 1.01% VDD, 1.04% VSS | sign-off `ir` |
-| Liberty against the macro's own STA / views' SDC | 10 ps / 1 ps | 0.6 ps / 0.15 ps | `make eco-liberty-agreement`, `eco-views-check` |
+| Liberty against the macro's own STA / views' SDC | 10 ps / 1 ps | 0.6 ps / 0.15 ps (views' SDC at every corner: 0.19 ps on the build of `a7c8e3d`) | `make eco-liberty-agreement`, `eco-views-check` |
 | Broadcast pins and seam | identical, met at SS and FF | identical, worst +93.4 ps hold at FF | `make eco-broadcast-pins`, `eco-abutted-timing` |
 | Scan shift, 16 chains | every chain flushes, `clk` chains within 2 | passed, 628 to 629 flops on `clk`, 91 on `apb_clk` | `make eco-scan-shift`, `eco-floorplan-check` |
 | No control output unknown after reset | met | passed on RTL and netlist, and from 10 random starts | `make eco-reset-x`, `eco-reset-random` |

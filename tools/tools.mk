@@ -30,6 +30,13 @@ prove = rm -rf $(1) && mkdir -p $(1)/in && \
 	cd $$(realpath $(1)) && { $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -h 'Verdict' run.log | cut -c1-400; exit $$status; }
 
+# $(call prove_rtl,FOLDER,GOLDEN_SOURCE,CANDIDATE_SOURCE,WRAPPERS)
+# Two copies of the RTL, each read from its own design.json. WRAPPERS pairs
+# each SRAM wrapper with its behavioural model, relative to each copy. The
+# SRAM views stay out, so that the models are read as logic.
+prove_rtl = tclsh tools/rtl_equivalence.tcl $(1) $(2) $(3) $(TOP) '$(SYNTH_PARAMETERS)' \
+	'$(filter-out $(SRAMS:%=$(LIB_DIR)/%.lib),$(SLOW_LIBERTY))' 'clk apb_clk' '$(4)' scan_en $(THREADS)
+
 # PRESENCE
 .PHONY: tools
 tools:

@@ -337,6 +337,7 @@ signoff: layout-views
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco2-rtl-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 

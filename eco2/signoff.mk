@@ -8,7 +8,7 @@ ECO2_DESIGN_JSON   := $(ECO2)/design.json
 ECO2_SIGNOFF_OUT   := $(SIGNOFF_OUT)/eco2
 
 .PHONY: eco2-design eco2-views eco2-views-write eco2-abstract eco2-tracking-cases eco2-checks eco2-bench eco2-signoff \
-	eco2-equivalence eco2-picture
+	eco2-equivalence eco2-rtl-equivalence eco2-picture
 
 # DESIGN DESCRIPTION
 eco2-design: eco2-source
@@ -70,6 +70,21 @@ eco2-checks: $(call after,eco2-views eco2-design)
 eco2-equivalence: eco2-synth
 	@$(MAKE) --no-print-directory -C $(ECO2_SRC) equivalence BUILD=$(abspath $(ECO2)) THREADS=$(THREADS) \
 		SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)'
+
+# RTL AGAINST RELEASE 1.1
+# ECO 2's patched RTL against ECO 1's, at every output and every pin of the
+# SRAM wrappers, and each SRAM wrapper against ECO 1's with the SRAM's model
+# read as logic (eco2/README.rst). ECO2_RTL_CANDIDATE may name another copy
+# of ECO 2's sources, which is then checked in place of build/eco2/src.
+ECO2_RTL_CANDIDATE ?= $(ECO2_SRC)
+ECO2_RTL_WRAPPERS  := sce_sram_capture tb/macros/fakeram_256x64.v sce_sram_bank tb/macros/fakeram7_256x32.v \
+	sce_sram_state tb/macros/fakeregfile_64x64.v
+ECO2_RTL_FILES      = $(foreach source,$(ECO_SRC) $(ECO2_RTL_CANDIDATE),$(source)/design.json $(source)/rtl/*.sv $(source)/tb/macros/*.v)
+
+eco2-rtl-equivalence: eco-source eco2-source
+	$(call stage,eco2-rtl-equivalence,$(ECO2_RTL_FILES) tools/rtl_equivalence.tcl tools/tools.mk,\
+		$(abspath $(ECO2_RTL_CANDIDATE)) $(ECO2_RTL_WRAPPERS) $(SYNTH_PARAMETERS),\
+		$(call prove_rtl,$(ECO2)/rtl_equivalence,$(ECO_SRC),$(ECO2_RTL_CANDIDATE),$(ECO2_RTL_WRAPPERS)))
 
 # PICTURE
 eco2-picture:

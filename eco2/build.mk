@@ -8,7 +8,7 @@ ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco2/patches/*.patch))
 ECO2_COPIED  := $(ECO_COPIED)
 ECO2_COPIED_FILES = $(shell find $(ECO2_COPIED) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' | sort)
 
-.PHONY: eco2-source eco2-synth eco2-layout eco2-diff eco2-edit eco2-place eco2-repair eco2-hops eco2-route eco2-post eco2-final \
+.PHONY: eco2-source eco2-synth eco2-layout eco2-diff eco2-edit eco2-place eco2-repair eco2-route eco2-post eco2-hold eco2-reroute eco2-post2 eco2-final \
 	clean-eco2
 
 # SOURCES
@@ -70,8 +70,7 @@ eco2-place: eco2-edit
 		ECO_PLACE_DENSITY=$(call flow_setting,PLACE_DENSITY) \
 		ECO_OUTPUT=$(ECO2_DB)/2_place.odb $(call eco2_session,flow/eco/place.tcl,2_place))
 
-# ECO 1's extracted parasitics time every net that the edit left alone. The
-# repair keeps the flow's hold margin on the paths it touches.
+# ECO 1's extracted parasitics time every net that the edit left alone.
 eco2-repair: eco2-place
 	$(call stage,eco2-repair,$(ECO2_DB)/2_place.odb $(ECO2_DB)/1_edit.nets $(ECO2_DB)/2_place.nets flow/eco/repair.tcl \
 		flow/eco/spef_without.py $(ECO_TCL) $(FLOW_SDC) flow/config.mk flow/cts_sram_margin.tcl tools/eco.mk,,\
@@ -82,34 +81,52 @@ eco2-repair: eco2-place
 		ECO_REPAIR_OPTIONS='$(local_repair_options)' ECO_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
 		ECO_OUTPUT=$(ECO2_DB)/3_repair.odb $(eco_timing) $(call eco2_session,flow/eco/repair.tcl,3_repair))
 
-# Scan hops that the repair left under the flow's hold target at FF get a
-# hold buffer each, and nothing else changes.
-eco2-hops: eco2-repair
-	$(call stage,eco2-hops,$(ECO2_DB)/3_repair.odb $(ECO2_DB)/3_repair.nets flow/eco/hold_hops.tcl $(ECO_TCL) \
-		$(FLOW_SDC) flow/config.mk flow/cts_sram_margin.tcl,,\
+eco2-route: eco2-repair
+	$(call stage,eco2-route,$(ECO2_DB)/3_repair.odb $(ECO2_DB)/3_repair.nets flow/eco/route.tcl $(ECO_TCL) flow/config.mk,,\
 		mkdir -p $(ECO2_LOGS) && ECO_INPUT=$(ECO2_DB)/3_repair.odb ECO_START_CELLS=$(ECO2_DB)/start_cells.txt \
-		ECO_SPEF=$(ECO2_DB)/start_kept.spef ECO_TOUCHED=$(ECO2_DB)/3_hops.nets \
 		ECO_TOUCHED_BEFORE='$(ECO2_DB)/1_edit.nets $(ECO2_DB)/2_place.nets $(ECO2_DB)/3_repair.nets' \
-		ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
-		ECO_OUTPUT=$(ECO2_DB)/3_hops.odb $(eco_timing) $(call eco2_session,flow/eco/hold_hops.tcl,3_hops))
-
-eco2-route: eco2-hops
-	$(call stage,eco2-route,$(ECO2_DB)/3_hops.odb $(ECO2_DB)/3_repair.nets $(ECO2_DB)/3_hops.nets flow/eco/route.tcl $(ECO_TCL) flow/config.mk,,\
-		mkdir -p $(ECO2_LOGS) && ECO_INPUT=$(ECO2_DB)/3_hops.odb ECO_START_CELLS=$(ECO2_DB)/start_cells.txt \
-		ECO_TOUCHED_BEFORE='$(ECO2_DB)/1_edit.nets $(ECO2_DB)/2_place.nets $(ECO2_DB)/3_repair.nets $(ECO2_DB)/3_hops.nets' \
 		ECO_DRC_REPORT=$(abspath $(ECO2_DB))/4_route_drc.rpt ECO_OUTPUT=$(ECO2_DB)/4_route.odb \
 		$(eco_timing) $(call eco2_session,flow/eco/route.tcl,4_route) && \
 		grep -E '^\[INFO DRT-[0-9]+\] .*violation|Number of violations' $(ECO2_LOGS)/4_route.log | tail -2)
 
+# $(call eco2_post,INPUT,OUTPUT,NAME): the project's own post-route stage
+eco2_post = mkdir -p $(ECO2_LOGS) && ECO_INPUT=$(1).odb ECO_OUTPUT=$(2).odb \
+	ECO_SPEF=$(2).spef ECO_SDC=$(FLOW_SDC) ECO_SRAM_MARGIN=flow/cts_sram_margin.tcl \
+	ECO_SLOW_LIBERTY='$(SLOW_LIBERTY)' ECO_FAST_LIBERTY='$(call corner_liberty,FF)' \
+	ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE='$(FLOW_DONT_USE)' \
+	ECO_SIGNAL_LAYERS=$(call flow_setting,MIN_ROUTING_LAYER)-$(call flow_setting,MAX_ROUTING_LAYER) \
+	ECO_CLOCK_LAYERS=$(call flow_setting,MIN_CLK_ROUTING_LAYER)-$(call flow_setting,MAX_ROUTING_LAYER) \
+	$(call eco2_session,$(ECO_SCRIPT),$(3)) && grep '^eco:' $(ECO2_LOGS)/$(3).log | grep -v '^eco: \(added\|resized\|removed\) '
+
+ECO2_POST_INPUTS := $(ECO_SCRIPT) flow/cts_sram_margin.tcl flow/config.mk $(FLOW_SDC)
+
 eco2-post: eco2-route
-	$(call stage,eco2-post,$(ECO2_DB)/4_route.odb $(ECO_SCRIPT) flow/cts_sram_margin.tcl flow/config.mk $(FLOW_SDC),,\
-		mkdir -p $(ECO2_LOGS) && ECO_INPUT=$(ECO2_DB)/4_route.odb ECO_OUTPUT=$(ECO2_DB)/5_route.odb \
-		ECO_SPEF=$(ECO2_DB)/5_route.spef ECO_SDC=$(FLOW_SDC) ECO_SRAM_MARGIN=flow/cts_sram_margin.tcl \
-		ECO_SLOW_LIBERTY='$(SLOW_LIBERTY)' ECO_FAST_LIBERTY='$(call corner_liberty,FF)' \
-		ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE='$(FLOW_DONT_USE)' \
-		ECO_SIGNAL_LAYERS=$(call flow_setting,MIN_ROUTING_LAYER)-$(call flow_setting,MAX_ROUTING_LAYER) \
-		ECO_CLOCK_LAYERS=$(call flow_setting,MIN_CLK_ROUTING_LAYER)-$(call flow_setting,MAX_ROUTING_LAYER) \
-		$(call eco2_session,$(ECO_SCRIPT),5_post) && grep '^eco:' $(ECO2_LOGS)/5_post.log | grep -v '^eco: \(added\|resized\|removed\) ')
+	$(call stage,eco2-post,$(ECO2_DB)/4_route.odb $(ECO2_POST_INPUTS),,\
+		$(call eco2_post,$(ECO2_DB)/4_route,$(ECO2_DB)/5_route,5_post))
+
+# Paths that the routed layout leaves under the flow's hold target at FF, on
+# a scan hop or on a register of a clock net that the edit built, get a hold
+# buffer each. Their nets are routed again and the post-route stage runs
+# once more.
+eco2-hold: eco2-post
+	$(call stage,eco2-hold,$(ECO2_DB)/5_route.odb $(ECO2_DB)/5_route.spef $(ECO2_DB)/1_edit.nets flow/eco/hold_target.tcl \
+		$(ECO_TCL) $(FLOW_SDC) flow/config.mk flow/cts_sram_margin.tcl,,\
+		mkdir -p $(ECO2_LOGS) && ECO_INPUT=$(ECO2_DB)/5_route.odb ECO_START_CELLS=$(ECO2_DB)/start_cells.txt \
+		ECO_SPEF=$(ECO2_DB)/5_route.spef ECO_EDITED=$(ECO2_DB)/1_edit.nets ECO_TOUCHED=$(ECO2_DB)/6_hold.nets \
+		ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+		ECO_OUTPUT=$(ECO2_DB)/6_hold.odb $(eco_timing) $(call eco2_session,flow/eco/hold_target.tcl,6_hold))
+
+eco2-reroute: eco2-hold
+	$(call stage,eco2-reroute,$(ECO2_DB)/6_hold.odb $(ECO2_DB)/6_hold.nets flow/eco/route.tcl $(ECO_TCL) flow/config.mk,,\
+		mkdir -p $(ECO2_LOGS) && ECO_INPUT=$(ECO2_DB)/6_hold.odb ECO_START_CELLS=$(ECO2_DB)/start_cells.txt \
+		ECO_TOUCHED_BEFORE='$(ECO2_DB)/6_hold.nets' \
+		ECO_DRC_REPORT=$(abspath $(ECO2_DB))/7_route_drc.rpt ECO_OUTPUT=$(ECO2_DB)/7_route.odb \
+		$(eco_timing) $(call eco2_session,flow/eco/route.tcl,7_route) && \
+		grep -E '^\[INFO DRT-[0-9]+\] .*violation|Number of violations' $(ECO2_LOGS)/7_route.log | tail -2)
+
+eco2-post2: eco2-reroute
+	$(call stage,eco2-post2,$(ECO2_DB)/7_route.odb $(ECO2_POST_INPUTS),,\
+		$(call eco2_post,$(ECO2_DB)/7_route,$(ECO2_DB)/8_route,8_post))
 
 # The flow's final stage and GDS merge, on a work folder of ECO 2's own.
 eco2_flow = mkdir -p $(ECO2_FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -117,11 +134,11 @@ eco2_flow = mkdir -p $(ECO2_FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(1) > $(ECO2_FLOW_WORK)/$(2).log 2>&1 || { tail -25 $(ECO2_FLOW_WORK)/$(2).log; false; }
 
-eco2-final: eco2-post
-	$(call stage,eco2-final,$(ECO2_DB)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_FILES) $(FINAL_HOOKS) \
+eco2-final: eco2-post2
+	$(call stage,eco2-final,$(ECO2_DB)/8_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_FILES) $(FINAL_HOOKS) \
 		$(ECO_FINAL)/$(TOP).def flow/eco/changes.py,$(THREADS),\
 		rm -rf $(ECO2_FLOW_WORK) $(ECO2_FINAL) && mkdir -p $(ECO2_RESULTS) $(ECO2_FINAL) && \
-		cp $(ECO2_DB)/5_route.odb $(ECO2_RESULTS)/5_route.odb && cp $(FLOW_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc && \
+		cp $(ECO2_DB)/8_route.odb $(ECO2_RESULTS)/5_route.odb && cp $(FLOW_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc && \
 		$(call eco2_flow,do-finish do-gds,final) && \
 		for suffix in def gds odb v sdc spef; do cp $(ECO2_RESULTS)/6_final.$$suffix $(ECO2_FINAL)/$(TOP).$$suffix || exit 1; done && \
 		python3 flow/eco/changes.py $(ECO_FINAL)/$(TOP).def $(ECO2_FINAL)/$(TOP).def $(ECO2_FINAL)/changes.txt)

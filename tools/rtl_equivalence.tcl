@@ -129,7 +129,9 @@ foreach {wrapper model} $wrappers {
 }
 
 # TOP
-# The wrappers are boxes here, compared at every pin.
+# The wrappers are boxes here, compared at every pin. The acquisition's new
+# gates clock registers that the golden clocks with an enable, so a gate may
+# stand for its registers' enable here too.
 set boxes [concat {*}[lmap {wrapper model} $wrappers {list --blackbox $wrapper}]]
 set top_options [list {*}[lmap parameter $parameters {string cat -G $parameter}] {*}$boxes --remove-port scan_out]
 foreach side {golden candidate} {
@@ -137,7 +139,7 @@ foreach side {golden candidate} {
     reference $side.top $top $top_options [design_files $source] 0
     puts "rtl equivalence: $side, [drop_test_pins $side.top] wrapper pins of $test_enable dropped"
 }
-job top $top $clocks "control_rule: off\nconstants: {$test_enable: 0}"
+job top $top $clocks "control_rule: off\nconstants: {$test_enable: 0}\nclock_gates: as_enables"
 
 # PROOFS
 # Only exit code 0 is a pass.

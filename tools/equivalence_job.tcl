@@ -1,4 +1,4 @@
-lassign $argv work top netlist stages libraries clocks
+lassign $argv work top netlist stages libraries clocks threads
 
 # INPUTS
 # The checker refuses inputs in its own folder and paths through links, so
@@ -50,6 +50,6 @@ control_rule: off
 constants: {scan_en: 0}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-threads: 4
+threads: $threads
 budget_wall_s: 1800$hints"
 close $job

@@ -26,7 +26,7 @@ layout_gaps := '\] (port|pin|cell|net|clock|instance) .* not found\.|does nothin
 prove = rm -rf $(1) && mkdir -p $(1)/in && \
 	$(SYNTHESIS_TOOL) ref --top $(TOP) $(SYNTH_PARAMETERS:%=-G %) $(SLOW_LIBERTY:%=--lib %) \
 		--remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
-	tclsh tools/equivalence_job.tcl $(1) $(TOP) $(2) '$(3)' '$(SLOW_LIBERTY)' 'clk apb_clk' && \
+	tclsh tools/equivalence_job.tcl $(1) $(TOP) $(2) '$(3)' '$(SLOW_LIBERTY)' 'clk apb_clk' $(THREADS) && \
 	cd $$(realpath $(1)) && { $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -h 'Verdict' run.log | cut -c1-400; exit $$status; }
 

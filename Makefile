@@ -124,7 +124,9 @@ FLOORPLAN_HOOKS := $(filter-out flow/check_% $(ECO_SCRIPT),$(filter-out $(PLACE_
 	$(wildcard flow/*.tcl flow/*.cfg)))
 
 # $(call flow,TARGETS,LOG)
-flow = mkdir -p $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's do- targets must run in the order given, so its make is held to
+# one job even under a parallel make of this project (make ci).
+flow = mkdir -p $(FLOW_WORK) && $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(1) > $(FLOW_WORK)/$(2).log 2>&1 || { tail -25 $(FLOW_WORK)/$(2).log; false; }
@@ -350,17 +352,50 @@ unit:
 	done; exit $$status
 
 # CONTINUOUS INTEGRATION
-# The steps run in this order, and the first that fails stops the run.
+# The sign-off bench, coverage and mutants of every configuration that CI
+# holds. Another configuration's bench target is added to this list.
+CI_BENCHES := bench-full eco-bench
+
+# The layout lane (unit tests, then the flow through global placement and its
+# checks) and the benches share no files, so they run side by side within
+# THREADS. The layout lane takes a quarter. The benches take the rest, as many
+# at once as two threads each allow, because their mutants keep every thread
+# busy while their builds use only one or two.
+CI_LAYOUT_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
+CI_BENCH_SLOTS    := $(shell slots=$$(( ($(THREADS) - $(CI_LAYOUT_THREADS)) / 2 )); \
+	[ $$slots -gt $(words $(CI_BENCHES)) ] && slots=$(words $(CI_BENCHES)); echo $$(( slots > 1 ? slots : 1 )))
+CI_BENCH_THREADS  := $(shell echo $$(( ($(THREADS) - $(CI_LAYOUT_THREADS)) / $(CI_BENCH_SLOTS) )))
+
+# $(call ci_step,TARGET,THREADS)
+ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) THREADS=$(2) \
+	&& echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s with $(2) threads"
+
+.PHONY: ci-layout $(CI_BENCHES:%=ci-%)
+
+# A failing step stops its lane and keeps any bench from starting, but the
+# benches already running finish first. Each step's output is printed when it
+# ends.
 ci: tools
-	$(MAKE) --no-print-directory unit
-	$(MAKE) --no-print-directory bench-full
-	$(MAKE) --no-print-directory global-place
-	$(MAKE) --no-print-directory placed-check
-	$(MAKE) --no-print-directory equivalence-placed
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory floorplan-check
-	$(MAKE) --no-print-directory eco-bench
+	@echo "ci: $(THREADS) threads, $(CI_LAYOUT_THREADS) for the layout lane, $(CI_BENCH_SLOTS) of $(words $(CI_BENCHES)) benches at once with $(CI_BENCH_THREADS) each"
+	@$(MAKE) --no-print-directory --output-sync=recurse -j $$(( $(CI_BENCH_SLOTS) + 1 )) ci-layout $(CI_BENCHES:%=ci-%)
 	@echo "ci: passed"
+
+ci-layout:
+	@$(call ci_step,unit,$(CI_LAYOUT_THREADS))
+	@$(call ci_step,global-place,$(CI_LAYOUT_THREADS))
+	@$(call ci_step,placed-check,$(CI_LAYOUT_THREADS))
+	@$(call ci_step,equivalence-placed,$(CI_LAYOUT_THREADS))
+	@$(call ci_step,early,$(CI_LAYOUT_THREADS))
+	@$(call ci_step,floorplan-check,$(CI_LAYOUT_THREADS))
+
+$(CI_BENCHES:%=ci-%): ci-%:
+	@$(call ci_step,$*,$(CI_BENCH_THREADS))
+
+# Each bench waits for the one CI_BENCH_SLOTS places before it in the list, so
+# that no more than CI_BENCH_SLOTS run at once.
+CI_BENCHES_LATER := $(wordlist $(shell echo $$(( $(CI_BENCH_SLOTS) + 1 ))),$(words $(CI_BENCHES)),$(CI_BENCHES))
+$(foreach pair,$(join $(CI_BENCHES_LATER:%=ci-%:|),$(wordlist 1,$(words $(CI_BENCHES_LATER)),$(CI_BENCHES:%=ci-%))),\
+	$(eval $(pair)))
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/placed $(BUILD)/views $(BUILD)/views_work \

@@ -352,15 +352,17 @@ unit:
 	done; exit $$status
 
 # CONTINUOUS INTEGRATION
-# The sign-off bench, coverage and mutants of every configuration that CI
-# holds. Another configuration's bench target is added to this list.
+# The steps of the layout lane, in order, and the sign-off bench, coverage and
+# mutants of every configuration that CI holds. Another configuration's bench
+# target is added to CI_BENCHES. Benches run side by side, so each must build
+# its patched copy of the sources in a folder that no other bench rebuilds.
+CI_LAYOUT  := unit global-place placed-check equivalence-placed early floorplan-check
 CI_BENCHES := bench-full eco-bench
 
-# The layout lane (unit tests, then the flow through global placement and its
-# checks) and the benches share no files, so they run side by side within
-# THREADS. The layout lane takes a quarter. The benches take the rest, as many
-# at once as two threads each allow, because their mutants keep every thread
-# busy while their builds use only one or two.
+# The layout lane and the benches share no files, so they run side by side
+# within THREADS. The layout lane takes a quarter. The benches take the rest,
+# as many at once as two threads each allow, because their mutants keep every
+# thread busy while their builds use only one or two.
 CI_LAYOUT_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
 CI_BENCH_SLOTS    := $(shell slots=$$(( ($(THREADS) - $(CI_LAYOUT_THREADS)) / 2 )); \
 	[ $$slots -gt $(words $(CI_BENCHES)) ] && slots=$(words $(CI_BENCHES)); echo $$(( slots > 1 ? slots : 1 )))
@@ -370,32 +372,30 @@ CI_BENCH_THREADS  := $(shell echo $$(( ($(THREADS) - $(CI_LAYOUT_THREADS)) / $(C
 ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) THREADS=$(2) \
 	&& echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s with $(2) threads"
 
-.PHONY: ci-layout $(CI_BENCHES:%=ci-%)
+# $(call ci_wait,LATER,EARLIER)
+# Each step of LATER waits for the step in the same place of EARLIER.
+ci_wait = $(foreach pair,$(join $(1:%=ci-%:|),$(wordlist 1,$(words $(1)),$(2:%=ci-%))),$(eval $(pair)))
 
-# A failing step stops its lane and keeps any bench from starting, but the
-# benches already running finish first. Each step's output is printed when it
-# ends.
+.PHONY: $(CI_LAYOUT:%=ci-%) $(CI_BENCHES:%=ci-%)
+
+# A failing step stops the run, but the benches already running finish first.
+# Each step's output is printed when it ends.
 ci: tools
 	@echo "ci: $(THREADS) threads, $(CI_LAYOUT_THREADS) for the layout lane, $(CI_BENCH_SLOTS) of $(words $(CI_BENCHES)) benches at once with $(CI_BENCH_THREADS) each"
-	@$(MAKE) --no-print-directory --output-sync=recurse -j $$(( $(CI_BENCH_SLOTS) + 1 )) ci-layout $(CI_BENCHES:%=ci-%)
+	@$(MAKE) --no-print-directory --output-sync=recurse -j $$(( $(CI_BENCH_SLOTS) + 1 )) \
+		$(CI_LAYOUT:%=ci-%) $(CI_BENCHES:%=ci-%)
 	@echo "ci: passed"
 
-ci-layout:
-	@$(call ci_step,unit,$(CI_LAYOUT_THREADS))
-	@$(call ci_step,global-place,$(CI_LAYOUT_THREADS))
-	@$(call ci_step,placed-check,$(CI_LAYOUT_THREADS))
-	@$(call ci_step,equivalence-placed,$(CI_LAYOUT_THREADS))
-	@$(call ci_step,early,$(CI_LAYOUT_THREADS))
-	@$(call ci_step,floorplan-check,$(CI_LAYOUT_THREADS))
+$(CI_LAYOUT:%=ci-%): ci-%:
+	@$(call ci_step,$*,$(CI_LAYOUT_THREADS))
 
 $(CI_BENCHES:%=ci-%): ci-%:
 	@$(call ci_step,$*,$(CI_BENCH_THREADS))
 
-# Each bench waits for the one CI_BENCH_SLOTS places before it in the list, so
-# that no more than CI_BENCH_SLOTS run at once.
-CI_BENCHES_LATER := $(wordlist $(shell echo $$(( $(CI_BENCH_SLOTS) + 1 ))),$(words $(CI_BENCHES)),$(CI_BENCHES))
-$(foreach pair,$(join $(CI_BENCHES_LATER:%=ci-%:|),$(wordlist 1,$(words $(CI_BENCHES_LATER)),$(CI_BENCHES:%=ci-%))),\
-	$(eval $(pair)))
+# The layout lane runs one step at a time, and no more than CI_BENCH_SLOTS
+# benches run at once.
+$(call ci_wait,$(wordlist 2,$(words $(CI_LAYOUT)),$(CI_LAYOUT)),$(CI_LAYOUT))
+$(call ci_wait,$(wordlist $(shell echo $$(( $(CI_BENCH_SLOTS) + 1 ))),$(words $(CI_BENCHES)),$(CI_BENCHES)),$(CI_BENCHES))
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/placed $(BUILD)/views $(BUILD)/views_work \

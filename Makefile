@@ -369,16 +369,14 @@ unit:
 # target is added to CI_BENCHES. Benches run side by side, so each must build
 # its patched copy of the sources in a folder that no other bench rebuilds.
 CI_LAYOUT  := unit global-place placed-check equivalence-placed early floorplan-check
-CI_BENCHES := bench-full eco-bench
+CI_BENCHES := bench-full eco-bench eco2-bench
 
-# The layout lane and the benches share no files, so they run side by side
-# within THREADS. The layout lane takes a quarter. The benches take the rest,
-# as many at once as two threads each allow, because their mutants keep every
-# thread busy while their builds use only one or two.
-CI_LAYOUT_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
-CI_BENCH_SLOTS    := $(shell slots=$$(( ($(THREADS) - $(CI_LAYOUT_THREADS)) / 2 )); \
-	[ $$slots -gt $(words $(CI_BENCHES)) ] && slots=$(words $(CI_BENCHES)); echo $$(( slots > 1 ? slots : 1 )))
-CI_BENCH_THREADS  := $(shell echo $$(( ($(THREADS) - $(CI_LAYOUT_THREADS)) / $(CI_BENCH_SLOTS) )))
+# The layout lane runs at THREADS, so that its synthesis and placement are
+# those of the release's build, whose stage hashes count the thread count.
+# The benches share no files with it and run beside it, all at once, with
+# CI_BENCH_THREADS each: their model builds use one or two threads and their
+# mutants every thread they are given.
+CI_BENCH_THREADS ?= 3
 
 # $(call ci_step,TARGET,THREADS)
 ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) THREADS=$(2) \
@@ -393,21 +391,19 @@ ci_wait = $(foreach pair,$(join $(1:%=ci-%:|),$(wordlist 1,$(words $(1)),$(2:%=c
 # A failing step stops the run, but the benches already running finish first.
 # Each step's output is printed when it ends.
 ci: tools
-	@echo "ci: $(THREADS) threads, $(CI_LAYOUT_THREADS) for the layout lane, $(CI_BENCH_SLOTS) of $(words $(CI_BENCHES)) benches at once with $(CI_BENCH_THREADS) each"
-	@$(MAKE) --no-print-directory --output-sync=recurse -j $$(( $(CI_BENCH_SLOTS) + 1 )) \
+	@echo "ci: the layout lane at $(THREADS) threads, $(words $(CI_BENCHES)) benches beside it at $(CI_BENCH_THREADS) each"
+	@$(MAKE) --no-print-directory --output-sync=recurse -j $$(( $(words $(CI_BENCHES)) + 1 )) \
 		$(CI_LAYOUT:%=ci-%) $(CI_BENCHES:%=ci-%)
 	@echo "ci: passed"
 
 $(CI_LAYOUT:%=ci-%): ci-%:
-	@$(call ci_step,$*,$(CI_LAYOUT_THREADS))
+	@$(call ci_step,$*,$(THREADS))
 
 $(CI_BENCHES:%=ci-%): ci-%:
 	@$(call ci_step,$*,$(CI_BENCH_THREADS))
 
-# The layout lane runs one step at a time, and no more than CI_BENCH_SLOTS
-# benches run at once.
+# The layout lane runs one step at a time.
 $(call ci_wait,$(wordlist 2,$(words $(CI_LAYOUT)),$(CI_LAYOUT)),$(CI_LAYOUT))
-$(call ci_wait,$(wordlist $(shell echo $$(( $(CI_BENCH_SLOTS) + 1 ))),$(words $(CI_BENCHES)),$(CI_BENCHES)),$(CI_BENCHES))
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equivalence $(BUILD)/placed $(BUILD)/views $(BUILD)/views_work \

@@ -277,16 +277,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs a layout lane and the benches side by side within `THREADS`. The
-layout lane holds the unit tests, the flow through global placement, the
-placed and floorplan checks, the equivalence run and sign-off's early run,
-with a quarter of the threads. The rest go to the sign-off bench, coverage
-and mutants of each configuration in `CI_BENCHES` (`bench-full` for the
-release, `eco-bench` for ECO 1), at least two threads each, so with fewer
-than eight threads the benches run one after another. Each step prints its
-time when it passes. From an empty build at `THREADS=4`, `.ci/run` took
-1,930 s at `b7e2fee`, where the same steps one after another had taken
-2,308 s at `29c4542`. No run with eight threads has been made yet.
+It runs a layout lane and the benches side by side. The layout lane holds
+the unit tests, the flow through global placement, the placed and floorplan
+checks, the equivalence run and sign-off's early run, at `THREADS` (8), so
+that its synthesis and placement are those of the release's build. The
+sign-off bench, coverage and mutants of each configuration in `CI_BENCHES`
+(`bench-full` for the release, `eco-bench` for ECO 1, `eco2-bench` for
+ECO 2) run beside it, all at once, with `CI_BENCH_THREADS` (3) each. Each
+step prints its time when it passes.
 
 | Target | What it does |
 |---|---|

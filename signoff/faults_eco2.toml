@@ -1,6 +1,14 @@
 # A fault of ECO 2's sources is a patch against the patched copy in
 # build/eco2/src, which the fault's build applies there.
 
+# CAPTURE GATE HELD OPEN
+# Function is unchanged, since the SRAM does nothing on an edge with ce_in
+# low. The bench's SRAM clock check must see the extra edges.
+[[fault]]
+name = "capture_gate_open"
+build = "patch -p1 --batch --forward -d build/eco2/src < eco2/faults/capture_gate_open.patch"
+fails = "bench:run/test=search"
+
 # OWN CHECKS ON ECO 2'S LAYOUT
 # These show that the checks read ECO 2's files and not ECO 1's.
 [[fault]]

@@ -89,7 +89,7 @@ eco2-rtl-equivalence: eco-source eco2-source
 # PICTURE
 eco2-picture:
 	@$(call require,$(ECO2_LAYOUT).def,eco2-picture)
-	@python3 flow/picture.py floorplan $(ECO2_LAYOUT).def doc/layout_eco2.png --lef $(LEF_FILES)
+	@python3 flow/picture.py floorplan $(ECO2_LAYOUT).def doc/layout_eco2.png --lef $(LEF_FILES) --mark $(ECO2)/final/changes.txt
 	@echo "eco2-picture: doc/layout_eco2.png written from $(ECO2_LAYOUT).def"
 
 # SIGN-OFF

@@ -134,7 +134,8 @@ reason = "unchanged since release 1.1"
 #   the four gates of the CIC's integrators and combs, the 448 registers
 #     that move under them, the 28 leaf buffers below them and the 16
 #     acquisition leaf buffers left with no sink
-#   one cell that legalization shifted by a site beside a resized cell
+#   two cells that legalization shifted by a site beside resized and new
+#     cells
 # The repair and hold buffers that the change adds are new cells and change
 # nothing that is kept.
 [frozen]
@@ -150,31 +151,39 @@ except = ["u_acquire.g_capture*.u_capture.u_clock_gate.*", "u_fft.g_bank*.u_bank
           "clkbuf_leaf_15_u_acquire__01097_", "clkbuf_leaf_20_u_acquire__01097_", "clkbuf_leaf_24_u_acquire__01097_",
           "clkbuf_leaf_26_u_acquire__01097_", "clkbuf_leaf_33_u_acquire__01097_", "clkbuf_leaf_35_u_acquire__01097_",
           "clkbuf_leaf_37_u_acquire__01097_", "clkbuf_leaf_39_u_acquire__01097_", "clkbuf_leaf_40_u_acquire__01097_",
-          "clkbuf_leaf_41_u_acquire__01097_", "g_lane[1].u_lane.eco_23517_"]
-reason = "clock gates that the change adds, the SRAMs and CIC registers that they clock, the buffers that they replace, their new leaves, and one cell that legalization shifted"
+          "clkbuf_leaf_41_u_acquire__01097_", "g_lane[1].u_lane.eco_23517_", "u_acquire._07829_"]
+reason = "clock gates that the change adds, the SRAMs and CIC registers that they clock, the buffers that they replace, their new leaves, and two cells that legalization shifted"
 
 # ECO GOALS
 # The workload power at TT must fall at least 10% below release 1.1's
-# 60.5 mW. The layout bounds leave about 10% over what the change needs.
+# 60.5 mW. The layout bounds lie about 10% over what the change needed in
+# the run that recorded it (248 cells added, 24 removed, 9 resized, 3 moved,
+# 607 nets rerouted): the ten SRAM gates and four CIC gates, 28 leaf buffers
+# below the CIC gates, the repair and hold buffers of the paths that the
+# gates changed, and the 24 clock buffers left with no sink.
 [[goal]]
 figure = "power_mw"
 max = 54.4
 
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 275
 
 [[goal]]
 figure = "cells_removed"
-max = 100
+max = 27
+
+[[goal]]
+figure = "cells_resized"
+max = 10
 
 [[goal]]
 figure = "cells_moved"
-max = 100
+max = 4
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 670
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models of the ECO must equal those that

@@ -348,6 +348,27 @@ def floorplan(arguments):
     if boxes:
         fail(f"cells of no drawing class: {sorted(boxes)}")
 
+    # Cells that an ECO added, resized or moved, drawn on top with a margin of
+    # a micron so that single cells show
+    if arguments.mark:
+        marked = set()
+        with open(arguments.mark) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] in ("added", "resized", "moved"):
+                    marked.add(fields[1].replace("\\", ""))
+        if not marked:
+            fail(f"{arguments.mark} names no added, resized or moved cell")
+        layer = canvas.layer(0xFF00FF, legend="ECO cells")
+        found = 0
+        for name, master, x, y, orient in layout["components"]:
+            if name in marked:
+                x0, y0, x1, y1 = placed_box(macros[master], x, y, orient, units)
+                canvas.box(layer, (x0 - units, y0 - units, x1 + units, y1 + units))
+                found += 1
+        if found != len(marked):
+            fail(f"{len(marked) - found} cells of {arguments.mark} are not in {arguments.def_file}")
+
     # Supply straps, drawn faint over the cells
     straps = canvas.layer(0x808080, dither=3, frame=0xC8C8C8, legend="M9 straps")
     if not layout["straps"]:
@@ -460,6 +481,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--sinks")
+    parser.add_argument("--mark", help="an ECO's changes.txt, whose added, resized and moved cells are marked")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--width", type=int, default=480)
     parser.add_argument("--text-um", type=float, default=2.8)

@@ -488,3 +488,58 @@ Entry by entry at SS, the functional ports' arcs move by up to 18.4 ps
 release's models must time the ECO's again, for scan shift above all, where
 the arcs of ``scan_out`` and ``scan_en`` grow by up to 43 ps.
 
+
+Power ECO 2
+-----------
+
+ECO 2 lowers the workload power without changing the function at any port,
+the outline, pins, pin order, SRAMs or abstract (``eco2/README.rst``). Its
+timing models are committed in ``views/eco2/``, and its abstract is the
+release's file.
+
+* Workload power at TT is 53.8 mW (ECO 1: 60.5 mW, release 1.0: 56.7 mW),
+  the figure to use for the chip's power and IR budget of each copy. The
+  SRAMs' own share falls from 18.6 to 12.6 mW, and 8.2 mW of macro power
+  assumed from the specification's per-macro figures stays as it was. Both
+  rest on the SRAM models, so the figure is an estimate.
+* The SRAM clock pins now toggle only on cycles where the SRAM is accessed,
+  so an SRAM's clock load appears on the block's ``clk`` only then. The
+  capture memories are clocked on 0.2% of workload cycles, the FFT banks on
+  1.9% and the state memories on 98.9%.
+* Scan shift (``scan_en`` high) opens every gate, so shift power is as in
+  ECO 1.
+* Static drop is recomputed by sign-off at the new power; see the README
+  for the figure of the signed-off run.
+
+The ECO's timing models differ from ECO 1's as follows (``python3
+runs/liberty_diff.py`` on the committed files). Each has the same 1,814
+tables, and 955 (SS), 950 (TT) and 930 (FF) of them move. The largest moves
+at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc at SS
+     - ECO 1
+     - ECO 2
+   * - ``clk`` minimum pulse width (fall)
+     - 117.2 ps
+     - 150.5 ps
+   * - ``scan_en`` setup to ``clk`` (fall)
+     - 248.6 ps
+     - 282.4 ps
+   * - ``bc_out_data[31]`` from ``clk`` (fall)
+     - 560.7 ps
+     - 567.2 ps
+   * - ``bc_in_data`` hold to ``clk``
+     - up to 156.3 ps
+     - up to 166.9 ps
+
+The minimum pulse width grows with the gates in front of the SRAM clock
+pins and stays far below the half period of 471.5 ps. ``scan_en`` now also
+reaches the test enables of the 14 new gates, each a new end of its paths.
+The broadcast inputs' hold grows by about 10 ps at SS and 7 ps at FF, a
+cause we have not traced; the flat seam check (``make
+eco2-abutted-timing``) gives the margin that remains. At FF the
+pulse width moves by 32.4 ps and the broadcast inputs' hold by up to
+6.8 ps. A chip that has timed ECO 1's models must time ECO 2's again.

@@ -4,7 +4,8 @@
         views/eco2/hawkhurst_sce_ss_0p63v_100c.lib
 
 Prints one line for each arc (pin, related pin, timing type and table) whose
-largest entry moved, the largest move first, and the count of arcs and of
+entries moved, the largest move first (where the two tables have different
+sizes, the move of their largest entries), and the count of arcs and of
 tables in each file. Times are in the files' own unit.
 """
 
@@ -47,7 +48,11 @@ def tables(path):
                 numbers = [float(number) for number in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", values.group(1))]
                 key = (pin.group(1), related.group(1) if related else "-", kind.group(1) if kind else "combinational",
                        table.group(1))
-                found[key] = numbers
+                # A pin may hold several groups of one kind (early and late arcs)
+                count = 1
+                while key + (str(count),) in found:
+                    count += 1
+                found[key + (str(count),)] = numbers
     if not found:
         sys.exit(f"liberty_diff: no timing tables in {path}")
     return found
@@ -63,8 +68,10 @@ def main():
     moves = []
     for key in sorted(set(old) & set(new)):
         if len(old[key]) != len(new[key]):
-            sys.exit(f"liberty_diff: {key} has tables of different sizes")
-        largest = max(abs(a - b) for a, b in zip(old[key], new[key]))
+            # The writer sized this table differently, so the largest entries stand for it
+            largest = abs(max(new[key]) - max(old[key]))
+        else:
+            largest = max(abs(a - b) for a, b in zip(old[key], new[key]))
         if largest > 0:
             moves.append((largest, key, max(old[key]), max(new[key])))
     print(f"{len(old)} tables in {sys.argv[1]}, {len(new)} in {sys.argv[2]}, {len(moves)} changed")

@@ -10,7 +10,7 @@ VIEWS_SDC    := $(FLOW_RESULTS)/7_views.sdc
 ABSTRACT     := $(VIEWS)/$(TOP).lef
 timing_model = $(VIEWS)/$(TOP)_$(1).lib
 SRAM_MODELS  := $(SRAMS:%=tb/macros/%.v)
-GATE_MODEL   := tb/cells/ICGx1_ASAP7_75t_L.v
+GATE_MODEL   := tb/cells/ICGx1_ASAP7_75t_L.v checks/cells/ICGx8DC_ASAP7_75t_L.v
 
 # The specification's limits for what the sign-off command does not measure.
 CLOCK_INSERTION_LIMIT_PS := 350

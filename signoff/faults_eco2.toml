@@ -7,7 +7,7 @@
 [[fault]]
 name = "capture_gate_open"
 build = "patch -p1 --batch --forward -d build/eco2/src < eco2/faults/capture_gate_open.patch"
-fails = "bench:run/test=search"
+fails = "bench:run/test=workload"
 
 # OWN CHECKS ON ECO 2'S LAYOUT
 # These show that the checks read ECO 2's files and not ECO 1's.

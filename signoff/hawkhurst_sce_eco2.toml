@@ -131,11 +131,10 @@ reason = "unchanged since release 1.1"
 #   the ten clock gates that it adds in front of the SRAMs' clock pins
 #   the eight SRAMs, whose clock pins move under those gates
 #   the eight SRAM clock buffers that the gates replace
-#   the four gates of the CIC's integrators and combs, the 448 registers
-#     that move under them, the 28 leaf buffers below them and the 16
+#   the two gates of the CIC's integrators and combs, the 448 registers
+#     that move under them, the 32 leaf buffers below them and the 16
 #     acquisition leaf buffers left with no sink
-#   two cells that legalization shifted by a site beside resized and new
-#     cells
+#   two cells that legalization shifted by a site beside new cells
 # The repair and hold buffers that the change adds are new cells and change
 # nothing that is kept.
 [frozen]
@@ -144,30 +143,30 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["u_acquire.g_capture*.u_capture.u_clock_gate.*", "u_fft.g_bank*.u_bank.u_clock_gate.*",
           "g_lane*.u_lane.u_state.u_read_gate.*", "g_lane*.u_lane.u_state.u_write_gate.*",
           "u_acquire.g_capture*.u_capture.u_ram", "u_fft.g_bank*.u_bank.u_ram", "g_lane*.u_lane.u_state.u_ram",
-          "sram_clock_buffer_*", "u_acquire.u_comb_gate.*", "u_acquire.g_integrator_gate*",
+          "sram_clock_buffer_*", "u_acquire.u_comb_gate.*", "u_acquire.u_integrator_gate.*",
           "u_acquire.integrator_q*", "u_acquire.comb_q*", "u_acquire.previous_q*", "clkbuf_gate_*",
           "clkbuf_leaf_4_u_acquire__01097_", "clkbuf_leaf_5_u_acquire__01097_", "clkbuf_leaf_6_u_acquire__01097_",
           "clkbuf_leaf_9_u_acquire__01097_", "clkbuf_leaf_11_u_acquire__01097_", "clkbuf_leaf_12_u_acquire__01097_",
           "clkbuf_leaf_15_u_acquire__01097_", "clkbuf_leaf_20_u_acquire__01097_", "clkbuf_leaf_24_u_acquire__01097_",
           "clkbuf_leaf_26_u_acquire__01097_", "clkbuf_leaf_33_u_acquire__01097_", "clkbuf_leaf_35_u_acquire__01097_",
           "clkbuf_leaf_37_u_acquire__01097_", "clkbuf_leaf_39_u_acquire__01097_", "clkbuf_leaf_40_u_acquire__01097_",
-          "clkbuf_leaf_41_u_acquire__01097_", "g_lane[1].u_lane.eco_23517_", "u_acquire._07829_"]
+          "clkbuf_leaf_41_u_acquire__01097_", "g_lane[0].u_lane.u_table._1956_", "g_lane[1].u_lane.eco_25983_"]
 reason = "clock gates that the change adds, the SRAMs and CIC registers that they clock, the buffers that they replace, their new leaves, and two cells that legalization shifted"
 
 # ECO GOALS
 # The workload power at TT must fall at least 10% below release 1.1's
-# 60.5 mW. The layout bounds lie about 10% over what the change needed in
-# the run that recorded it (248 cells added, 24 removed, 9 resized, 3 moved,
-# 607 nets rerouted): the ten SRAM gates and four CIC gates, 28 leaf buffers
-# below the CIC gates, the repair and hold buffers of the paths that the
-# gates changed, and the 24 clock buffers left with no sink.
+# 60.5 mW. The layout bounds lie about 10% over what the change needed
+# (204 cells added, 24 removed, 2 resized, 2 moved): the ten SRAM gates and
+# two CIC gates, 32 leaf buffers below the CIC gates, the repair and hold
+# buffers of the paths that the gates changed, and the 24 clock buffers left
+# with no sink.
 [[goal]]
 figure = "power_mw"
 max = 54.4
 
 [[goal]]
 figure = "cells_added"
-max = 275
+max = 225
 
 [[goal]]
 figure = "cells_removed"
@@ -175,11 +174,11 @@ max = 27
 
 [[goal]]
 figure = "cells_resized"
-max = 10
+max = 3
 
 [[goal]]
 figure = "cells_moved"
-max = 4
+max = 3
 
 [[goal]]
 figure = "nets_rerouted"

@@ -76,7 +76,7 @@ def unit_of(name):
 def table(title, header, rows):
     widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
-    lines = [title, "", rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines = [title, "-" * len(title), "", rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
     return lines + [rule, ""]
 

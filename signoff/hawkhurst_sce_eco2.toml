@@ -156,7 +156,8 @@ reason = "clock gates that the change adds, the SRAMs and CIC registers that the
 # ECO GOALS
 # The workload power at TT must fall at least 10% below release 1.1's
 # 60.5 mW. The layout bounds lie about 10% over what the change needed
-# (204 cells added, 24 removed, 2 resized, 2 moved): the ten SRAM gates and
+# (204 cells added, 24 removed, 2 resized, 2 moved; 507 nets rerouted,
+# run e04): the ten SRAM gates and
 # two CIC gates, 32 leaf buffers below the CIC gates, the repair and hold
 # buffers of the paths that the gates changed, and the 24 clock buffers left
 # with no sink.
@@ -182,7 +183,7 @@ max = 3
 
 [[goal]]
 figure = "nets_rerouted"
-max = 670
+max = 560
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models of the ECO must equal those that

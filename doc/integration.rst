@@ -497,7 +497,7 @@ the outline, pins, pin order, SRAMs or abstract (``eco2/README.rst``). Its
 timing models are committed in ``views/eco2/``, and its abstract is the
 release's file.
 
-* Workload power at TT is 53.8 mW (ECO 1: 60.5 mW, release 1.0: 56.7 mW),
+* Workload power at TT is 53.9 mW (run e04; ECO 1: 60.5 mW, release 1.0: 56.7 mW),
   the figure to use for the chip's power and IR budget of each copy. The
   SRAMs' own share falls from 18.6 to 12.6 mW, and 8.2 mW of macro power
   assumed from the specification's per-macro figures stays as it was. Both
@@ -513,8 +513,8 @@ release's file.
 
 The ECO's timing models differ from ECO 1's as follows (``python3
 runs/liberty_diff.py`` on the committed files). Each has the same 1,814
-tables, and 955 (SS), 950 (TT) and 930 (FF) of them move. The largest moves
-at SS:
+tables, and 1,212 (SS), 1,165 (TT) and 1,149 (FF) of them move. The largest
+moves at SS:
 
 .. list-table::
    :header-rows: 1
@@ -524,22 +524,25 @@ at SS:
      - ECO 2
    * - ``clk`` minimum pulse width (fall)
      - 117.2 ps
-     - 150.5 ps
+     - 150.1 ps
    * - ``scan_en`` setup to ``clk`` (fall)
      - 248.6 ps
-     - 282.4 ps
+     - 296.6 ps
+   * - ``scan_en`` setup to ``apb_clk`` (fall)
+     - 213.4 ps
+     - 261.4 ps
    * - ``bc_out_data[31]`` from ``clk`` (fall)
      - 560.7 ps
-     - 567.2 ps
+     - 567.6 ps
    * - ``bc_in_data`` hold to ``clk``
-     - up to 156.3 ps
-     - up to 166.9 ps
+     - up to 158.5 ps
+     - up to 169.6 ps
 
 The minimum pulse width grows with the gates in front of the SRAM clock
 pins and stays far below the half period of 471.5 ps. ``scan_en`` now also
-reaches the test enables of the 14 new gates, each a new end of its paths.
-The broadcast inputs' hold grows by about 10 ps at SS and 7 ps at FF, a
+reaches the test enables of the 12 new gates, each a new end of its paths.
+The broadcast inputs' hold grows by about 11 ps at SS and 7 ps at FF, a
 cause we have not traced; the flat seam check (``make
 eco2-abutted-timing``) gives the margin that remains. At FF the
-pulse width moves by 32.4 ps and the broadcast inputs' hold by up to
-6.8 ps. A chip that has timed ECO 1's models must time ECO 2's again.
+pulse width moves by 16.2 ps and the broadcast inputs' hold by up to
+7.4 ps. A chip that has timed ECO 1's models must time ECO 2's again.

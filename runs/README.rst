@@ -117,3 +117,23 @@ needs is missing or does not parse.
      - 0
      - 9,935 (ECO)
      - ``r05_release_1_1.rst``
+   * - e03
+     - ``9ba1d79``
+     - ECO 2 with four CIC gates, sign-off with ``--record``: SIGNOFF FAIL (``rtl`` could not map the integrators, ``faults`` named the wrong run), ``scan-shift`` had no model of the x8 gate; 53.8 mW
+     - +14.2
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - 9,960
+     - ``e03_eco2_first_signoff.rst``
+   * - e04
+     - ``95e798b``
+     - ECO 2 with one integrator gate, sign-off with ``--record``: SIGNOFF PASS, every own check passed; 53.9 mW
+     - +14.6
+     - 0
+     - +4.7
+     - not read
+     - 0
+     - 9,956
+     - ``e04_eco2_signoff.rst``

@@ -541,8 +541,11 @@ moves at SS:
 The minimum pulse width grows with the gates in front of the SRAM clock
 pins and stays far below the half period of 471.5 ps. ``scan_en`` now also
 reaches the test enables of the 12 new gates, each a new end of its paths.
-The broadcast inputs' hold grows by about 11 ps at SS and 7 ps at FF, a
-cause we have not traced; the flat seam check (``make
-eco2-abutted-timing``) gives the margin that remains. At FF the
+The broadcast inputs' hold grows by about 11 ps at SS and 7 ps at FF:
+their registers hang on leaves of the tree net ``clknet_5_16__f_clk``,
+where lane 1's two state memory gates took the place of one buffer and
+load the net with 13.6 fF where the buffer had 1.4 fF, so their clock
+comes later. The flat seam check (``make eco2-abutted-timing``) gives the
+margin that remains, +92.1 ps at FF. At FF the
 pulse width moves by 16.2 ps and the broadcast inputs' hold by up to
 7.4 ps. A chip that has timed ECO 1's models must time ECO 2's again.

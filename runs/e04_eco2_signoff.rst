@@ -82,7 +82,41 @@ Release 1.1's figures are those of run r05 (``r05_release_1_1.rst``).
 The worst hold path at FF, +4.7 ps, is the scan hop
 ``g_lane[0].u_lane.stage4_integrator[4]`` to ``stage5_integrator[1]``,
 on two leaves of one branch of the tree. No cell on it and neither of its
-registers is one that ECO 2 changed.
+registers is one that ECO 2 changed, and its slack was the same in 1.1.
+
+Hold at FF against ECO 1, endpoint by endpoint, from sign-off's
+``sta.tsv`` of this run and of a ``--only slack`` run of the sign-off on
+ECO 1's layout of the same build (``build/so/eco1_slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan hop at FF
+     - ECO 1
+     - ECO 2
+   * - lane 1 ``stage5_rotation_sum[8]`` to ``[0]``
+     - +1.3 ps
+     - +14.2 ps (hold buffer of the ``eco2-hold`` stage)
+   * - lane 0 ``stage5_rotation_sum[3]`` to ``[4]``
+     - +3.6 ps
+     - +16.6 ps
+   * - lane 0 ``stage4_integrator[4]`` to ``stage5_integrator[1]``
+     - +4.7 ps
+     - +4.7 ps
+   * - lane 1 ``stage5_rotation_sum[9]`` to ``[3]``
+     - +12.2 ps
+     - +4.85 ps
+
+The last hop got worse through the clock tree. Its capture register hangs
+on a leaf of ``clknet_5_16__f_clk``, where lane 1's two state memory gates
+took the place of the BUFx12 ``sram_clock_buffer_1``: two ``ICGx8DC``
+clock pins of 6.8 fF each where the buffer's input had 1.4 fF. The net's
+load at FF went from 19.6 to 31.4 fF and its slew from 17.2 to 23.9 ps
+(the sign-off's path reports), so its twelve leaves, which also clock the
+broadcast input registers, fire later. The layout stages' own timer read
+every hold path at 5.3 ps or more after the hold stage, so they left it.
+The edit does not balance a new gate's input load against the buffer that
+it replaces, and this hop is left under the flow's 5 ps target.
 
 ``[frozen]``
 ------------
@@ -215,7 +249,9 @@ endpoint in ``sta.tsv``. The func rows:
 The shift rows give the same hold paths. So every path that starts or ends
 at a changed cell holds the flow's 5 ps hold target at FF (+5.1 ps), and
 the new gates' enables and the SRAM pins keep at least 116 ps of setup at
-SS. In e03 the worst of them was +4.4 ps at FF.
+SS. In e03 the worst of them was +4.4 ps at FF. The script does not follow
+clock paths, so it does not see the hop above whose capture clock the new
+gates delayed (+4.85 ps).
 
 Bench, coverage and mutants
 ---------------------------

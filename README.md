@@ -29,6 +29,14 @@ those of run e02 at `bbc1249`
 target. CI (`.ci/run`, with the ECO's bench, coverage and mutants) passed on
 `14298fd` in a fresh clone in 1,656 s.
 
+**Release 1.2** is power ECO 2 on the 1.1 layout: clock gates in front of
+every SRAM clock pin and in front of the acquisition's CIC registers, with
+the function at every port, the outline, pins, SRAMs and abstract unchanged.
+Its patches are in `eco2/patches/`, applied on top of ECO 1's, and its
+layout is an edit of the 1.1 database ([eco2/README.rst](eco2/README.rst)).
+Workload power at TT falls from 60.5 to 53.9 mW, against the goal of
+54.4 mW. RELEASE_RUN_PARAGRAPH
+
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
 The picture is generated from the final DEF by `flow/picture.py`
@@ -83,6 +91,89 @@ estimates.
 
 ## What is closed and what is open
 
+### Release 1.2 (ECO 2), from runs e04 at `95e798b` and RELEASE_RUN_HEADING
+
+Sign-off `signoff/hawkhurst_sce_eco2.toml` (`hawkhurst_sce-eco2`), with the
+same locked limits and `[frozen]` start at ECO 1's final layout. Figures
+are from run e04 ([runs/e04_eco2_signoff.rst](runs/e04_eco2_signoff.rst)),
+recorded in [runs/signoff.csv](runs/signoff.csv). Power figures rest on
+the SRAMs' Liberty and the specification's assumed macro power, so they are
+estimates.
+
+| Target | Limit | Result | Measured by |
+|---|---|---|---|
+| Workload power at TT | goal 54.4 mW (1.1: 60.5) | 53.9 mW; SRAM gates -5.99 mW, CIC gates -0.45 mW, tree -0.25 mW, new gates +0.08 mW | sign-off `power`, `goals`; [runs/power_split_eco2.rst](runs/power_split_eco2.rst) |
+| Setup at SS, func / shift | 0 | +14.6 / +85.7 ps (1.1: +13.1 / +85.7) | sign-off `slack` |
+| Hold at FF / SS | not below 1.1's +1.3 / +16.6 ps | +4.7 / +16.6 ps | sign-off `slack` |
+| Hold target on every path that the ECO touches | 5 ps at FF | +5.1 ps worst of 1,729 endpoints that start or end at a changed cell; +4.85 ps on one scan hop whose capture clock the new gates' load made later (open) | `runs/eco_paths.py` on the sign-off reports; the layout stages read 5.3 ps |
+| `clk` insertion and skew at SS, every sink | 350, 80 ps | 257.4, 35.1 ps (1.1: 254.0, 31.8) | `make eco2-clock-tree` |
+| Clock-pin slew at TT | 60 ps | 42.0 ps | sign-off `clocks` |
+| SLVT share of cells | 35% | 19.2% | `make eco2-vt-share` |
+| Static IR drop | 3% | 1.00% VDD, 1.03% VSS | sign-off `ir` |
+| Liberty against the macro's own STA / views' SDC | 10 ps / 1 ps | 0.6 ps / 0.19 ps at every mode and corner | `make eco2-liberty-agreement`, `eco2-views-check` |
+| Abstract | equal to 1.0's | equal | `make eco2-abstract`, sign-off `rebuilt` |
+| Broadcast pins and seam | identical, met at SS and FF | identical, worst +92.1 ps hold at FF | `make eco2-broadcast-pins`, `eco2-abutted-timing` |
+| Throughput, latency, every 1.1 bench run and tracking case | 8, 18 cycles | 8.0, 15; 12 of 12 runs at RTL and on both netlists; cases (a), (b), (c) as 1.1 | sign-off `bench`, `gatesim`, `make tracking-cases` |
+| Patched RTL against 1.1's patched RTL | every output and SRAM pin | equal (four jobs, exit 0) | `make eco2-rtl-equivalence` |
+| Each ECO's resynthesized netlist against its patched RTL | equivalent | ECO 1 and ECO 2 equivalent | `make eco-equivalence`, `eco2-equivalence` |
+| Layout netlist against the resynthesized netlist | every register | 9,536 of 9,536 proved | sign-off `equiv` |
+| Cells added, removed, resized, moved; nets rerouted | goals 225, 27, 3, 3; 560 | 204, 24, 2, 2; 507 | sign-off `frozen`, `goals` |
+| Coverage, mutants of the changed modules | 90%, 85% and 70% | 100% lines, 99.5% branches; 29 of 30 (one equivalent), 15 of 20 | sign-off `coverage`, `mutants` |
+| Faults that take the saving out | caught | 3 of 3 (capture gate held open, by the SRAM clock check) | sign-off `faults` |
+| Scan shift, reset | every chain flushes, no control output unknown | passed | `make eco2-scan-shift`, `eco2-reset-x`, `eco2-reset-random` |
+| DRC, LVS, router violations | none | 0, passed, 0 | sign-off `drc`, `lvs`, `routing` |
+
+Closed for ECO 2: the power split of 1.1 and of ECO 2 by kind, group, unit
+and clock network, with each gate's and SRAM's clocked and enabled share
+([runs/power_split_1_1.rst](runs/power_split_1_1.rst),
+[runs/power_split_eco2.rst](runs/power_split_eco2.rst)); the two changes
+(SRAM gates, CIC gates); the edit stage's new-gate section and the hold
+stage on the routed database; the RTL equivalence against 1.1; the bench's
+SRAM clock checks; and the layout picture with the changed cells marked
+([doc/layout_eco2.png](doc/layout_eco2.png), `make eco2-picture`, from the
+build of run e04). The four findings on release 1.1:
+
+- Each ECO's resynthesized netlist is now proved against its patched RTL
+  in `make signoff` (`eco-equivalence`, `eco2-equivalence`).
+- CI runs its layout lane and the three benches side by side. `.ci/run`
+  passed in a fresh clone of `95e798b` in 754 s on this machine, while a
+  sign-off run shared it (1.1's CI: 1,656 s).
+- The views carry one SDC for each mode and corner, and `make
+  views-check` compares setup and hold of both modes at SS, TT and FF.
+- The scan hop inside ECO 1's sum word that held +1.3 ps at FF got a hold
+  buffer from ECO 2's hold stage (`flow/eco/hold_target.tcl`).
+
+Open and known for ECO 2:
+
+- Hold at FF is +4.7 ps, on a lane scan hop (`stage4_integrator[4]` to
+  `stage5_integrator[1]`) that the ECO did not change (+4.7 ps in 1.1
+  too); paths that start or end at changed cells keep the 5 ps target
+  (+5.1 ps).
+- The two gates of lane 1's state memory took the place of one BUFx12 on
+  the tree net `clknet_5_16__f_clk`, and their clock pins load it with
+  13.6 fF where the buffer had 1.4 fF (19.6 against 31.4 fF in all at FF).
+  The net's twelve leaves, which clock the broadcast input registers and
+  part of lane 1, now come later: the scan hop `stage5_rotation_sum[9]` to
+  `[3]` of lane 1 fell from +12.2 to +4.85 ps of hold at FF, under the
+  flow's 5 ps target (the layout stages' own timer read 5.3 ps and left
+  it), and the models' broadcast input hold grew by about 11 ps at SS and
+  7 ps at FF. The edit does not yet balance a new gate's input load
+  against the buffer it replaces; keeping the old buffer in front of the
+  two gates, or a gate cell with the buffer's input load, would, at the
+  cost of later SRAM clocks that the read paths would have to absorb. Not
+  tried in this release.
+- 91% of the saving (5.99 mW) rests on the SRAMs' Liberty, which charges
+  each clock edge at the pin; the SRAM timing rests on typical views, as
+  before. Activity comes from a zero-delay run, so glitch power is left out.
+- The seam check keeps +92.1 ps of hold at FF on the broadcast chain
+  with the later broadcast input clocks (1.1: +93.4 ps).
+- The RTL equivalence holds `scan_en` at 0; scan mode, where every gate is
+  open, is covered by `make eco2-scan-shift` only.
+- The `rtl` check rests 991 of 29,311 compare points on its random runs, as
+  in 1.1. Mutant survivors 1, 101, 103, 104, 105 and 108 have no better
+  test; the bench notes give why no port shows them.
+- The ECO 1 items listed below still stand.
+
 ### Release 1.1 (ECO 1), from runs e02 at `bbc1249` and r05 at `0b43df7`
 
 | Target | Limit | Result | Measured by |
@@ -126,7 +217,8 @@ Open and known for ECO 1:
   its install (E1-1, E1-4). The lock gear dips to about 17 dB for some
   12,000 samples when a near spur has left the wide gear 0.25 to 0.4 bin off.
 - Hold at FF is +1.3 ps, on a scan hop inside the new sum word, thinner
-  than the release's +4.2 ps. SRAM paths rest on typical views, as in 1.0.
+  than the release's +4.2 ps (ECO 2 gives the hop a hold buffer). SRAM
+  paths rest on typical views, as in 1.0.
 - The ECO keeps the 1.0 floorplan, so the floorplan check sizes it against
   the 1.0 netlist (55.7%). The ECO's netlist would fill 58.6% of the same
   core, over the 56% that sized the outline.
@@ -134,7 +226,8 @@ Open and known for ECO 1:
   (the lanes' `history_q` and multiplier products first); `equiv` proves
   every register of the layout's netlist equal to the resynthesized one,
   and the equivalence run of CI proves the release netlist against its RTL.
-  No run proves the ECO's resynthesized netlist against the patched RTL.
+  Release 1.1's `make signoff` proved no ECO netlist against the patched
+  RTL; since release 1.2 it runs `make eco-equivalence`, which does.
 - The ECO's mutant survivors 1, 96 and 98 (a weak-release bit left set at a
   round start), 101 (the install word reloaded in every cycle) and 106 (the
   exclusion walk ending after the strongest candidate) have no better test.

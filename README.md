@@ -35,7 +35,9 @@ the function at every port, the outline, pins, SRAMs and abstract unchanged.
 Its patches are in `eco2/patches/`, applied on top of ECO 1's, and its
 layout is an edit of the 1.1 database ([eco2/README.rst](eco2/README.rst)).
 Workload power at TT falls from 60.5 to 53.9 mW, against the goal of
-54.4 mW. RELEASE_RUN_PARAGRAPH
+54.4 mW. Run e04 at `95e798b` gave SIGNOFF PASS on `hawkhurst_sce-eco2`
+with every own check passing; the release run from a fresh clone (r06, at
+`d36bb51`) has not finished yet, so release 1.2 is not released.
 
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
@@ -91,7 +93,7 @@ estimates.
 
 ## What is closed and what is open
 
-### Release 1.2 (ECO 2), from runs e04 at `95e798b` and RELEASE_RUN_HEADING
+### Release 1.2 (ECO 2), from run e04 at `95e798b`
 
 Sign-off `signoff/hawkhurst_sce_eco2.toml` (`hawkhurst_sce-eco2`), with the
 same locked limits and `[frozen]` start at ECO 1's final layout. Figures

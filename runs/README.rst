@@ -137,3 +137,13 @@ needs is missing or does not parse.
      - 0
      - 9,956
      - ``e04_eco2_signoff.rst``
+   * - b1
+     - ``07fc700`` and a change to the edit
+     - trial: ECO 2's SRAM gates below their old buffers; ``--only slack,frozen``, frozen failed (25 cells moved); not adopted
+     - +14.5
+     - 0
+     - +4.7
+     - not read
+     - not run
+     - not read
+     - ``b1_eco2_gates_below_buffers.rst``

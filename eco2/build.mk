@@ -51,6 +51,9 @@ eco2-layout: eco2-final
 # the same RTL, so the proof of a kept endpoint may run longer than ECO 1's.
 ECO2_PROOF_CONFLICTS := 20000
 ECO2_CLOCK_PINS      := CLK clk rclk wclk
+# Hold margin in ps, over the flow's target, of the paths that the ECO
+# touches, in the hold stage (flow/eco/hold_target.tcl)
+ECO2_HOLD_TOUCHED_MARGIN := 1
 
 eco2-diff: eco2-synth eco-final
 	$(call stage,eco2-diff,$(ECO_NETLIST) $(ECO2_NETLIST) $(ECO_FINAL)/$(TOP).v flow/eco/cones.py,$(SLOW_LIBERTY) $(ECO_PROVER) $(ECO2_PROOF_CONFLICTS) $(ECO2_CLOCK_PINS),\
@@ -104,16 +107,17 @@ eco2-post: eco2-route
 	$(call stage,eco2-post,$(ECO2_DB)/4_route.odb $(ECO2_POST_INPUTS),,\
 		$(call eco2_post,$(ECO2_DB)/4_route,$(ECO2_DB)/5_route,5_post))
 
-# Paths that the routed layout leaves under the flow's hold target at FF, on
-# a scan hop or on a register of a clock net that the edit built, get a hold
-# buffer each. Their nets are routed again and the post-route stage runs
-# once more.
+# Scan hops that the routed layout leaves under the flow's hold target at FF,
+# and paths clocked through a net that the edit built or changed under the
+# target and ECO2_HOLD_TOUCHED_MARGIN, get a hold buffer each. Their nets are
+# routed again and the post-route stage runs once more.
 eco2-hold: eco2-post
 	$(call stage,eco2-hold,$(ECO2_DB)/5_route.odb $(ECO2_DB)/5_route.spef $(ECO2_DB)/1_edit.nets flow/eco/hold_target.tcl \
-		$(ECO_TCL) $(FLOW_SDC) flow/config.mk flow/cts_sram_margin.tcl,,\
+		$(ECO_TCL) $(FLOW_SDC) flow/config.mk flow/cts_sram_margin.tcl,$(ECO2_HOLD_TOUCHED_MARGIN) $(ECO2_CLOCK_PINS),\
 		mkdir -p $(ECO2_LOGS) && ECO_INPUT=$(ECO2_DB)/5_route.odb ECO_START_CELLS=$(ECO2_DB)/start_cells.txt \
 		ECO_SPEF=$(ECO2_DB)/5_route.spef ECO_EDITED=$(ECO2_DB)/1_edit.nets ECO_TOUCHED=$(ECO2_DB)/6_hold.nets \
-		ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+		ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_HOLD_TOUCHED_MARGIN=$(ECO2_HOLD_TOUCHED_MARGIN) \
+		ECO_CLOCK_PINS='$(ECO2_CLOCK_PINS)' ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
 		ECO_OUTPUT=$(ECO2_DB)/6_hold.odb $(eco_timing) $(call eco2_session,flow/eco/hold_target.tcl,6_hold))
 
 eco2-reroute: eco2-hold

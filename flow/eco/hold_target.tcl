@@ -12,33 +12,84 @@ slacks "eco hold" "routed"
 
 # PATHS UNDER THE HOLD TARGET
 # The repair's second pass keeps no hold margin, so a path can end just above
-# zero at FF once routed. A path under the flow's target gets a hold buffer in
-# front of its end where it is a scan hop, or where its launch or capture
-# register is on a clock net that the ECO's edit built; only that path
-# changes. The fill makes way, and the reroute puts it back.
+# zero at FF once routed. A scan hop under the flow's target gets a hold
+# buffer in front of its end. So does a path that the ECO touches under the
+# target and a margin of its own: one whose launch or capture register is
+# clocked through a net that the edit built or changed, which includes the
+# nets above the new gates, whose load the gates changed. The margin covers
+# the layout's own extraction, which reads hold about 0.5 ps above sign-off
+# on these paths (run e04). Only those paths change. The fill makes way, and
+# the reroute puts it back.
 set target [required_env ECO_HOLD_MARGIN]
+set touched_target [expr {$target + [required_env ECO_HOLD_TOUCHED_MARGIN]}]
 set buffer_cell [required_env ECO_HOLD_BUFFER]
 set edited {}
 foreach name [read_lines [required_env ECO_EDITED]] {
   dict set edited $name 1
 }
+set clock_pin_names [required_env ECO_CLOCK_PINS]
+
+# Whether the clock of the cell of an STA pin passes through an edited net,
+# from the cell's clock pin up through buffers, inverters and gates.
+set clock_verdicts {}
 proc clock_edited {pin} {
-  set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
-  foreach clock_pin $clock_pins {
-    set net [get_nets -quiet -of_objects $clock_pin]
-    if {$net ne "" && [dict exists $::edited [get_full_name $net]]} {
-      return 1
+  set cells [get_cells -quiet -of_objects $pin]
+  if {$cells eq ""} {
+    return 0
+  }
+  set inst [sta::sta_to_db_inst $cells]
+  if {$inst eq "NULL"} {
+    # a port of the block
+    return 0
+  }
+  foreach name $::clock_pin_names {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set net [$iterm getNet]
+    set key [$net getName]
+    if {[dict exists $::clock_verdicts $key]} {
+      return [dict get $::clock_verdicts $key]
+    }
+    set verdict 0
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+      if {[dict exists $::edited [$net getName]]} {
+        set verdict 1
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} {
+        break
+      }
+      set driver_inst [$driver getInst]
+      set master_name [[$driver_inst getMaster] getName]
+      if {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} $master_name]} {
+        set input [$driver_inst findITerm A]
+      } elseif {[string match ICG* $master_name]} {
+        set input [$driver_inst findITerm CLK]
+      } else {
+        break
+      }
+      if {$input eq "NULL"} {
+        error "eco hold: [$driver_inst getName] ($master_name) on a clock path has no clock input"
+      }
+      set net [$input getNet]
+    }
+    dict set ::clock_verdicts $key $verdict
+    return $verdict
   }
   return 0
 }
 set ends {}
 foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max $target] {
+    -endpoint_path_count 1 -slack_max $touched_target] {
   set pin [get_property $path_end endpoint]
   set start [get_property $path_end startpoint]
-  if {[get_property $pin lib_pin_name] eq "SI" || [clock_edited $pin] || [clock_edited $start]} {
-    dict set ends [get_full_name $pin] [list $pin [get_property $path_end slack]]
+  set slack [get_property $path_end slack]
+  set hop [expr {[get_property $pin lib_pin_name] eq "SI" && $slack < $target}]
+  if {$hop || [clock_edited $pin] || [clock_edited $start]} {
+    dict set ends [get_full_name $pin] [list $pin $slack]
   }
 }
 remove_fillers

@@ -156,18 +156,18 @@ reason = "clock gates that the change adds, the SRAMs and CIC registers that the
 # ECO GOALS
 # The workload power at TT must fall at least 10% below release 1.1's
 # 60.5 mW. The layout bounds lie about 10% over what the change needed
-# (204 cells added, 24 removed, 2 resized, 2 moved; 507 nets rerouted,
-# run e04): the ten SRAM gates and
-# two CIC gates, 32 leaf buffers below the CIC gates, the repair and hold
-# buffers of the paths that the gates changed, and the 24 clock buffers left
-# with no sink.
+# (215 cells added, 24 removed, 2 resized, 2 moved; 507 nets rerouted in
+# run e04, before the hold stage's margin on touched paths): the ten SRAM
+# gates and two CIC gates, 32 leaf buffers below the CIC gates, the repair
+# and hold buffers of the paths that the gates changed, and the 24 clock
+# buffers left with no sink.
 [[goal]]
 figure = "power_mw"
 max = 54.4
 
 [[goal]]
 figure = "cells_added"
-max = 225
+max = 237
 
 [[goal]]
 figure = "cells_removed"

@@ -497,7 +497,7 @@ the outline, pins, pin order, SRAMs or abstract (``eco2/README.rst``). Its
 timing models are committed in ``views/eco2/``, and its abstract is the
 release's file.
 
-* Workload power at TT is 53.9 mW (run e04; ECO 1: 60.5 mW, release 1.0: 56.7 mW),
+* Workload power at TT is 53.9 mW (runs e04 and e05; ECO 1: 60.5 mW, release 1.0: 56.7 mW),
   the figure to use for the chip's power and IR budget of each copy. The
   SRAMs' own share falls from 18.6 to 12.6 mW, and 8.2 mW of macro power
   assumed from the specification's per-macro figures stays as it was. Both
@@ -513,7 +513,7 @@ release's file.
 
 The ECO's timing models differ from ECO 1's as follows (``python3
 runs/liberty_diff.py`` on the committed files). Each has the same 1,814
-tables, and 1,212 (SS), 1,165 (TT) and 1,149 (FF) of them move. The largest
+tables, and 1,212 (SS), 1,164 (TT) and 1,150 (FF) of them move. The largest
 moves at SS:
 
 .. list-table::

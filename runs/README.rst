@@ -147,3 +147,13 @@ needs is missing or does not parse.
      - not run
      - not read
      - ``b1_eco2_gates_below_buffers.rst``
+   * - e05
+     - ``b0f72af``
+     - ECO 2 with the hold stage's margin on paths clocked through changed nets, sign-off with ``--record``: SIGNOFF PASS, every own check passed; 53.9 mW
+     - +14.6
+     - 0
+     - +4.7
+     - not read
+     - 0
+     - 9,957
+     - ``e05_eco2_hold_margin.rst``

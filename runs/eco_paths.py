@@ -1,6 +1,7 @@
 """Worst sign-off paths through the cells that an ECO added or changed.
 
-    python3 runs/eco_paths.py build/signoff/eco2/full build/eco2/final/changes.txt
+    python3 runs/eco_paths.py build/signoff/eco2/full build/eco2/final/changes.txt [PATTERN...] \
+        [--clocks build/eco2/final/hawkhurst_sce.v build/eco2/db/1_edit.nets]
 
 Reads the setup and hold reports of every mode and corner of a sign-off run
 and the ECO's changes.txt, and prints for each report the worst path that
@@ -8,7 +9,10 @@ passes through, starts at or ends at a cell that the ECO added, resized or
 moved, or whose clock pin it moved (given as patterns after the file). The
 reports hold only the worst paths of each group, so it also prints the worst
 endpoint slack in the run's sta.tsv, which lists every endpoint with its
-startpoint, where either of them is such a cell.
+startpoint, where either of them is such a cell. With --clocks, a register
+whose clock comes through a net that the edit built or changed (the edit's
+list of nets), up through buffers, inverters and gates of the netlist,
+counts as changed too.
 """
 
 import re
@@ -40,6 +44,54 @@ def paths(report):
         yield float(slack.group(1)), start, end, cells
 
 
+CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")
+
+
+def clocked_through(netlist, nets_file):
+    edited = {line.strip() for line in open(nets_file) if line.strip()}
+    if not edited:
+        sys.exit(f"eco_paths: {nets_file} names no net")
+    text = open(netlist).read()
+    drivers = {}
+    cells = {}
+    for match in re.finditer(r"\n\s*([A-Za-z0-9_]+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S):
+        master, name, body = match.groups()
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\?[^\s()]+(?:\s*\[\d+\])?)\s*\)", body))
+        name = name.lstrip("\\")
+        cells[name] = (master, {pin: net.lstrip("\\") for pin, net in pins.items()})
+        for pin in ("Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin].lstrip("\\")] = name
+    if not cells:
+        sys.exit(f"eco_paths: no cell in {netlist}")
+    verdicts = {}
+
+    def through(net):
+        seen = []
+        while net is not None and net not in verdicts and len(seen) < 64:
+            seen.append(net)
+            if net in edited:
+                break
+            driver = drivers.get(net)
+            if driver is None:
+                net = None
+                break
+            master, pins = cells[driver]
+            if re.match(r"(BUF|HB|CKBUF|INV|CKINV)", master):
+                net = pins.get("A")
+            elif master.startswith("ICG"):
+                net = pins.get("CLK")
+            else:
+                net = None
+        verdict = verdicts.get(net, net in edited) if net is not None else False
+        for name in seen:
+            verdicts[name] = verdict
+        return verdict
+
+    return {name for name, (master, pins) in cells.items()
+            if any(pin in pins and through(pins[pin]) for pin in CLOCK_PINS)}
+
+
 def endpoint_slacks(table, kind):
     check = {"setup": "max", "hold": "min"}[kind]
     count = 0
@@ -58,10 +110,22 @@ def endpoint_slacks(table, kind):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: eco_paths.py SIGNOFF_FOLDER CHANGES.txt [PATTERN...]")
-    folder, changes, patterns = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    clocks = None
+    if "--clocks" in arguments:
+        index = arguments.index("--clocks")
+        clocks = arguments[index + 1:index + 3]
+        if len(clocks) != 2:
+            sys.exit("eco_paths: --clocks takes the netlist and the edit's list of nets")
+        del arguments[index:index + 3]
+    if len(arguments) < 2:
+        sys.exit("usage: eco_paths.py SIGNOFF_FOLDER CHANGES.txt [PATTERN...] [--clocks NETLIST NETS]")
+    folder, changes, patterns = arguments[0], arguments[1], arguments[2:]
     names = changed_cells(changes, [])
+    if clocks:
+        clocked = clocked_through(*clocks)
+        print(f"{len(clocked)} cells are clocked through a net that the edit built or changed")
+        names |= clocked
     for mode in ("func", "shift"):
         for corner in ("SS", "TT", "FF"):
             for kind in ("setup", "hold"):

@@ -31,7 +31,7 @@ hawkhurst_sce-eco1,timed_endpoints,39301
 hawkhurst_sce-eco1,wire_length_um,365474
 hawkhurst_sce-eco2,bench_cycles_per_sample,8
 hawkhurst_sce-eco2,bench_latency_cycles,15
-hawkhurst_sce-eco2,cell_area_um2,9955.95
+hawkhurst_sce-eco2,cell_area_um2,9956.75
 hawkhurst_sce-eco2,core_area_um2,21135.2
 hawkhurst_sce-eco2,die_area_um2,22418.2
 hawkhurst_sce-eco2,excepted_endpoints,6798
@@ -39,8 +39,8 @@ hawkhurst_sce-eco2,exceptions,10
 hawkhurst_sce-eco2,hold_slack_ns,0.004701
 hawkhurst_sce-eco2,max_delays_ns,0.943
 hawkhurst_sce-eco2,period_ns,0.943
-hawkhurst_sce-eco2,power_mw,53.9126
+hawkhurst_sce-eco2,power_mw,53.9134
 hawkhurst_sce-eco2,setup_slack_ns,0.014598
 hawkhurst_sce-eco2,synth_cells,60894
 hawkhurst_sce-eco2,timed_endpoints,39325
-hawkhurst_sce-eco2,wire_length_um,366892
+hawkhurst_sce-eco2,wire_length_um,366898

@@ -35,9 +35,9 @@ the function at every port, the outline, pins, SRAMs and abstract unchanged.
 Its patches are in `eco2/patches/`, applied on top of ECO 1's, and its
 layout is an edit of the 1.1 database ([eco2/README.rst](eco2/README.rst)).
 Workload power at TT falls from 60.5 to 53.9 mW, against the goal of
-54.4 mW. Run e04 at `95e798b` gave SIGNOFF PASS on `hawkhurst_sce-eco2`
-with every own check passing; the release run from a fresh clone (r06, at
-`d36bb51`) has not finished yet, so release 1.2 is not released.
+54.4 mW. Run e05 at `b0f72af` gave SIGNOFF PASS on `hawkhurst_sce-eco2`
+with every own check passing; the release run from a fresh clone of
+`b0f72af` (r07) has not finished yet, so release 1.2 is not released.
 
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
@@ -93,12 +93,15 @@ estimates.
 
 ## What is closed and what is open
 
-### Release 1.2 (ECO 2), from run e04 at `95e798b`
+### Release 1.2 (ECO 2), from runs e04 at `95e798b` and e05 at `b0f72af`
 
 Sign-off `signoff/hawkhurst_sce_eco2.toml` (`hawkhurst_sce-eco2`), with the
 same locked limits and `[frozen]` start at ECO 1's final layout. Figures
-are from run e04 ([runs/e04_eco2_signoff.rst](runs/e04_eco2_signoff.rst)),
-recorded in [runs/signoff.csv](runs/signoff.csv). Power figures rest on
+are from run e05 ([runs/e05_eco2_hold_margin.rst](runs/e05_eco2_hold_margin.rst)),
+recorded in [runs/signoff.csv](runs/signoff.csv); run e04
+([runs/e04_eco2_signoff.rst](runs/e04_eco2_signoff.rst)) has the comparison
+with 1.1 and the saving of each change, and differs from e05 only in the
+hold stage's 11 more buffers. Power figures rest on
 the SRAMs' Liberty and the specification's assumed macro power, so they are
 estimates.
 
@@ -107,7 +110,7 @@ estimates.
 | Workload power at TT | goal 54.4 mW (1.1: 60.5) | 53.9 mW; SRAM gates -5.99 mW, CIC gates -0.45 mW, tree -0.25 mW, new gates +0.08 mW | sign-off `power`, `goals`; [runs/power_split_eco2.rst](runs/power_split_eco2.rst) |
 | Setup at SS, func / shift | 0 | +14.6 / +85.7 ps (1.1: +13.1 / +85.7) | sign-off `slack` |
 | Hold at FF / SS | not below 1.1's +1.3 / +16.6 ps | +4.7 / +16.6 ps | sign-off `slack` |
-| Hold target on every path that the ECO touches | 5 ps at FF | +5.1 ps worst of 1,729 endpoints that start or end at a changed cell; +4.85 ps on one scan hop whose capture clock the new gates' load made later (open) | `runs/eco_paths.py` on the sign-off reports; the layout stages read 5.3 ps |
+| Hold target on every path that the ECO touches | 5 ps at FF | +5.3 ps worst of 4,129 endpoints that start or end at a changed cell or at one of the 1,575 cells clocked through a net that the edit built or changed | `runs/eco_paths.py --clocks` on the sign-off reports |
 | `clk` insertion and skew at SS, every sink | 350, 80 ps | 257.4, 35.1 ps (1.1: 254.0, 31.8) | `make eco2-clock-tree` |
 | Clock-pin slew at TT | 60 ps | 42.0 ps | sign-off `clocks` |
 | SLVT share of cells | 35% | 19.2% | `make eco2-vt-share` |
@@ -119,7 +122,7 @@ estimates.
 | Patched RTL against 1.1's patched RTL | every output and SRAM pin | equal (four jobs, exit 0) | `make eco2-rtl-equivalence` |
 | Each ECO's resynthesized netlist against its patched RTL | equivalent | ECO 1 and ECO 2 equivalent | `make eco-equivalence`, `eco2-equivalence` |
 | Layout netlist against the resynthesized netlist | every register | 9,536 of 9,536 proved | sign-off `equiv` |
-| Cells added, removed, resized, moved; nets rerouted | goals 225, 27, 3, 3; 560 | 204, 24, 2, 2; 507 | sign-off `frozen`, `goals` |
+| Cells added, removed, resized, moved; nets rerouted | goals 237, 27, 3, 3; 560 | 215, 24, 2, 2; 529 | sign-off `frozen`, `goals` |
 | Coverage, mutants of the changed modules | 90%, 85% and 70% | 100% lines, 99.5% branches; 29 of 30 (one equivalent), 15 of 20 | sign-off `coverage`, `mutants` |
 | Faults that take the saving out | caught | 3 of 3 (capture gate held open, by the SRAM clock check) | sign-off `faults` |
 | Scan shift, reset | every chain flushes, no control output unknown | passed | `make eco2-scan-shift`, `eco2-reset-x`, `eco2-reset-random` |
@@ -133,7 +136,7 @@ and clock network, with each gate's and SRAM's clocked and enabled share
 stage on the routed database; the RTL equivalence against 1.1; the bench's
 SRAM clock checks; and the layout picture with the changed cells marked
 ([doc/layout_eco2.png](doc/layout_eco2.png), `make eco2-picture`, from the
-build of run e04). The four findings on release 1.1:
+build of run e05). The four findings on release 1.1:
 
 - Each ECO's resynthesized netlist is now proved against its patched RTL
   in `make signoff` (`eco-equivalence`, `eco2-equivalence`).
@@ -148,22 +151,20 @@ build of run e04). The four findings on release 1.1:
 Open and known for ECO 2:
 
 - Hold at FF is +4.7 ps, on a lane scan hop (`stage4_integrator[4]` to
-  `stage5_integrator[1]`) that the ECO did not change (+4.7 ps in 1.1
-  too); paths that start or end at changed cells keep the 5 ps target
-  (+5.1 ps).
-- The two gates of lane 1's state memory took the place of one BUFx12 on
-  the tree net `clknet_5_16__f_clk`, and their clock pins load it with
-  13.6 fF where the buffer had 1.4 fF (19.6 against 31.4 fF in all at FF).
-  The net's twelve leaves, which clock the broadcast input registers and
-  part of lane 1, now come later: the scan hop `stage5_rotation_sum[9]` to
-  `[3]` of lane 1 fell from +12.2 to +4.85 ps of hold at FF, under the
-  flow's 5 ps target (the layout stages' own timer read 5.3 ps and left
-  it), and the models' broadcast input hold grew by about 11 ps at SS and
-  7 ps at FF. The edit does not yet balance a new gate's input load
-  against the buffer it replaces; keeping the old buffer in front of the
-  two gates, or a gate cell with the buffer's input load, would, at the
-  cost of later SRAM clocks that the read paths would have to absorb. Not
-  tried in this release.
+  `stage5_integrator[1]`) that no changed cell or clock reaches (+4.7 ps
+  in 1.1 too).
+- Each SRAM gate took the place of the BUFx12 that clocked its pin, and a
+  gate's clock pin loads the net above with 6.8 fF where the buffer had
+  1.4 fF. On `clknet_5_16__f_clk`, with lane 1's two state memory gates,
+  the load went from 19.6 to 31.4 fF at FF, so its twelve leaves, which
+  clock the broadcast input registers and part of lane 1, fire later. In
+  run e04 this left one lane 1 scan hop at +4.85 ps; the hold stage now
+  holds every path clocked through such a net to the target and 1 ps
+  (e05: +15.1 ps on that hop). The models' broadcast input hold still
+  grows by about 11 ps at SS and 7 ps at FF. Keeping the old buffers in
+  front of the gates was tried (run b1) and dropped: every SRAM clock
+  came a buffer later, and the repair of the SRAM inputs' hold moved 25
+  cells of the start.
 - 91% of the saving (5.99 mW) rests on the SRAMs' Liberty, which charges
   each clock edge at the pin; the SRAM timing rests on typical views, as
   before. Activity comes from a zero-delay run, so glitch power is left out.

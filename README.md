@@ -145,8 +145,10 @@ build of run e05). The four findings on release 1.1:
   sign-off run shared it (1.1's CI: 1,656 s).
 - The views carry one SDC for each mode and corner, and `make
   views-check` compares setup and hold of both modes at SS, TT and FF.
-- The scan hop inside ECO 1's sum word that held +1.3 ps at FF got a hold
-  buffer from ECO 2's hold stage (`flow/eco/hold_target.tcl`).
+- The scan hop inside ECO 1's sum word that held +1.3 ps at FF
+  (`g_lane[1].u_lane.stage5_rotation_sum[8]` to `[0]`) got a hold buffer
+  from ECO 2's hold stage (`flow/eco/hold_target.tcl`) and holds +14.2 ps
+  (e05); the buffer is the only cell on that path that changed.
 
 Open and known for ECO 2:
 

@@ -148,7 +148,7 @@ build of run e05). The four findings on release 1.1:
 - The scan hop inside ECO 1's sum word that held +1.3 ps at FF
   (`g_lane[1].u_lane.stage5_rotation_sum[8]` to `[0]`) got a hold buffer
   from ECO 2's hold stage (`flow/eco/hold_target.tcl`) and holds +14.2 ps
-  (e05); the buffer is the only cell on that path that changed.
+  (e05).
 
 Open and known for ECO 2:
 

@@ -320,7 +320,13 @@ The same recipe writes the views of the ECO's layout into
 `build/views_eco1/`. Their abstract and timing models are committed in
 `views/eco1/`, held by the `rebuilt` check of the ECO's configuration, and
 the abstract must equal the release's in `views/` (`make eco-abstract`),
-because the ECO keeps the outline, the pins and the blockages.
+because the ECO keeps the outline, the pins and the blockages. ECO 2's
+views are written the same way into `build/views_eco2/`, with its timing
+models committed in `views/eco2/` (held by the `rebuilt` check of
+`hawkhurst_sce-eco2`) and its abstract equal to the release's
+(`make eco2-abstract`). [doc/integration.rst](doc/integration.rst) says how
+ECO 2's models differ from ECO 1's and which power figure the chip should
+budget.
 
 | File | View |
 |---|---|
@@ -398,7 +404,11 @@ step prints its time when it passes.
 | `make clock-picture` | the table of `clk` sinks with arrival and place (`build/reports/clock_sinks.tsv`) and `doc/clock_tree.png` |
 | `make congestion` | global-route usage by layer and region, worst gcells and overflow, in `build/reports/` |
 | `make excerpts` | the worst paths, clock sinks and congestion of a sign-off run, for its record in `runs/` |
-| `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks, then `make eco-signoff` |
+| `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks, then `make eco-equivalence eco-signoff eco2-equivalence eco2-rtl-equivalence eco2-signoff` |
+| `make eco-equivalence`, `eco2-equivalence` | each ECO's resynthesized netlist against its patched RTL |
+| `make eco2-rtl-equivalence` | ECO 2's patched RTL against ECO 1's, at every output and SRAM pin ([eco2/README.rst](eco2/README.rst)) |
+| `make eco2-bench`, `eco2-checks`, `eco2-signoff` | as for ECO 1, on ECO 2's patched sources and layout (`signoff/hawkhurst_sce_eco2.toml`) |
+| `make eco2-picture` | `doc/layout_eco2.png`, with the cells that ECO 2 added or changed marked |
 | `make eco-bench` | sign-off's lock, design, testbench, coverage and mutants on the ECO's patched sources, as CI runs them |
 | `make eco-checks` | the project's own checks on the ECO's layout (`make eco-clock-tree` and so on for one of them) |
 | `make eco-signoff` | the ECO's build and views, `signoff run signoff/hawkhurst_sce_eco1.toml`, and `make eco-checks` |

@@ -157,3 +157,13 @@ needs is missing or does not parse.
      - 0
      - 9,957
      - ``e05_eco2_hold_margin.rst``
+   * - r06
+     - ``d36bb51``
+     - release candidate from a fresh clone with ``--release``: SIGNOFF PASS on 1.0, ECO 1 and ECO 2 (e04's layout), every own check passed; superseded by r07
+     - +14.6 (ECO 2), +13.1 (ECO 1), +47.8 (1.0)
+     - 0
+     - +4.7 (ECO 2), +1.3 (ECO 1), +4.2 (1.0)
+     - not read
+     - 0
+     - 9,956 (ECO 2)
+     - ``r06_release_candidate_d36bb51.rst``

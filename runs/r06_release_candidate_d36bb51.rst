@@ -30,5 +30,6 @@ views 203, sign-off command 1,717, own checks 77; ECO 2's sources,
 synthesis, both equivalences and layout 302, views 322, sign-off command
 2,531, own checks 66.
 
-The ECO 1 figures equal those of run r05. The ECO 2 figures equal run
-e04's.
+Every figure that ``runs/signoff.csv`` holds at ``d36bb51`` came out the
+same to its last written digit: release 1.0's, ECO 1's (run e02, as in
+r05) and ECO 2's (run e04).

@@ -167,3 +167,13 @@ needs is missing or does not parse.
      - 0
      - 9,956 (ECO 2)
      - ``r06_release_candidate_d36bb51.rst``
+   * - r07
+     - ``b0f72af``
+     - release 1.2: 1.0, ECO 1 and ECO 2 from a fresh clone with ``--release``, SIGNOFF PASS on all three, every own check and equivalence passed
+     - +14.6 (ECO 2), +13.1 (ECO 1), +47.8 (1.0)
+     - 0
+     - +4.7 (ECO 2), +1.3 (ECO 1), +4.2 (1.0)
+     - not read
+     - 0
+     - 9,957 (ECO 2)
+     - ``r07_release_1_2.rst``

@@ -35,9 +35,18 @@ the function at every port, the outline, pins, SRAMs and abstract unchanged.
 Its patches are in `eco2/patches/`, applied on top of ECO 1's, and its
 layout is an edit of the 1.1 database ([eco2/README.rst](eco2/README.rst)).
 Workload power at TT falls from 60.5 to 53.9 mW, against the goal of
-54.4 mW. Run e05 at `b0f72af` gave SIGNOFF PASS on `hawkhurst_sce-eco2`
-with every own check passing; the release run from a fresh clone of
-`b0f72af` (r07) has not finished yet, so release 1.2 is not released.
+54.4 mW. Its `make signoff` from a fresh clone of `b0f72af` with
+`SIGNOFF_FLAGS=--release` built and signed off 1.0, ECO 1 and ECO 2 in
+turn: SIGNOFF PASS on `hawkhurst_sce`, `hawkhurst_sce-eco1` and
+`hawkhurst_sce-eco2`, every own check passing on all three layouts, and
+both ECOs' netlists and ECO 2's RTL proved equivalent (run r07,
+[runs/r07_release_1_2.rst](runs/r07_release_1_2.rst)). Its figures equal
+those of run e05 at `b0f72af`
+([runs/e05_eco2_hold_margin.rst](runs/e05_eco2_hold_margin.rst)), recorded
+in [runs/signoff.csv](runs/signoff.csv) in the next commits. Release 1.2
+is tagged `release-1.2`; the tagged commit differs from `b0f72af` in
+documents, records, the scripts in `runs/` that write them, and ECO 2's
+picture.
 
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
@@ -93,7 +102,7 @@ estimates.
 
 ## What is closed and what is open
 
-### Release 1.2 (ECO 2), from runs e04 at `95e798b` and e05 at `b0f72af`
+### Release 1.2 (ECO 2), from runs e05 and r07 at `b0f72af`
 
 Sign-off `signoff/hawkhurst_sce_eco2.toml` (`hawkhurst_sce-eco2`), with the
 same locked limits and `[frozen]` start at ECO 1's final layout. Figures

@@ -149,9 +149,13 @@ build of run e05). The four findings on release 1.1:
 
 - Each ECO's resynthesized netlist is now proved against its patched RTL
   in `make signoff` (`eco-equivalence`, `eco2-equivalence`).
-- CI runs its layout lane and the three benches side by side. `.ci/run`
-  passed in a fresh clone of `95e798b` in 754 s on this machine, while a
-  sign-off run shared it (1.1's CI: 1,656 s).
+- CI runs its layout lane and the three benches side by side, and every
+  released configuration's bench still runs in `make signoff`. `.ci/run`
+  passed in a fresh clone of `f99fdf9` with an empty `HOME` in 599 s, with
+  the machine to itself: the layout lane's steps took 145, 70, 1, 16, 132
+  and 3 s, and the benches 598 (release), 541 (ECO 1) and 576 s (ECO 2)
+  beside them. On `95e798b`, with a sign-off run sharing the machine, it
+  took 754 s (1.1's CI: 1,656 s, on the machine that ran it).
 - The views carry one SDC for each mode and corner, and `make
   views-check` compares setup and hold of both modes at SS, TT and FF.
 - The scan hop inside ECO 1's sum word that held +1.3 ps at FF

@@ -4,6 +4,7 @@ DESIGN_JSON := design.json
 BUILD       := build
 THREADS     := 8
 CONFIG      := signoff/hawkhurst_sce.toml
+FLOW_CONFIG := flow/config.mk
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
 ifeq ($(strip $(RTL_FILES)),)
@@ -109,10 +110,10 @@ netlist-def: synth
 # LAYOUT
 # The flow runs stage by stage from its do- targets, so that only the hashes
 # above decide what is run again.
-FLOW_WORK     := $(CURDIR)/$(BUILD)/flow
+FLOW_WORK     := $(abspath $(BUILD))/flow
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
-FLOW_FILES    := flow/config.mk $(FLOW_SDC)
+FLOW_FILES    := $(sort flow/config.mk $(FLOW_CONFIG)) $(FLOW_SDC)
 
 # Hooks by the stage that sources them; the rest count for the floorplan.
 PLACE_HOOKS := $(wildcard flow/scan_stitch.tcl flow/place_*.tcl)
@@ -127,7 +128,7 @@ FLOORPLAN_HOOKS := $(filter-out flow/check_% $(ECO_SCRIPT),$(filter-out $(PLACE_
 # The flow's do- targets must run in the order given, so its make is held to
 # one job even under a parallel make of this project (make ci).
 flow = mkdir -p $(FLOW_WORK) && $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(1) > $(FLOW_WORK)/$(2).log 2>&1 || { tail -25 $(FLOW_WORK)/$(2).log; false; }
 
@@ -157,8 +158,8 @@ route: cts
 # Timing on extracted parasitics at SS and FF, setup and hold repair of what
 # misses, and incremental routing of what changed. The routed database that
 # the final stage reads is written here, unchanged when nothing misses.
-ECO_INPUTS := $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT) flow/cts_sram_margin.tcl flow/config.mk $(FLOW_SDC)
-flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+ECO_INPUTS := $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT) flow/cts_sram_margin.tcl $(FLOW_FILES)
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG) flow/config.mk | head -1)
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(THREADS) $(MAKEOVERRIDES),\
@@ -202,7 +203,7 @@ FLOORPLAN_LOG     := $(BUILD)/placed/floorplan_check.log
 floorplan-check: $(call after,global-place)
 	@mkdir -p $(dir $(FLOORPLAN_LOG))
 	@test -f $(FLOORPLAN_CHECK) || { echo "floorplan-check: FAILED, $(FLOORPLAN_CHECK) is missing"; exit 1; }
-	@PLACED_DB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk $(if $(FLOORPLAN_NETLIST),NETLIST=$(FLOORPLAN_NETLIST)) \
+	@PLACED_DB=$(PLACED_DB) FLOW_CONFIG=$(FLOW_CONFIG) $(if $(FLOORPLAN_NETLIST),NETLIST=$(FLOORPLAN_NETLIST)) \
 		$(call layout_script,$(FLOORPLAN_CHECK),$(FLOORPLAN_LOG)) \
 		|| { tail -40 $(FLOORPLAN_LOG); echo "floorplan-check: FAILED ($(FLOORPLAN_LOG))"; exit 1; }
 	@echo "floorplan-check: passed"
@@ -423,6 +424,9 @@ include eco2/build.mk
 
 # POWER ECO SIGN-OFF
 include eco2/signoff.mk
+
+# THREE-LANE DERIVATIVE
+include lanes3/build.mk
 
 # PICTURES AND LAYOUT REPORTS
 # These read the build named by LAYOUT_BUILD (this checkout's own by default)

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] load_design.tcl]
 
 # DESIGN
-# Both instances are read from the one routed netlist and linked with their
-# hierarchy, so that each takes the macro's parasitics under its own name.
+# The instances are read from the routed netlists and linked with their
+# hierarchy, so that each takes its macro's parasitics under its own name.
 foreach lef [required_files CHECK_LEF] {
   read_lef $lef
 }
@@ -13,8 +13,27 @@ foreach liberty [required_files CHECK_LIBERTY] {
 foreach liberty [required_files CHECK_LIBERTY_FAST] {
   read_liberty -corner fast $liberty
 }
-read_verilog [required_files CHECK_NETLIST]
-read_verilog [file join [file dirname [info script]] abutted_pair.v]
+foreach netlist [required_files CHECK_NETLIST] {
+  read_verilog $netlist
+}
+
+# PAIR
+# Each side of the pair takes the macro named for it, so that two different
+# macros can be abutted as well as two copies of one.
+set channel [open [file join [file dirname [info script]] abutted_pair.v]]
+set pair [read $channel]
+close $channel
+foreach side {west east} {
+  set macro [required_env CHECK_[string toupper $side]_TOP]
+  if {[regsub -line "^(\\s*)hawkhurst_sce u_$side \\($" $pair "\\1$macro u_$side (" pair] != 1} {
+    error "the pair names no instance u_$side"
+  }
+}
+set pair_file [file join [required_env CHECK_OUT] pair.v]
+set channel [open $pair_file w]
+puts -nonewline $channel $pair
+close $channel
+read_verilog $pair_file
 link_design -hier hawkhurst_sce_pair
 
 # SEAM PARASITICS
@@ -66,9 +85,8 @@ foreach net [[$block getTopModule] getModNets] {
 close $channel
 
 foreach corner {slow fast} {
-  foreach instance {u_west u_east} {
-    read_spef -corner $corner -path $instance [required_files CHECK_SPEF]
-  }
+  read_spef -corner $corner -path u_west [required_files CHECK_WEST_SPEF]
+  read_spef -corner $corner -path u_east [required_files CHECK_EAST_SPEF]
   read_spef -corner $corner $top_spef
 }
 check_parasitics

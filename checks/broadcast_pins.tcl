@@ -172,11 +172,87 @@ foreach key $at_east {
   }
 }
 
+# ANOTHER MACRO
+# Where CHECK_OTHER_ABSTRACT names the abstract of another macro that must
+# abut this one in a row, south edges aligned, its broadcast pins must have
+# this layout's layer and span, and each of its M6 and M8 strap ends must
+# meet one of this layout's, and the reverse up to the lower die's height.
+set other_text ""
+if {[info exists ::env(CHECK_OTHER_ABSTRACT)]} {
+  set other_top [required_env CHECK_OTHER_TOP]
+  read_lef [required_files CHECK_OTHER_ABSTRACT]
+  set other [[ord::get_db] findMaster $other_top]
+  if {$other eq "NULL"} {
+    error "the other abstract has no macro $other_top"
+  }
+  foreach pair $pairs {
+    foreach name $pair {
+      lassign [lindex [pin_shape $block $name] 0] layer x0 y0 x1 y1
+      set other_shapes [abstract_shapes $other $name]
+      if {[llength $other_shapes] != 1} {
+        report_fault "$name has [llength $other_shapes] shapes in $other_top's abstract, not one"
+        continue
+      }
+      lassign [lindex $other_shapes 0] other_layer other_x0 other_y0 other_x1 other_y1
+      if {$other_layer ne $layer || $other_y0 != $y0 - [$die yMin] || $other_y1 != $y1 - [$die yMin] ||
+          $other_x1 - $other_x0 != $x1 - $x0} {
+        report_fault "$name is at [box_text [lindex $other_shapes 0]] in $other_top and [box_text [list $layer $x0 $y0 $x1 $y1]] here"
+      }
+    }
+  }
+  set other_width [$other getWidth]
+  set other_height [$other getHeight]
+  set other_west {}
+  set other_east {}
+  foreach mterm [$other getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $seam_layers || [$box getDX] <= [$box getDY]} {
+          continue
+        }
+        set key [list [$mterm getName] $layer [$box yMin] [$box yMax]]
+        if {[$box xMin] == 0} {
+          lappend other_west $key
+        }
+        if {[$box xMax] == $other_width} {
+          lappend other_east $key
+        }
+      }
+    }
+  }
+  set other_west [lsort -unique $other_west]
+  set other_east [lsort -unique $other_east]
+  if {[llength $other_west] == 0} {
+    report_fault "$other_top's abstract has no M6 or M8 strap end at its west edge"
+  }
+  set top_y [expr {min($other_height, [$die yMax] - [$die yMin])}]
+  foreach {here there side} [list $at_west $other_east "west edge against $other_top's east" \
+                                  $at_east $other_west "east edge against $other_top's west"] {
+    foreach key $there {
+      if {$key ni $here} {
+        lassign $key net layer y0 y1
+        report_fault "$other_top's $net $layer strap at [microns $y0] to [microns $y1] um meets nothing at the $side"
+      }
+    }
+    foreach key $here {
+      lassign $key net layer y0 y1
+      if {$y1 <= $top_y && $key ni $there} {
+        report_fault "$net $layer strap at [microns $y0] to [microns $y1] um meets nothing at the $side"
+      }
+    }
+  }
+  set other_text [format ", and against %s's abstract (%d strap ends at each edge)" $other_top [llength $other_west]]
+}
+
 # SUMMARY
 set m6 [llength [lsearch -all -index 1 $at_west M6]]
 set m8 [llength [lsearch -all -index 1 $at_west M8]]
-puts [format "broadcast pins: %s, %d faults in %d pin pairs (layout and abstract) and at the seam (%d M6 and %d M8 straps at the west edge)" \
-  [expr {$failures == 0 ? "passed" : "FAILED"}] $failures [llength $pairs] $m6 $m8]
+puts [format "broadcast pins: %s, %d faults in %d pin pairs (layout and abstract) and at the seam (%d M6 and %d M8 straps at the west edge)%s" \
+  [expr {$failures == 0 ? "passed" : "FAILED"}] $failures [llength $pairs] $m6 $m8 $other_text]
 if {$failures > 0} {
   exit 1
 }

@@ -79,21 +79,35 @@ vt-share: $(call after,final)
 
 # BROADCAST PINS AND SEAM
 # West and east broadcast pins in the final layout and in the abstract, and
-# the M6 and M8 straps at both edges.
+# the M6 and M8 straps at both edges. OTHER_ABSTRACT may name the abstract of
+# another macro, OTHER_TOP, that must abut this one.
+OTHER_ABSTRACT :=
+OTHER_TOP      :=
+
 broadcast-pins: $(call after,layout-views)
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
 	CHECK_LEF='$(LEF_FILES)' CHECK_TOP=$(TOP) CHECK_DEF=$(FINAL_DEF) CHECK_ABSTRACT=$(ABSTRACT) \
+	$(if $(OTHER_ABSTRACT),CHECK_OTHER_ABSTRACT=$(OTHER_ABSTRACT) CHECK_OTHER_TOP=$(OTHER_TOP)) \
 		$(call layout_script,checks/broadcast_pins.tcl,$(CHECKS_OUT)/broadcast_pins.log) || status=$$?; \
 	$(call check_result,broadcast pins,$(CHECKS_OUT)/broadcast_pins.log,$$status)
 
 # ABUTTED INSTANCES
-# Two copies side by side, timed flat across the seam at SS and FF.
+# Two copies side by side, timed flat across the seam at SS and FF. Either
+# side may take another macro's routed netlist and SPEF.
+WEST_TOP     = $(TOP)
+WEST_NETLIST = $(FINAL_NETLIST)
+WEST_SPEF    = $(FINAL_SPEF)
+EAST_TOP     = $(TOP)
+EAST_NETLIST = $(FINAL_NETLIST)
+EAST_SPEF    = $(FINAL_SPEF)
+
 abutted-timing: $(call after,final)
 	@mkdir -p $(CHECKS_OUT)/abutted
 	@status=0; \
 	CHECK_LEF='$(LEF_FILES)' CHECK_LIBERTY='$(SLOW_LIBERTY)' CHECK_LIBERTY_FAST='$(call corner_liberty,FF)' \
-	CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_OUT=$(CHECKS_OUT)/abutted \
+	CHECK_NETLIST='$(sort $(WEST_NETLIST) $(EAST_NETLIST))' CHECK_WEST_TOP=$(WEST_TOP) CHECK_EAST_TOP=$(EAST_TOP) \
+	CHECK_WEST_SPEF=$(WEST_SPEF) CHECK_EAST_SPEF=$(EAST_SPEF) CHECK_OUT=$(CHECKS_OUT)/abutted \
 	CHECK_PERIOD_PS=$(call clock_limit,c["period_ns"]) \
 	CHECK_HOLD_UNCERTAINTY_PS=$(call clock_limit,c["uncertainty_ns"][0]) \
 	CHECK_SETUP_UNCERTAINTY_PS=$(call clock_limit,c["uncertainty_ns"][1]) \

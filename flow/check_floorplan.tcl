@@ -32,15 +32,26 @@ proc gaps {a b} {
   list [expr {max($bx0 - $ax1, $ax0 - $bx1)}] [expr {max($by0 - $ay1, $ay0 - $by1)}]
 }
 
+# A design's settings file may include the shared config.mk, whose
+# settings it overrides.
 proc config_value {name} {
   global config_file
+  set files [list $config_file]
   set channel [open $config_file]
   set text [read $channel]
   close $channel
-  if {![regexp -line "^export\\s+$name\\s*=\\s*(.*?)\\s*$" $text -> value]} {
-    error "config.mk sets no $name"
+  if {[regexp -line {^include\s+\$\(DESIGN_DIR\)/(\S+)\s*$} $text -> included]} {
+    lappend files [file join [file dirname $config_file] $included]
   }
-  return $value
+  foreach file $files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line "^export\\s+$name\\s*=\\s*(.*?)\\s*$" $text -> value]} {
+      return $value
+    }
+  }
+  error "[file tail $config_file] sets no $name"
 }
 
 proc driver_of {net} {
@@ -547,7 +558,7 @@ set status [catch {
 
   # ROUTING LAYERS
   set problems {}
-  set limits_file [file join $flow_dir .. signoff hawkhurst_sce.limits.toml]
+  set limits_file [file join $flow_dir .. signoff [config_value DESIGN_NAME].limits.toml]
   set channel [open $limits_file]
   set limits [read $channel]
   close $channel

@@ -1,14 +1,9 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# Each pin joins the leaf net, below its old clock net, with a register
-# nearest to it. A clock net that got no tree takes the pin back as it was.
-set sram_buffers 0
-set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root_name
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set root [$block findNet $root_name]
+# The leaf net below ROOT_NAME with the register nearest to a pin, and that
+# register's distance, or the root itself where no register lies below it.
+proc nearest_leaf {root_name pin_x pin_y} {
+  set root [[ord::get_db_block] findNet $root_name]
   set best $root
   set best_distance inf
   set nets [list $root]
@@ -37,6 +32,19 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
+  list $best $best_distance
+}
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each pin joins the leaf net, below its old clock net, with a register
+# nearest to it. A clock net that got no tree takes the pin back as it was.
+set sram_buffers 0
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set root [$block findNet $root_name]
+  lassign [nearest_leaf $root_name $pin_x $pin_y] best best_distance
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {$best eq $root} {
     $iterm connect $best
@@ -67,6 +75,30 @@ foreach entry $::sram_clock_pins {
   $iterm connect $sram_leaf($key)
   set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
   puts [format "cts: %s on its own leaf beside %s, %.1f um from a register" $pin_name [$best getName] $distance]
+}
+
+# SRAM CLOCK GATES ON THE REGISTER TREE
+# A gate takes the place of the pin's leaf buffer: it is fed from the same
+# net as the nearest register leaf, stands at the pin, and is sized up to
+# drive the 25 fF pin within the clock slew limit.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_clock root_name iterm
+  set gate [$gate_clock getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_leaf $root_name $pin_x $pin_y] best best_distance
+  if {$best eq [$block findNet $root_name]} {
+    $gate_clock connect $best
+    puts "cts: [$gate getName] back on $root_name, which has no register below it"
+    continue
+  }
+  set leaf_driver [[$best getFirstOutput] getInst]
+  $gate_clock connect [[$leaf_driver findITerm A] getNet]
+  $gate swapMaster $sram_gate_master
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
+  set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+  puts [format "cts: %s at its SRAM pin beside %s, %.1f um from a register" [$gate getName] [$best getName] $distance]
 }
 global_connect
 

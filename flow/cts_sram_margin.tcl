@@ -5,8 +5,12 @@
 # corner. Hold repair gives the SRAM inputs that margin on top of the 10 ps
 # uncertainty. It is a repair target only: sign-off times these pins with the
 # specification's uncertainty.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock"]
-if {[llength $sram_clock_pins] != 10} {
-  error "found [llength $sram_clock_pins] SRAM clock pins, expected 10"
+# Each SRAM has one clock pin, and the state memories a read and a write clock.
+set srams [get_cells -filter "ref_name =~ fake*"]
+set state_memories [get_cells -filter "ref_name == fakeregfile_64x64"]
+set expected [expr {[llength $srams] + [llength $state_memories]}]
+set sram_clock_pins [get_pins -of_objects $srams -filter "is_clock"]
+if {[llength $srams] == 0 || [llength $sram_clock_pins] != $expected} {
+  error "found [llength $sram_clock_pins] SRAM clock pins, expected $expected"
 }
 set_clock_uncertainty -hold 30 $sram_clock_pins

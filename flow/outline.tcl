@@ -1,7 +1,9 @@
 # FROZEN OUTLINE
 # DIE_AREA and CORE_AREA in the configuration take over once the outline is
-# frozen. The floorplan accepts only one way of sizing the core.
-if {[info exists ::env(DIE_AREA)] && [info exists ::env(CORE_AREA)]} {
+# frozen, and stay empty until then. The floorplan accepts only one way of
+# sizing the core.
+if {[info exists ::env(DIE_AREA)] && [info exists ::env(CORE_AREA)] &&
+    $::env(DIE_AREA) ne "" && $::env(CORE_AREA) ne ""} {
   unset -nocomplain ::env(CORE_UTILIZATION)
   puts "outline: fixed by DIE_AREA $::env(DIE_AREA)"
   return

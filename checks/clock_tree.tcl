@@ -56,6 +56,31 @@ proc measure {port} {
   return [list $insertion [expr {$skew_high - $skew_low}] [join $counts {, }]]
 }
 
+# OUTPUT REGISTERS
+# The registers that launch cln_* and bc_out_* spend their insertion delay
+# from the output budgets, so their range is reported by port group.
+foreach group {cln_* bc_out_*} {
+  set earliest inf
+  set latest -inf
+  set registers 0
+  foreach pin [get_fanin -to [get_ports $group] -startpoints_only] {
+    if {[get_property $pin is_port] || ![get_property $pin is_register_clock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      error "no arrival at [get_full_name $pin]"
+    }
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+    incr registers
+  }
+  if {$registers == 0} {
+    error "no clocked register drives $group"
+  }
+  puts [format "clock tree: %s launched by %d registers, insertion %.1f to %.1f ps" $group $registers $earliest $latest]
+}
+
 # REPORT
 set insertion_limit [required_env CLOCK_INSERTION_LIMIT_PS]
 set skew_limit [required_env CLOCK_SKEW_LIMIT_PS]

@@ -40,7 +40,7 @@ proc config_value {name} {
   set channel [open $config_file]
   set text [read $channel]
   close $channel
-  if {[regexp -line {^include\s+\$\(DESIGN_DIR\)/(\S+)\s*$} $text -> included]} {
+  if {[regexp -line {^include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$} $text -> included]} {
     lappend files [file join [file dirname $config_file] $included]
   }
   foreach file $files {

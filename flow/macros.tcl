@@ -91,3 +91,51 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 foreach inst [concat [list $capture_west $capture_east] $banks $states] {
   $inst setPlacementStatus FIRM
 }
+
+# LANE COLUMNS
+# Where the design's settings ask for them, each lane's cells are held to its
+# column, from the south edge of the core up to the capture memories, so
+# that a lane stands beside its own state memory. The output stage is held
+# under its pins on the north edge, where the lane sums meet. Other cells
+# may use both areas.
+if {[info exists ::env(LANE_COLUMNS)] && $::env(LANE_COLUMNS)} {
+  # Cell names keep the netlist's escapes, so they are matched by prefix.
+  proc hold_cells {name prefix box} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "macros: no cell name begins with $prefix for $name"
+    }
+    puts [format "macros: %d cells of %s held to %.3f %.3f %.3f %.3f" $count $name $x0 $y0 $x1 $y1]
+  }
+
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set x0 [expr {$core_x0 + $lane * $lane_width}]
+    hold_cells lane_$lane "g_lane\\\[$lane\\\]." [list $x0 $core_y0 [expr {$x0 + $lane_width}] $capture_y]
+  }
+
+  set output_x0 inf
+  set output_x1 -inf
+  foreach bterm [$block getBTerms] {
+    if {[string match cln_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set output_x0 [expr {min($output_x0, double([$box xMin]) / $dbu)}]
+      set output_x1 [expr {max($output_x1, double([$box xMax]) / $dbu)}]
+    }
+  }
+  set output_depth 20.0
+  hold_cells output u_output. [list $output_x0 [expr {$core_y1 - $output_depth}] $output_x1 $core_y1]
+}

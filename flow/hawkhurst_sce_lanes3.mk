@@ -4,10 +4,10 @@ export DESIGN_NAME     = hawkhurst_sce_lanes3
 export DESIGN_NICKNAME = hawkhurst_sce_lanes3
 
 # FLOORPLAN
-# The outline script sizes the die from the netlist until the outline is
-# frozen.
-export DIE_AREA  =
-export CORE_AREA =
+# Frozen at RTL freeze from the outline script's figures for the frozen
+# netlist: 12,000.8 um2 of cells at scan area and 3,511.2 um2 of SRAM at 56%.
+export DIE_AREA  = 0 0 152.928 191.160
+export CORE_AREA = 2.160 2.160 150.768 189.000
 
 # PLACEMENT
 # Three lanes need their columns held: left to the placer, lanes 0 and 1

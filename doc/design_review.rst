@@ -294,3 +294,92 @@ follow. A finding marked "open" stands as a known weakness in the README.
        samples. 1.0 lost S in these cases too.
      - Open. The change holds an equal-level neighbour only.
      - none
+
+Review of the three-lane derivative
+-----------------------------------
+
+The plan of ``hawkhurst_sce_lanes3`` (the section on the derivative in the
+specification) was reviewed by reading it against the statement of work,
+the released specification and ECO 2's notes, in one round, with the
+released macro's figures. ECO 2's clock gates had not been reviewed, and the
+derivative takes them from the RTL, so the review covered them too. D3-1 to
+D3-3 were raised on the plan before the review, R3-1 to R3-3 by the review.
+The review found no fault in the area and outline, the SRAM power, the pin
+counts, the weight loop, the delayed-LMS schedule at 8 cycles, the ranges
+of cycle 13, the latency, the ``bc_out_*`` budget, or the enables, resets
+and test mode of ECO 2's gates. It noted that the static drop has about
+0.3% of margin over the release's, so the sign-off figure decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - D3-1
+     - serious
+     - The derivative's die is about 23 um taller. A broadcast band placed
+       to match only its own other edge (say 40 to 70 um) sits 8 um above
+       ``hawkhurst_sce``'s 32 to 60 um, so a two-lane and a three-lane macro
+       abutted in one row join no broadcast bit and no M6 strap, while each
+       macro's own pin check passes.
+     - The derivative's broadcast pins (layer, order, offsets) and its M6
+       and M8 strap ends are ``hawkhurst_sce``'s, measured from the south
+       die edge. The pin order file gives the band in microns, and the
+       straps count from the core's corner with the same margin.
+     - ``make lanes3-broadcast-pins-release`` (the derivative's layout
+       against ``views/hawkhurst_sce.lef``), ``make
+       lanes3-abutted-release-west`` and ``-east`` at SS and FF
+   * - D3-2
+     - serious
+     - ``cells = 150000`` lets synthesis hold 225,000 cells against about
+       80,000 planned.
+     - Not changed, as DR-14: the setting is twice the estimate, because
+       synthesis settings alone move the count by half. The outline is
+       frozen at the RTL freeze, and the count is reported against 80,000.
+     - ``runs/l01_lanes3_first_synthesis.rst`` (80,432 cells, 0.5% over)
+   * - D3-3
+     - minor
+     - The ``cln_*`` registers keep 943 - 470 - 28 = 445 ps for insertion,
+       clock-to-output and the pin's wire. With the clock entering at the
+       south centre, insertion at the north edge of a taller die grows
+       toward the 350 ps limit.
+     - The output stage is held under the ``cln_*`` pins, and the clock
+       check reports the insertion of the ``cln_*`` and ``bc_out_*``
+       registers.
+     - sign-off port budgets in ``func`` at SS, ``make lanes3-clock-tree``
+   * - R3-1
+     - serious
+     - In ECO 2 a layout edit gave each SRAM gate an ICGx8DC. From the RTL
+       every gate is the wrapper's ICGx1, which takes about 140 ps into the
+       25 fF SRAM clock pin. On the release's tree (222 to 257 ps) the
+       SRAM pins would arrive at 362 to 397 ps, over the 350 ps limit and
+       140 ps after the registers, and every SRAM input would need that
+       much more hold delay.
+     - The clock-tree stage keeps each SRAM gate off the tree, feeds it from
+       the net of the nearest register leaf at the SRAM pin, as the
+       release's BUFx12 leaf was, and sizes it to ICGx8DC
+       (``flow/cts_post.tcl``).
+     - ``make lanes3-clock-tree`` (SRAM and gate pins at SS, TT and FF),
+       sign-off ``clocks``, ``electrical`` and hold ``slack``
+   * - R3-2
+     - minor
+     - With a two-lane macro west and a three-lane one east, the east
+       broadcast register may be clocked up to 350 - 222 = 128 ps after the
+       west one at SS, and the seam has no channel for delay. Only flat
+       timing of the mixed pair shows a hold miss there, and only in one
+       order.
+     - The seam is timed on the mixed pair in both orders.
+     - ``make lanes3-abutted-release-west`` and ``-east``, setup at SS and
+       hold at SS and FF
+   * - R3-3
+     - minor
+     - The SRAM models' pin checks, placed when the bench defines
+       ``SRAM_CHECKS``, read ``clk``, ``scan_en`` and ``rst_n`` of the
+       enclosing ``hawkhurst_sce``, so the derivative's bench and gate-level
+       runs do not elaborate.
+     - A bench patch of the derivative (``lanes3/README.rst``).
+     - sign-off ``bench`` and ``gatesim`` on ``hawkhurst_sce_lanes3``

@@ -337,8 +337,8 @@ early: global-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS) \
 		|| { echo "early: FAILED ($(SIGNOFF_OUT)/early)"; exit 1; }
 
-# The ECO is built and signed off after the release, and whether or not the
-# release passed, so that one run reports both.
+# The ECOs and the derivative are built and signed off after the release, and
+# whether or not the release passed, so that one run reports all four.
 signoff: layout-views
 	@status=0; start=$$(date +%s); \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -350,6 +350,7 @@ signoff: layout-views
 	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco2-rtl-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory lanes3-signoff || status=1; \
 	exit $$status
 
 # UNIT TESTS

@@ -210,8 +210,9 @@ if {[info exists ::env(CHECK_OTHER_ABSTRACT)]} {
     }
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
+        # The abstract keeps only a stub of each strap where it meets an edge.
         set layer [[$box getTechLayer] getName]
-        if {$layer ni $seam_layers || [$box getDX] <= [$box getDY]} {
+        if {$layer ni $seam_layers} {
           continue
         }
         set key [list [$mterm getName] $layer [$box yMin] [$box yMax]]

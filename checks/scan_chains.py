@@ -76,8 +76,9 @@ def is_repeater(master):
     return re.match(r"^(BUF|HB)", master) is not None
 
 
+# Repair may pick the clock inverter CKINVDC for a data net of high fan-out.
 def is_inverter(master):
-    return master.startswith("INV")
+    return master.startswith(("INV", "CKINV"))
 
 
 def source_port(net):

@@ -78,9 +78,11 @@ foreach entry $::sram_clock_pins {
 }
 
 # SRAM CLOCK GATES ON THE REGISTER TREE
-# A gate takes the place of the pin's leaf buffer: it is fed from the same
-# net as the nearest register leaf, stands at the pin, and is sized up to
-# drive the 25 fF pin within the clock slew limit.
+# A gated SRAM gets the leaf of its own that an ungated one gets above, and
+# its gates sit between that leaf and the pins, so that the feed net carries
+# a buffer's input as in the release and not the gate's 6.8 fF clock pin,
+# which the tree did not see. Each gate is sized up to drive the 25 fF pin
+# within the clock slew limit.
 set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach entry $::sram_clock_gates {
   lassign $entry gate_clock root_name iterm
@@ -92,13 +94,28 @@ foreach entry $::sram_clock_gates {
     puts "cts: [$gate getName] back on $root_name, which has no register below it"
     continue
   }
-  set leaf_driver [[$best getFirstOutput] getInst]
-  $gate_clock connect [[$leaf_driver findITerm A] getNet]
+  set sram [$iterm getInst]
+  set key [$sram getName]
+  if {![info exists sram_leaf($key)]} {
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set feed [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$sram_buffers"]
+    set leaf [odb::dbNet_create $block "sram_clock_leaf_$sram_buffers"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set sram_leaf($key) $leaf
+    incr sram_buffers
+  }
+  $gate_clock connect $sram_leaf($key)
   $gate swapMaster $sram_gate_master
   $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $gate setPlacementStatus PLACED
   set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
-  puts [format "cts: %s at its SRAM pin beside %s, %.1f um from a register" [$gate getName] [$best getName] $distance]
+  puts [format "cts: %s at its SRAM pin on the leaf of %s, beside %s, %.1f um from a register" \
+    [$gate getName] $key [$best getName] $distance]
 }
 global_connect
 

@@ -13,3 +13,4 @@ export CORE_AREA = 2.160 2.160 150.768 189.000
 # Three lanes need their columns held: left to the placer, lanes 0 and 1
 # traded places and lane 2 grew into the FFT's corner.
 export LANE_COLUMNS = 1
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_regions.tcl

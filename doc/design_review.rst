@@ -359,10 +359,10 @@ and test mode of ECO 2's gates. It noted that the static drop has about
        SRAM pins would arrive at 362 to 397 ps, over the 350 ps limit and
        140 ps after the registers, and every SRAM input would need that
        much more hold delay.
-     - The clock-tree stage keeps each SRAM gate off the tree, feeds it from
-       the net of the nearest register leaf at the SRAM pin, as the
-       release's BUFx12 leaf was, and sizes it to ICGx8DC
-       (``flow/cts_post.tcl``).
+     - The clock-tree stage keeps each SRAM gate off the tree. A gated SRAM
+       gets the BUFx12 leaf at its pins that the release gives an SRAM, fed
+       from the net of the nearest register leaf, and its gates sit below
+       that leaf, sized to ICGx8DC (``flow/cts_post.tcl``).
      - ``make lanes3-clock-tree`` (SRAM and gate pins at SS, TT and FF),
        sign-off ``clocks``, ``electrical`` and hold ``slack``
    * - R3-2

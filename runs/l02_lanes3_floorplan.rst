@@ -1,9 +1,9 @@
 Derivative floorplan trials
 ===========================
 
-Two floorplans of the derivative were taken through global placement and
+Three floorplans of the derivative were taken through global placement and
 then to global routing, at 8 threads, each in a build folder of its own.
-Both use the release's macro script, which already places one to three
+All three use the release's macro script, which already places one to three
 state memories: three lane columns west of the FFT banks, each state memory
 at the east side of its column facing west, halfway up below the capture
 memories. The outline script gave a die of 152.928 x 191.160 um for both
@@ -72,49 +72,95 @@ The output stage left the list. Each lane now stands beside its own state
 memory, but a column is 30.6 um wide and 145 um tall, and the worst lane paths came out 20 to 35 ps worse than in trial A. We
 read this as the rotation multiplier spread up and down its column.
 
+Trial C: the regions end with global placement
+-----------------------------------------------
+
+Trial B's layout was taken to GDS. Its placement passed the sign-off
+command's ``slack`` (42 of 42), ``electrical``, ``lvs`` and ``equiv`` in a
+partial run, but the project's clock check failed it: registers from 255.0
+to 363.7 ps, skew 108.6 ps against 80 and insertion 363.7 ps against 350.
+The tree stage itself reported it:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 244.0 - 363.1 ps, skew 119.1 ps, largest slew at a register 143.3 ps, wire 36516 um
+
+The late registers lay in lane 0 around its state memory, below leaf
+buffers that drove 16 sinks at 85 to 99 ps of slew. The tree's buffers join
+no group, so the regions kept them out of the lane columns, and each lane's
+leaves were wired in from outside. The regions are now removed right after
+global placement (``flow/place_regions.tcl``), before legalization,
+repair and the tree. Global placement, and so the lane columns, is
+unchanged. The same netlist and placement then gave:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 237.1 - 251.6 ps, skew 14.5 ps, largest slew at a register 31.4 ps, wire 19679 um
+   clock tree: passed, clk insertion 287.7 ps (limit 350), skew 50.9 ps (limit 80) over 57 gate, 12309 register, 12 sram pins
+
+The SRAM pins arrive 20 to 30 ps after the latest register, because each
+gated SRAM has its BUFx12 leaf and then its ICGx8DC.
+
+Figures
+-------
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Trial A
      - Trial B
+     - Trial C
    * - Worst placed slack (ps), logic only
      - -52.3
+     - -78.5
      - -78.5
    * - Worst slack at global route (ps)
      - +31.0
      - +16.8
+     - +24.7
    * - TNS at global route (ps)
+     - 0
      - 0
      - 0
    * - Global-route overflow
      - 0
      - 2 (one track each on M2 and M4)
+     - 0
    * - Tightest area
      - 94% at (49, 67) um
      - 97% at (87, 97) um
+     - 99% at (6, 99) um
    * - Routed wire length (um)
      - 625,610
      - 683,205
+     - 638,937
+   * - Clock tree at SS, skew and insertion (ps)
+     - not read
+     - 108.6, 363.7
+     - 50.9, 287.7
 
 Decision
 --------
 
-We took trial B. It is the floorplan that the data flow asks for: samples
+We took trial C, which is trial B's placement with the regions ended after
+global placement. It is the floorplan that the data flow asks for: samples
 enter under lanes 0 and 1, each lane works beside its own state memory, and
 the three lane sums meet in the output stage under the ``cln_*`` pins, which
 keeps the output registers close to their pins (D3-3). Trial A met timing
 by more at global route, but its lanes sat around each other's state
 memories, so every SRAM read and write of two lanes crossed the other
-lane. Trial B costs 9% more wire, and its placed slack lies 31 ps beyond the
-5% of the period that we aimed at. The flow's repair after the clock tree
-took both to positive slack at global route with no timing-driven setting
-changed.
+lane. Trial C costs 2% more wire than trial A, and its placed slack lies
+31 ps beyond the 5% of the period that we aimed at. The flow's repair after
+the clock tree took all three to positive slack at global route with no
+timing-driven setting changed.
 
 Not run
 -------
 
-Neither trial was detail-routed or signed off. A floorplan with shorter,
+Trials A and B were not detail-routed or signed off beyond what is
+said above. Trial C's layout is the first full pass
+(``l03_lanes3_first_full_pass.rst``). A floorplan with shorter,
 wider lane regions was not tried, because the lanes need about 13,000 um2 at
 the placement density of 0.65, which is what the columns west of the FFT
 banks give (13,300 um2).

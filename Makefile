@@ -71,6 +71,10 @@ after = $(if $(filter 1,$(AS_BUILT)),,$(1))
 
 SIGNOFF_FLAGS ?=
 
+# Checks that a whole sign-off run makes side by side. Each holds a timing
+# session of the whole layout, so this sets the run's memory, and no result.
+SIGNOFF_JOBS ?= $(THREADS)
+
 .PHONY: bench-full
 .PHONY: all synth netlist-def floorplan place global-place cts route eco final views layout-views signoff \
 	equivalence equivalence-placed placed-check floorplan-check placed-script bench early ci clean
@@ -341,7 +345,7 @@ early: global-place
 # whether or not the release passed, so that one run reports all four.
 signoff: layout-views
 	@status=0; start=$$(date +%s); \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
 	$(MAKE) --no-print-directory checks || status=1; \
 	echo "signoff: project checks done in $$(( $$(date +%s) - start )) s"; \

@@ -101,7 +101,7 @@ eco-bench: eco-design
 
 eco-signoff: eco-views eco-design
 	@status=0; start=$$(date +%s); \
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "eco-signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco-checks AS_BUILT=1 || status=1; \
 	echo "eco-signoff: project checks on the ECO done in $$(( $$(date +%s) - start )) s"; \

@@ -99,7 +99,7 @@ eco2-bench: eco2-design
 
 eco2-signoff: eco2-views eco2-design
 	@status=0; start=$$(date +%s); \
-	signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF_OUT)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "eco2-signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco2-checks AS_BUILT=1 || status=1; \
 	echo "eco2-signoff: project checks on ECO 2 done in $$(( $$(date +%s) - start )) s"; \

@@ -90,7 +90,7 @@ lanes3-checks:
 # SIGN-OFF
 lanes3-signoff: lanes3-layout-views lanes3-design
 	@status=0; start=$$(date +%s); \
-	signoff run $(LANES3_CONFIG) --out $(LANES3_SIGNOFF)/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(LANES3_CONFIG) --out $(LANES3_SIGNOFF)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "lanes3-signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
 	$(MAKE) --no-print-directory lanes3-checks || status=1; \
 	echo "lanes3-signoff: project checks on the derivative done in $$(( $$(date +%s) - start )) s"; \

@@ -70,7 +70,7 @@ clock-tree: $(call after,final)
 		CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
 			$(call layout_script,checks/clock_tree.tcl,$(CHECKS_OUT)/clock_tree_$$corner.log) || status=$$?; \
 		printf '%s: ' $$corner; \
-		( $(call check_result,clock tree,$(CHECKS_OUT)/clock_tree_$$corner.log,$$status) ) | tail -1 || exit 1; \
+		( $(call check_result,clock tree,$(CHECKS_OUT)/clock_tree_$$corner.log,$$status) ) | tail -2 || exit 1; \
 	done
 
 # VT SHARE

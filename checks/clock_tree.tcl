@@ -21,6 +21,11 @@ proc measure {port} {
     if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
       error "$port has no arrival at [get_full_name $pin]"
     }
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $::worst_slew} {
+      set ::worst_slew $slew
+      set ::worst_slew_pin [get_full_name $pin]
+    }
     if {![dict exists $range $kind]} {
       dict set range $kind [list 0 inf "" -inf ""]
     }
@@ -83,12 +88,15 @@ foreach group {cln_* bc_out_*} {
 
 # REPORT
 set insertion_limit [required_env CLOCK_INSERTION_LIMIT_PS]
+set ::worst_slew -inf
+set ::worst_slew_pin ""
 set skew_limit [required_env CLOCK_SKEW_LIMIT_PS]
 
 lassign [measure apb_clk] apb_insertion apb_skew
 lassign [measure clk] insertion skew counts
 
 set passed [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]
+puts [format "clock tree: worst rising slew at a clock pin %.1f ps (%s), reported only" $::worst_slew $::worst_slew_pin]
 puts [format "clock tree: %s, clk insertion %.1f ps (limit %s), skew %.1f ps (limit %s) over %s pins; apb_clk insertion %.1f ps, skew %.1f ps (reported only)" \
   [expr {$passed ? "passed" : "FAILED"}] $insertion $insertion_limit $skew $skew_limit $counts $apb_insertion $apb_skew]
 if {!$passed} {

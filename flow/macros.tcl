@@ -94,10 +94,11 @@ foreach inst [concat [list $capture_west $capture_east] $banks $states] {
 
 # LANE COLUMNS
 # Where the design's settings ask for them, each lane's cells are held to its
-# column, from the south edge of the core up to the capture memories, so
-# that a lane stands beside its own state memory. The output stage is held
-# under its pins on the north edge, where the lane sums meet. Other cells
-# may use both areas.
+# column, from a band along the south edge of the core up to the capture
+# memories, so that a lane stands beside its own state memory. The input
+# stage is held to that band over its pins, and the output stage under its
+# pins on the north edge, where the lane sums meet. Other cells may use
+# every area.
 if {[info exists ::env(LANE_COLUMNS)] && $::env(LANE_COLUMNS)} {
   # Cell names keep the netlist's escapes, so they are matched by prefix.
   proc hold_cells {name prefix box} {
@@ -122,20 +123,33 @@ if {[info exists ::env(LANE_COLUMNS)] && $::env(LANE_COLUMNS)} {
     puts [format "macros: %d cells of %s held to %.3f %.3f %.3f %.3f" $count $name $x0 $y0 $x1 $y1]
   }
 
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    set x0 [expr {$core_x0 + $lane * $lane_width}]
-    hold_cells lane_$lane "g_lane\\\[$lane\\\]." [list $x0 $core_y0 [expr {$x0 + $lane_width}] $capture_y]
+  # The west and east ends of the pins whose names match a pattern
+  proc pin_span {pattern} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x0 inf
+    set x1 -inf
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        set box [$bterm getBBox]
+        set x0 [expr {min($x0, double([$box xMin]) / $dbu)}]
+        set x1 [expr {max($x1, double([$box xMax]) / $dbu)}]
+      }
+    }
+    list $x0 $x1
   }
 
-  set output_x0 inf
-  set output_x1 -inf
-  foreach bterm [$block getBTerms] {
-    if {[string match cln_* [$bterm getName]]} {
-      set box [$bterm getBBox]
-      set output_x0 [expr {min($output_x0, double([$box xMin]) / $dbu)}]
-      set output_x1 [expr {max($output_x1, double([$box xMax]) / $dbu)}]
-    }
+  set input_depth 10.0
+  set lane_y0 [expr {$core_y0 + $input_depth}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set x0 [expr {$core_x0 + $lane * $lane_width}]
+    hold_cells lane_$lane "g_lane\\\[$lane\\\]." [list $x0 $lane_y0 [expr {$x0 + $lane_width}] $capture_y]
   }
+
+  lassign [pin_span rx_*] input_x0 input_x1
+  hold_cells input u_input. [list $input_x0 $core_y0 $input_x1 $lane_y0]
+
   set output_depth 20.0
+  lassign [pin_span cln_*] output_x0 output_x1
   hold_cells output u_output. [list $output_x0 [expr {$core_y1 - $output_depth}] $output_x1 $core_y1]
 }

@@ -1,9 +1,9 @@
 Derivative floorplan trials
 ===========================
 
-Three floorplans of the derivative were taken through global placement and
+Four floorplans of the derivative were taken through global placement and
 then to global routing, at 8 threads, each in a build folder of its own.
-All three use the release's macro script, which already places one to three
+All four use the release's macro script, which already places one to three
 state memories: three lane columns west of the FFT banks, each state memory
 at the east side of its column facing west, halfway up below the capture
 memories. The outline script gave a die of 152.928 x 191.160 um for both
@@ -101,6 +101,21 @@ unchanged. The same netlist and placement then gave:
 The SRAM pins arrive 20 to 30 ps after the latest register, because each
 gated SRAM has its BUFx12 leaf and then its ICGx8DC.
 
+Trial D: the input stage over its pins
+--------------------------------------
+
+Trial C's picture showed the input stage east of lane 2, about 60 um from
+the ``rx_*`` pins, because the lanes filled their columns down to the south
+edge. Trial D holds the input stage to a 10 um band along the south edge
+under its pins, and starts the lane columns above that band. The tree and
+the routed timing came out slightly better:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 243.9 - 254.1 ps, skew 10.3 ps, largest slew at a register 32.1 ps, wire 19649 um
+   clock tree: passed, clk insertion 292.8 ps (limit 350), skew 47.7 ps (limit 80) over 57 gate, 12309 register, 12 sram pins
+   eco: routed, setup 26.1 ps at SS, hold 4.8 ps at FF and 14.4 ps at SS
+
 Figures
 -------
 
@@ -111,15 +126,19 @@ Figures
      - Trial A
      - Trial B
      - Trial C
+     - Trial D
    * - Worst placed slack (ps), logic only
      - -52.3
      - -78.5
      - -78.5
+     - not read
    * - Worst slack at global route (ps)
      - +31.0
      - +16.8
      - +24.7
+     - +25.8
    * - TNS at global route (ps)
+     - 0
      - 0
      - 0
      - 0
@@ -127,39 +146,43 @@ Figures
      - 0
      - 2 (one track each on M2 and M4)
      - 0
+     - 0
    * - Tightest area
      - 94% at (49, 67) um
      - 97% at (87, 97) um
      - 99% at (6, 99) um
+     - 107% at (81, 91) um, 0.2% of the die over 100%
    * - Routed wire length (um)
      - 625,610
      - 683,205
      - 638,937
+     - 635,191
    * - Clock tree at SS, skew and insertion (ps)
      - not read
      - 108.6, 363.7
      - 50.9, 287.7
+     - 47.7, 292.8
 
 Decision
 --------
 
-We took trial C, which is trial B's placement with the regions ended after
-global placement. It is the floorplan that the data flow asks for: samples
+We took trial D: trial B's regions with the input stage held over its pins,
+ended after global placement. It is the floorplan that the data flow asks for: samples
 enter under lanes 0 and 1, each lane works beside its own state memory, and
 the three lane sums meet in the output stage under the ``cln_*`` pins, which
 keeps the output registers close to their pins (D3-3). Trial A met timing
 by more at global route, but its lanes sat around each other's state
 memories, so every SRAM read and write of two lanes crossed the other
-lane. Trial C costs 2% more wire than trial A, and its placed slack lies
-31 ps beyond the 5% of the period that we aimed at. The flow's repair after
-the clock tree took all three to positive slack at global route with no
+lane. Trial D costs 2% more wire than trial A. Its placed slack was not
+read; trial B's, with the same lane columns, lies 31 ps beyond the 5% of the period that we aimed at. The flow's repair after
+the clock tree took all four to positive slack at global route with no
 timing-driven setting changed.
 
 Not run
 -------
 
-Trials A and B were not detail-routed or signed off beyond what is
-said above. Trial C's layout is the first full pass
+Trials A to C were not signed off beyond what is
+said above. Trial D's layout is the first full pass
 (``l03_lanes3_first_full_pass.rst``). A floorplan with shorter,
 wider lane regions was not tried, because the lanes need about 13,000 um2 at
 the placement density of 0.65, which is what the columns west of the FFT

@@ -549,3 +549,29 @@ comes later. The flat seam check (``make eco2-abutted-timing``) gives the
 margin that remains, +92.1 ps at FF. At FF the
 pulse width moves by 16.2 ps and the broadcast inputs' hold by up to
 7.4 ps. A chip that has timed ECO 1's models must time ECO 2's again.
+
+Three-lane derivative
+---------------------
+
+``hawkhurst_sce_lanes3`` is a second macro for receive chains that track 24
+spurs (``lanes3/README.rst``). Everything above holds for it unless this
+section says otherwise. Its figures are from the first full pass, run l03
+(``runs/l03_lanes3_first_full_pass.rst``), which is not signed off.
+
+* The die is 152.928 x 191.160 um, 23.760 um taller and 19.008 um wider
+  than ``hawkhurst_sce``'s. The macro, its LEF, GDS top cell and Liberty cell
+  are all named ``hawkhurst_sce_lanes3``, so one library holds both.
+* The broadcast pins and the M6 and M8 strap ends are ``hawkhurst_sce``'s,
+  measured from the south edge. A two-lane and a three-lane macro abut in
+  one row in either order with their south edges aligned. The derivative's
+  straps above 167.4 um meet nothing at a two-lane neighbour, which needs
+  no action, since the straps are joined on M9 as well.
+* The ID register reads ``0x5CE0_0003``, and ``ACTIVE`` and the slot fields
+  cover 24 slots.
+* The registers that launch ``bc_out_*`` are clocked 248.1 to 255.5 ps
+  after ``clk`` at SS in the derivative, and 223.0 to 231.3 ps in
+  ``hawkhurst_sce``. The seam across a mixed pair keeps +78.9 ps of hold at
+  FF with the two-lane macro west, and +89.8 ps with it east.
+* Its own views are written by ``make lanes3-layout-views`` into
+  ``build/lanes3/views/``, with the same files as the release's under the
+  derivative's name.

@@ -177,3 +177,23 @@ needs is missing or does not parse.
      - 0
      - 9,957 (ECO 2)
      - ``r07_release_1_2.rst``
+   * - l01
+     - ``2e65b4c``
+     - derivative ``hawkhurst_sce_lanes3``, first synthesis at 943 ps
+     - -330 (synthesis estimate)
+     - not estimated
+     - not estimated
+     - no layout
+     - no layout
+     - 14,528 (synthesized, SRAMs included)
+     - ``l01_lanes3_first_synthesis.rst``
+   * - l02
+     - ``2e65b4c``, ``13abda5``, ``7f26939``, ``25bb5d3``
+     - derivative floorplan trials A to D, to global route (C and D to GDS)
+     - +31.0, +16.8, +24.7, +25.8 (global route)
+     - 0
+     - not read at global route; +3.4 (C), +4.8 (D) at FF after routing
+     - 0, 2, 0, 0
+     - not read
+     - not read
+     - ``l02_lanes3_floorplan.rst``

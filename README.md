@@ -48,6 +48,15 @@ is tagged `release-1.2`; the tagged commit differs from `b0f72af` in
 documents, records, the scripts in `runs/` that write them, and ECO 2's
 picture.
 
+**The three-lane derivative** `hawkhurst_sce_lanes3` is release 1.2 at
+`LANES = 3`: 24 spurs, nine SRAMs, the same ports, clocks, modes and
+budgets, on an outline of its own (152.928 x 191.160 um). It is built from
+release 1.2's sources with the patches of `lanes3/patches/` by the same
+scripts, with its own settings in `flow/hawkhurst_sce_lanes3.mk`
+([lanes3/README.rst](lanes3/README.rst)). Its RTL is frozen and its outline
+fixed; it has had its first full pass and is not signed off (see
+[below](#three-lane-derivative-hawkhurst_sce_lanes3-first-full-pass)).
+
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 
 The picture is generated from the final DEF by `flow/picture.py`

@@ -565,7 +565,7 @@ section says otherwise. Its figures are from the first full pass, run l03
   measured from the south edge. A two-lane and a three-lane macro abut in
   one row in either order with their south edges aligned. The derivative's
   straps above 167.4 um meet nothing at a two-lane neighbour, which needs
-  no action, since the straps are joined on M9 as well.
+  no action, since each macro is fed through its own M9 straps.
 * The ID register reads ``0x5CE0_0003``, and ``ACTIVE`` and the slot fields
   cover 24 slots.
 * The registers that launch ``bc_out_*`` are clocked 248.1 to 255.5 ps

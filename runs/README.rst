@@ -197,3 +197,13 @@ needs is missing or does not parse.
      - not read
      - not read
      - ``l02_lanes3_floorplan.rst``
+   * - l03
+     - ``d5c8478``
+     - derivative first full pass, sign-off in both modes: 28 passed, ``record`` failed (no rows yet, pending); every own check passed
+     - +48.5
+     - 0
+     - +4.8
+     - not read
+     - 0
+     - 13,004
+     - ``l03_lanes3_first_full_pass.rst``

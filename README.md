@@ -111,6 +111,63 @@ estimates.
 
 ## What is closed and what is open
 
+### Three-lane derivative `hawkhurst_sce_lanes3` (first full pass)
+
+Sign-off `signoff/hawkhurst_sce_lanes3.toml` with the derivative's locked
+limits. Figures are from run l03 at `d5c8478`
+([runs/l03_lanes3_first_full_pass.rst](runs/l03_lanes3_first_full_pass.rst)):
+the layout built from synthesis to GDS, the sign-off command in both modes
+(SIGNOFF FAIL, 28 checks passed, only `record` failed), and every own check
+on its layout with `make lanes3-checks`. Its RTL is frozen at patches 01 to
+04, 10 and 11 of `lanes3/patches/`, and its outline is frozen at
+152.928 x 191.160 um (29,233.7 um2) in `flow/hawkhurst_sce_lanes3.mk`. The
+layout is in [doc/layout_lanes3.png](doc/layout_lanes3.png)
+(`make lanes3-picture`). Paths into the SRAMs, the power and the drop rest
+on the SRAMs' typical-only views and assumed macro power, so those figures
+are estimates.
+
+| Target | Limit | Result | Measured by |
+|---|---|---|---|
+| Setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | 0 | +48.5 ps (func), +150.0 ps (shift) | sign-off `slack` |
+| Hold at SS and FF, 10 ps uncertainty | 0 | +4.8 ps worst (FF, a scan input), +12.2 ps at SS | sign-off `slack` |
+| Port budgets, crossings, exceptions, clock edges | specification's | all met | sign-off `sdc`, `constrained`, `crossings`, `clocks` |
+| `clk` insertion at SS, every sink | 350 ps | 306.5 ps (226.5 TT, 181.7 FF) | `make lanes3-clock-tree` |
+| `clk` skew at SS, registers and SRAM pins | 80 ps | 54.3 ps | `make lanes3-clock-tree` |
+| Insertion of the `cln_*` and `bc_out_*` registers | within the output budgets | 254.1-259.7 ps, 254.9-263.7 ps | `make lanes3-clock-tree` |
+| SLVT share | 35% | 17.4% | `make lanes3-vt-share` |
+| Outline and starting utilization | 1.25 x width, 56% | 152.928 x 191.160 um, 55.86% | `make lanes3-floorplan-check`, sign-off `placement` |
+| Static IR drop per rail | 3% | 1.05% VDD, 0.95% VSS | sign-off `ir` |
+| Broadcast pins and strap ends, own edges and against `hawkhurst_sce`'s LEF | identical | identical, 108 strap ends at each edge | `make lanes3-broadcast-pins`, `lanes3-broadcast-pins-release` |
+| Seam hold at FF: two derivatives, release 1.2 west, release 1.2 east | 0 | +66.6, +57.9, +99.4 ps | `make lanes3-abutted-timing`, `lanes3-abutted-release-west`, `-east` |
+| Liberty against the macro's own STA | 10 ps | 0.9 ps SS, 0.4 TT, 0.5 FF | `make lanes3-liberty-agreement` |
+| Views' SDC against sign-off | 1 ps | 0.22 ps | `make lanes3-views-check` |
+| DRC, LVS, routing | none | passed | sign-off `drc`, `lvs`, `routing` |
+| Scan shift, 16 chains | every chain flushes | passed (91 to 821 flops) | `make lanes3-scan-shift` |
+| No control output unknown after reset | met | passed on RTL, netlist and 10 random starts | `make lanes3-reset-x`, `lanes3-reset-random` |
+| Throughput, latency | 8 cycles, 18 cycles | 8, 15 (24 spurs tracked, search running) | testbench workload run |
+| Cells | 150,000 (plan 80,000) | 80,590 synthesized | sign-off `size` |
+| Coverage, mutants over every module | 90%; 85% and 70% | lines 100%, branches 99.3%; 29 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| Power on the workload at TT | | 72.6 mW (estimate) | sign-off `power` |
+
+Open for the derivative:
+
+- `record`: `runs/signoff.csv` has no rows for it. It stands in
+  `signoff/pending` until the closure run records the figures that it fixes.
+- Hold at FF is +4.8 ps, on a scan input into an APB register, as thin as
+  the release's.
+- The derivative's faults: its configuration plants none, so `faults` is not
+  applicable. Its abstract and models are not committed, so `rebuilt` is
+  not applicable.
+- Synthesis still warns (SV-276) of the walk's reads past the last slot,
+  which patch 11 guards, because it does not see the guard.
+- Mutant survivor 2 (release 1.0's survivor 2) remains, with its reason in
+  [lanes3/README.rst](lanes3/README.rst).
+- The regions hold the lanes only through global placement. Trial D's
+  placed slack was not read (trial B's, with the same columns: -78.5 ps
+  before repair, against the 5% aim of -47 ps).
+- The clock-pin slew is reported at every corner in `func` only, since the
+  `shift` mode holds the gates open and the tree is the same.
+
 ### Release 1.2 (ECO 2), from runs e05 and r07 at `b0f72af`
 
 Sign-off `signoff/hawkhurst_sce_eco2.toml` (`hawkhurst_sce-eco2`), with the
@@ -350,6 +407,11 @@ models committed in `views/eco2/` (held by the `rebuilt` check of
 ECO 2's models differ from ECO 1's and which power figure the chip should
 budget.
 
+The derivative's views are written the same way by
+`make lanes3-layout-views` into `build/lanes3/views/`, every file named
+`hawkhurst_sce_lanes3` in place of `hawkhurst_sce`. None of them is committed
+yet.
+
 | File | View |
 |---|---|
 | `hawkhurst_sce.gds` | layout |
@@ -409,8 +471,12 @@ checks, the equivalence run and sign-off's early run, at `THREADS` (8), so
 that its synthesis and placement are those of the release's build. The
 sign-off bench, coverage and mutants of each configuration in `CI_BENCHES`
 (`bench-full` for the release, `eco-bench` for ECO 1, `eco2-bench` for
-ECO 2) run beside it, all at once, with `CI_BENCH_THREADS` (3) each. Each
-step prints its time when it passes.
+ECO 2, `lanes3-bench` for the derivative) run beside it, all at once, with
+`CI_BENCH_THREADS` (3) each. The layout lane then takes the derivative
+through global placement, with its placed and floorplan checks, the proof of
+its placed netlist against its RTL and its early sign-off. The derivative's
+sources are copied once before the lanes start. Each step prints its time
+when it passes.
 
 | Target | What it does |
 |---|---|
@@ -426,7 +492,11 @@ step prints its time when it passes.
 | `make clock-picture` | the table of `clk` sinks with arrival and place (`build/reports/clock_sinks.tsv`) and `doc/clock_tree.png` |
 | `make congestion` | global-route usage by layer and region, worst gcells and overflow, in `build/reports/` |
 | `make excerpts` | the worst paths, clock sinks and congestion of a sign-off run, for its record in `runs/` |
-| `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks, then `make eco-equivalence eco-signoff eco2-equivalence eco2-rtl-equivalence eco2-signoff` |
+| `make signoff` | the whole flow, `signoff run signoff/hawkhurst_sce.toml`, and the project's own checks, then `make eco-equivalence eco-signoff eco2-equivalence eco2-rtl-equivalence eco2-signoff lanes3-signoff` |
+| `make lanes3-source`, `lanes3-design` | the derivative's patched copy in `build/lanes3/src` with its cases for 24 slots, and its design description ([lanes3/README.rst](lanes3/README.rst)) |
+| `make lanes3-synth` to `lanes3-final`, `lanes3-layout-views` | the derivative's stages and views in `build/lanes3`, by the copy's own Makefile |
+| `make lanes3-bench`, `lanes3-early` | the derivative's bench with coverage and mutants, and the early sign-off of its placed layout, as CI runs them |
+| `make lanes3-checks`, `lanes3-signoff`, `lanes3-picture` | the project's own checks on the derivative, with the broadcast pins and seam paired with release 1.2's layout; its sign-off and checks; `doc/layout_lanes3.png` |
 | `make eco-equivalence`, `eco2-equivalence` | each ECO's resynthesized netlist against its patched RTL |
 | `make eco2-rtl-equivalence` | ECO 2's patched RTL against ECO 1's, at every output and SRAM pin ([eco2/README.rst](eco2/README.rst)) |
 | `make eco2-bench`, `eco2-checks`, `eco2-signoff` | as for ECO 1, on ECO 2's patched sources and layout (`signoff/hawkhurst_sce_eco2.toml`) |

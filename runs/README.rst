@@ -207,3 +207,13 @@ needs is missing or does not parse.
      - 0
      - 13,004
      - ``l03_lanes3_first_full_pass.rst``
+   * - r08
+     - ``74d3893``
+     - release 1.0, ECO 1 and ECO 2 from a fresh clone with ``--release`` after the derivative's shared changes: SIGNOFF PASS on all three, every own check passed, final DEFs byte-identical to ``0857c58``'s; stopped at the derivative
+     - +14.6 (ECO 2), +13.1 (ECO 1), +47.8 (1.0)
+     - 0
+     - +4.7 (ECO 2), +1.3 (ECO 1), +4.2 (1.0)
+     - not read
+     - 0
+     - 9,957 (ECO 2)
+     - ``r08_released_configurations.rst``

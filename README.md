@@ -56,6 +56,15 @@ scripts, with its own settings in `flow/hawkhurst_sce_lanes3.mk`
 ([lanes3/README.rst](lanes3/README.rst)). Its RTL is frozen and its outline
 fixed; it has had its first full pass and is not signed off (see
 [below](#three-lane-derivative-hawkhurst_sce_lanes3-first-full-pass)).
+The scripts that it shares with the release were parameterized, not copied,
+and the three released configurations still build as released: their final
+DEFs equal, byte for byte, those of a build of `0857c58` at 8 threads, and a
+fresh-clone `make signoff` of `74d3893` with `--release` gave SIGNOFF PASS on
+all three with every own check passing (run r08,
+[runs/r08_released_configurations.rst](runs/r08_released_configurations.rst)).
+CI (`.ci/run`, fresh clone, empty `HOME`), now with the derivative's bench
+and layout steps, passed on `9ab17cd` in 781 s, with a sign-off run sharing
+the machine.
 
 ![Layout of hawkhurst_sce: capture SRAMs at the north-west, FFT banks at the north-east, the two lanes' state memories in the centre, control and APB bridge at the south-east](doc/layout.png)
 

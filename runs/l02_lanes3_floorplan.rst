@@ -131,7 +131,7 @@ Figures
      - -52.3
      - -78.5
      - -78.5
-     - not read
+     - -48.5 (with patch 11)
    * - Worst slack at global route (ps)
      - +31.0
      - +16.8
@@ -173,8 +173,10 @@ the three lane sums meet in the output stage under the ``cln_*`` pins, which
 keeps the output registers close to their pins (D3-3). Trial A met timing
 by more at global route, but its lanes sat around each other's state
 memories, so every SRAM read and write of two lanes crossed the other
-lane. Trial D costs 2% more wire than trial A. Its placed slack was not
-read; trial B's, with the same lane columns, lies 31 ps beyond the 5% of the period that we aimed at. The flow's repair after
+lane. Trial D costs 2% more wire than trial A. Its placed slack, read on
+the build of run l03 with patch 11, is -48.5 ps on logic
+(``g_lane[2].u_lane.issue_count_q[2]``, 88 endpoints, TNS -1,371 ps), 1.5 ps
+beyond the 5% of the period that we aimed at, where trial B's lies 31 ps beyond the 5% of the period that we aimed at. The flow's repair after
 the clock tree took all four to positive slack at global route with no
 timing-driven setting changed.
 

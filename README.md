@@ -171,9 +171,10 @@ Open for the derivative:
   which patch 11 guards, because it does not see the guard.
 - Mutant survivor 2 (release 1.0's survivor 2) remains, with its reason in
   [lanes3/README.rst](lanes3/README.rst).
-- The regions hold the lanes only through global placement. Trial D's
-  placed slack was not read (trial B's, with the same columns: -78.5 ps
-  before repair, against the 5% aim of -47 ps).
+- Placed logic slack before repair is -48.5 ps, 1.5 ps beyond the 5% aim
+  of -47 ps (run l03's build), and the flow's repair closes it.
+- No single `make signoff` run has yet covered all four configurations:
+  run r08 stopped at the derivative, whose sign-off is run l03.
 - The clock-pin slew is reported at every corner in `func` only, since the
   `shift` mode holds the gates open and the tree is the same.
 

@@ -176,7 +176,8 @@ memories, so every SRAM read and write of two lanes crossed the other
 lane. Trial D costs 2% more wire than trial A. Its placed slack, read on
 the build of run l03 with patch 11, is -48.5 ps on logic
 (``g_lane[2].u_lane.issue_count_q[2]``, 88 endpoints, TNS -1,371 ps), 1.5 ps
-beyond the 5% of the period that we aimed at, where trial B's lies 31 ps beyond the 5% of the period that we aimed at. The flow's repair after
+beyond the 5% of the period that we aimed at, where trial B's lies 31 ps
+beyond. The flow's repair after
 the clock tree took all four to positive slack at global route with no
 timing-driven setting changed.
 

@@ -80,3 +80,7 @@ max = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"    # FIGURE latency_cycles, worst over the runs
 max = 18
+
+[[goal]]
+figure = "die_area_um2"                # outline frozen at 56% starting utilization: 152.928 x 191.160 um
+max = 29234

@@ -11,7 +11,7 @@ LANES3_CONFIG  := signoff/hawkhurst_sce_lanes3.toml
 
 # Stages of the copy's Makefile that the derivative runs by name
 LANES3_STAGES := synth equivalence floorplan global-place place cts route eco final layout-views \
-	equivalence-placed placed-check floorplan-check $(CHECKS)
+	equivalence-placed placed-check floorplan-check placed-script $(CHECKS)
 
 .PHONY: lanes3-source lanes3-design $(LANES3_STAGES:%=lanes3-%) lanes3-early lanes3-bench lanes3-checks lanes3-signoff \
 	lanes3-picture lanes3-broadcast-pins-release $(LANES3_PAIRS:%=lanes3-abutted-%) clean-lanes3
@@ -36,9 +36,10 @@ lanes3-design: lanes3-source
 
 # STAGES
 # Each runs in the copy, on the copy's scripts and settings, into $(LANES3).
+# With AS_BUILT=1 the copy is taken as it stands, as a fault's test needs.
 lanes3_make = $(MAKE) --no-print-directory -C $(LANES3_SRC) $(1) BUILD=$(abspath $(LANES3)) THREADS=$(THREADS)
 
-$(LANES3_STAGES:%=lanes3-%): lanes3-%: lanes3-source
+$(LANES3_STAGES:%=lanes3-%): lanes3-%: $(call after,lanes3-source)
 	@$(call lanes3_make,$*)
 
 # PLACED CHECKS AND EARLY SIGN-OFF

@@ -1,4 +1,4 @@
-include = ["signoff/hawkhurst_sce_lanes3.limits.toml"]
+include = ["signoff/hawkhurst_sce_lanes3.limits.toml", "signoff/faults_lanes3.toml"]
 
 # The sign-off command reads every path from the project's root. The
 # derivative's sources are the patched copy in build/lanes3/src, and
@@ -78,3 +78,14 @@ reason = "test_mode bypasses the reset synchronizers, so the reset ports reach t
 what = "unread_input"
 names = ["apb_pprot", "apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the interface ignores the APB protection bits and the byte offset of the word address, and a transfer starts on apb_psel with apb_pready never high before the access phase"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models (views/lanes3) equal those just
+# built from the final layout by make lanes3-layout-views.
+[[rebuilt]]
+committed = "views/lanes3/hawkhurst_sce_lanes3.lef"
+built = "build/lanes3/views/hawkhurst_sce_lanes3.lef"
+
+[[rebuilt]]
+committed = "views/lanes3/hawkhurst_sce_lanes3_*.lib"
+built = "build/lanes3/views/hawkhurst_sce_lanes3_*.lib"

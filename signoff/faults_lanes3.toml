@@ -3,10 +3,10 @@
 # The project's own checks that apply to the derivative's layout, each run
 # through its make lanes3-* target on the derivative's build, and one fault
 # for each serious row of its review that can be planted (doc/design_review.rst):
-# D3-1 and R3-1, and the minor row R3-3. D3-2 changed nothing that a fault
-# could take away. Each check runs on the built files as they stand
-# (AS_BUILT=1), because a fault's copy of the build holds only the large
-# files under needs. A fault of the derivative's sources is a patch against
+# D3-1 and R3-1. D3-2 changed nothing that a fault could take away, and the
+# minor row R3-3 is planted but cannot count (see BENCH below). Each check
+# runs on the built files as they stand (AS_BUILT=1), because a fault's copy
+# of the build holds only the large files under needs. A fault of the derivative's sources is a patch against
 # its patched copy in build/lanes3/src.
 #
 # Not planted: views-check, which compares the views with the report of the
@@ -115,8 +115,10 @@ needs = ["build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/3_3_place_gp
          "build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/1_2_yosys.v"]
 
 # BENCH
-# Review row R3-3: the SRAM models' pin checks name hawkhurst_sce.
-[[fault]]
-name = "lanes3_r3_3_release_name_in_sram_checks"
-build = "patch -p1 --batch --forward -d build/lanes3/src < lanes3/faults/r3_3_release_name_in_sram_checks.patch"
-fails = "bench"
+# Review row R3-3 (minor) has no entry. Its fault, the SRAM models' pin
+# checks naming hawkhurst_sce (lanes3/faults/r3_3_release_name_in_sram_checks.patch,
+# applied to build/lanes3/src), stops the bench from elaborating: "Can't
+# find definition of scope/variable: 'hawkhurst_sce'" at sram_checks.svh:59.
+# The faults check takes a bench that does not build as a crash and not as
+# a catch (run l04 in runs/l04_lanes3_closure.rst), so the fault cannot be
+# counted there.

@@ -77,6 +77,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: bench-full
 .PHONY: all synth netlist-def floorplan place global-place cts route eco final views layout-views signoff \
+	signoff-layouts-release signoff-layouts-lanes3 \
 	equivalence equivalence-placed placed-check floorplan-check placed-script bench early ci clean
 
 all: final
@@ -341,20 +342,75 @@ early: global-place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS) \
 		|| { echo "early: FAILED ($(SIGNOFF_OUT)/early)"; exit 1; }
 
-# The ECOs and the derivative are built and signed off after the release, and
-# whether or not the release passed, so that one run reports all four.
-signoff: layout-views
+# THE FOUR CONFIGURATIONS
+# make signoff builds every layout and its views first, the release's chain
+# (1.0, ECO 1, ECO 2) and the derivative side by side. It then signs off the
+# four configurations two at a time, release 1.0 beside the derivative and
+# then ECO 1 beside ECO 2, each run followed by its project checks and
+# proofs, into a log of its own in $(SIGNOFF_OUT)/logs. Every configuration
+# is judged whether or not another failed, and the target fails at the end
+# if one did. Each sign-off run takes SIDE_JOBS checks at a time: a run of
+# the derivative holds about 7 GB in the sign-off command itself and up to
+# 2 GB in each timing session, so two runs of six fit 47 GB.
+SIDE_JOBS      ?= 6
+SIGNOFF_LOGS   := $(SIGNOFF_OUT)/logs
+CONFIGURATIONS := base lanes3 eco1 eco2
+
+.PHONY: base-signoff signoff-layouts $(CONFIGURATIONS:%=signoff-%)
+
+base-signoff: layout-views
 	@status=0; start=$$(date +%s); \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	echo "signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
-	$(MAKE) --no-print-directory checks || status=1; \
-	echo "signoff: project checks done in $$(( $$(date +%s) - start )) s"; \
+	echo "base-signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
+	$(MAKE) --no-print-directory checks AS_BUILT=1 || status=1; \
+	echo "base-signoff: project checks done in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+signoff-base: base-signoff
+
+signoff-eco1:
+	@status=0; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+signoff-eco2:
+	@status=0; \
 	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco2-rtl-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory lanes3-signoff || status=1; \
+	exit $$status
+
+signoff-lanes3: lanes3-signoff
+
+# $(call side_by_side,NAMES,TARGET PREFIX,EXTRA VARIABLES): one make for each
+# name in the background, each into its own log, and the status of each.
+side_by_side = pids=""; \
+	for name in $(1); do \
+		$(MAKE) --no-print-directory $(2)$$name $(3) > $(SIGNOFF_LOGS)/$(2)$$name.log 2>&1 & \
+		pids="$$pids $$name:$$!"; \
+	done; \
+	for entry in $$pids; do \
+		name=$${entry%%:*}; \
+		if wait $${entry\#\#*:}; then echo "signoff: $(2)$$name passed"; \
+		else echo "signoff: $(2)$$name FAILED ($(SIGNOFF_LOGS)/$(2)$$name.log)"; status=1; fi; \
+	done
+
+signoff-layouts-release:
+	@$(MAKE) --no-print-directory layout-views eco-views eco-design eco2-views eco2-design
+
+signoff-layouts-lanes3:
+	@$(MAKE) --no-print-directory lanes3-layout-views lanes3-design
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; status=0; start=$$(date +%s); \
+	$(call side_by_side,release lanes3,signoff-layouts-); \
+	echo "signoff: layouts and views done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
+	[ $$status = 0 ] || exit 1; \
+	$(call side_by_side,base lanes3,signoff-,SIGNOFF_JOBS=$(SIDE_JOBS)); \
+	$(call side_by_side,eco1 eco2,signoff-,SIGNOFF_JOBS=$(SIDE_JOBS)); \
+	echo "signoff: four configurations done in $$(( $$(date +%s) - start )) s"; \
+	grep -h -E '^SIGNOFF ' $(CONFIGURATIONS:%=$(SIGNOFF_LOGS)/signoff-%.log) || { echo "signoff: a verdict is missing"; status=1; }; \
 	exit $$status
 
 # UNIT TESTS

@@ -506,12 +506,20 @@ REPORTS        := $(BUILD)/reports
 require = for file in $(1); do \
 	test -r $$file || { echo "$(2): FAILED, $$file cannot be read"; exit 1; }; done
 
-.PHONY: picture clock-sinks clock-picture congestion excerpts clean-reports
+.PHONY: picture row-picture clock-sinks clock-picture congestion excerpts clean-reports
 
 picture:
 	@$(call require,$(LAYOUT_RESULTS)/6_final.def,picture)
 	@python3 flow/picture.py floorplan $(LAYOUT_RESULTS)/6_final.def doc/layout.png --lef $(LEF_FILES)
 	@echo "picture: doc/layout.png written from $(LAYOUT_RESULTS)/6_final.def"
+
+# A mixed row: release 1.2 (ECO 2's layout) west of the derivative, abutted
+# with their south edges aligned, as the chip may place them.
+row-picture:
+	@$(call require,$(ECO2_LAYOUT).def $(LANES3_RESULTS)/6_final.def,row-picture)
+	@python3 flow/picture.py row $(ECO2_LAYOUT).def doc/layout_row.png --east $(LANES3_RESULTS)/6_final.def \
+		--lef $(LEF_FILES) --width 640 --columns 4
+	@echo "row-picture: doc/layout_row.png written from $(ECO2_LAYOUT).def and $(LANES3_RESULTS)/6_final.def"
 
 # CLOCK ARRIVALS
 # Every clk sink with its arrival at SS, as the clock-tree check times it,

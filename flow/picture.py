@@ -178,6 +178,10 @@ class Canvas:
         self.legend = []
 
     def layer(self, colour, dither=0, frame=None, width=1, legend=None, frame_only=False, legend_rank=1):
+        # A legend entry is drawn once: a second layout of a row reuses its layer.
+        for rank, order, words, index in self.legend:
+            if legend and words == legend:
+                return index
         index = self.layout.layer(len(self.styles) + 1, 0)
         self.styles.append((index, colour, dither, colour if frame is None else frame, width, frame_only))
         if legend:
@@ -324,22 +328,33 @@ def unit_of(name):
     return TOP_LEVEL[0]
 
 
-def floorplan(arguments):
-    macros, sites = read_lef(arguments.lef)
-    layout = read_def(arguments.def_file)
+def shifted(layout, dx):
+    """The layout moved east by dx database units."""
+    moved = dict(layout)
+    moved["die"] = [layout["die"][0] + dx, layout["die"][1], layout["die"][2] + dx, layout["die"][3]]
+    moved["components"] = [(name, master, x + dx, y, orient) for name, master, x, y, orient in layout["components"]]
+    moved["pins"] = [{"name": pin["name"], "at": None if pin["at"] is None else (pin["at"][0] + dx, pin["at"][1])}
+                     for pin in layout["pins"]]
+    moved["straps"] = [(width, x0 + dx, y0, x1 + dx, y1) for width, x0, y0, x1, y1 in layout["straps"]]
+    moved["rows"] = [(site, x + dx, y, count, step) for site, x, y, count, step in layout["rows"]]
+    return moved
+
+
+def draw_floorplan(canvas, layout, macros, sites, arguments, name, open_edges=()):
+    """Draws one layout's outline, cells, marks, straps, SRAMs and pins. Pins
+    on the edges named in open_edges are left out, as at a seam."""
     units = layout["units"]
-    canvas = Canvas(units)
     die = draw_outline(canvas, layout, sites)
 
     # Standard cells by unit
     boxes = {}
-    for name, master, x, y, orient in layout["components"]:
+    for name_, master, x, y, orient in layout["components"]:
         macro = macros.get(master)
         if macro is None:
-            fail(f"no LEF macro {master} for {name}")
-        if macro["class"] != "CORE" or SKIPPED.match(name):
+            fail(f"no LEF macro {master} for {name_}")
+        if macro["class"] != "CORE" or SKIPPED.match(name_):
             continue
-        boxes.setdefault(unit_of(name), []).append(placed_box(macro, x, y, orient, units))
+        boxes.setdefault(unit_of(name_), []).append(placed_box(macro, x, y, orient, units))
     for prefix, label, colour in UNITS + [(None, *CLOCK_TREE), (None, *TOP_LEVEL)]:
         if label in boxes:
             layer = canvas.layer(colour, legend=label)
@@ -361,13 +376,13 @@ def floorplan(arguments):
             fail(f"{arguments.mark} names no added, resized or moved cell")
         layer = canvas.layer(0xFF00FF, legend="ECO cells")
         found = 0
-        for name, master, x, y, orient in layout["components"]:
-            if name in marked:
+        for name_, master, x, y, orient in layout["components"]:
+            if name_ in marked:
                 x0, y0, x1, y1 = placed_box(macros[master], x, y, orient, units)
                 canvas.box(layer, (x0 - units, y0 - units, x1 + units, y1 + units))
                 found += 1
         if found != len(marked):
-            fail(f"{len(marked) - found} cells of {arguments.mark} are not in {arguments.def_file}")
+            fail(f"{len(marked) - found} cells of {arguments.mark} are not in {name}")
 
     # Supply straps, drawn faint over the cells
     straps = canvas.layer(0x808080, dither=3, frame=0xC8C8C8, legend="M9 straps")
@@ -383,7 +398,6 @@ def floorplan(arguments):
     # Pins by edge, drawn outward from the die
     tick = 2.5 * units
     width = 0.35 * units
-    pin_layers = {}
     counted = {}
     for pin in layout["pins"]:
         if pin["at"] is None or pin["name"] in ("VDD", "VSS"):
@@ -392,22 +406,65 @@ def floorplan(arguments):
         for pattern, label, colour in PIN_GROUPS:
             if pattern.match(pin["name"]):
                 break
-        if label not in pin_layers:
-            pin_layers[label] = canvas.layer(colour, legend=label)
         distances = {"south": y - die[1], "north": die[3] - y, "west": x - die[0], "east": die[2] - x}
         edge = min(distances, key=distances.get)
+        if edge in open_edges:
+            continue
+        layer = canvas.layer(colour, legend=label)
         counted[edge] = counted.get(edge, 0) + 1
-        canvas.box(pin_layers[label], {
+        canvas.box(layer, {
             "south": (x - width / 2, die[1] - tick, x + width / 2, die[1]),
             "north": (x - width / 2, die[3], x + width / 2, die[3] + tick),
             "west": (die[0] - tick, y - width / 2, die[0], y + width / 2),
             "east": (die[2], y - width / 2, die[2] + tick, y + width / 2)}[edge])
-    print("picture: pins by edge " + ", ".join(f"{edge} {count}" for edge, count in sorted(counted.items())))
+    print(f"picture: {name}: pins by edge " + ", ".join(f"{edge} {count}" for edge, count in sorted(counted.items())))
+    return die, tick, text_size
 
+
+def floorplan(arguments):
+    macros, sites = read_lef(arguments.lef)
+    layout = read_def(arguments.def_file)
+    units = layout["units"]
+    canvas = Canvas(units)
+    die, tick, text_size = draw_floorplan(canvas, layout, macros, sites, arguments, arguments.def_file)
     margin = 4.0 * units
     bottom = draw_legend(canvas, die[1] - tick - margin, die[0], die[2], text_size, arguments.columns)
     canvas.save(arguments.png, (die[0] - margin, bottom - margin / 2, die[2] + margin, die[3] + tick + margin),
                 arguments.width, "Generated by flow/picture.py (make picture) from the final DEF; do not edit.")
+
+
+# ROW PICTURE
+# Layouts abutted west to east in R0 with their south edges aligned, as the
+# chip places them; the pins on each seam are left out.
+def row(arguments):
+    macros, sites = read_lef(arguments.lef)
+    paths = [arguments.def_file] + list(arguments.east or [])
+    if len(paths) < 2:
+        fail("the row picture needs --east with at least one more DEF")
+    layouts = [read_def(path) for path in paths]
+    units = layouts[0]["units"]
+    if any(layout["units"] != units for layout in layouts):
+        fail("the DEFs of a row have different units")
+    canvas = Canvas(units)
+    labels = canvas.text_layer()
+    x = layouts[0]["die"][0]
+    dies = []
+    for number, (path, layout) in enumerate(zip(paths, layouts)):
+        placed = shifted(layout, x - layout["die"][0])
+        open_edges = (["west"] if number > 0 else []) + (["east"] if number < len(paths) - 1 else [])
+        die, tick, text_size = draw_floorplan(canvas, placed, macros, sites, arguments, path, open_edges)
+        dies.append(die)
+        x = die[2]
+    top = max(die[3] for die in dies)
+    for die, path in zip(dies, paths):
+        title = re.search(r"DESIGN (\S+) ;", open(path).read(2000))
+        canvas.text(labels, title.group(1) if title else path, (die[0] + die[2]) / 2, top + tick + 2.0 * text_size,
+                    1.3 * text_size)
+    margin = 4.0 * units
+    west, south, east = dies[0][0], min(die[1] for die in dies), dies[-1][2]
+    bottom = draw_legend(canvas, south - tick - margin, west, east, text_size, arguments.columns)
+    canvas.save(arguments.png, (west - margin, bottom - margin / 2, east + margin, top + tick + 3.5 * text_size),
+                arguments.width, "Generated by flow/picture.py (make row-picture) from the final DEFs; do not edit.")
 
 
 # CLOCK PICTURE
@@ -476,7 +533,7 @@ def clock_arrivals(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("view", choices=["floorplan", "clock"])
+    parser.add_argument("view", choices=["floorplan", "clock", "row"])
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -486,9 +543,12 @@ def main():
     parser.add_argument("--width", type=int, default=480)
     parser.add_argument("--text-um", type=float, default=2.8)
     parser.add_argument("--columns", type=int, default=3)
+    parser.add_argument("--east", nargs="+", help="the row picture's further DEFs, west to east")
     arguments = parser.parse_args()
     if arguments.view == "floorplan":
         floorplan(arguments)
+    elif arguments.view == "row":
+        row(arguments)
     else:
         if not arguments.sinks:
             fail("the clock picture needs --sinks")

@@ -44,3 +44,18 @@ hawkhurst_sce-eco2,setup_slack_ns,0.014598
 hawkhurst_sce-eco2,synth_cells,60894
 hawkhurst_sce-eco2,timed_endpoints,39325
 hawkhurst_sce-eco2,wire_length_um,366898
+hawkhurst_sce_lanes3,bench_cycles_per_sample,8
+hawkhurst_sce_lanes3,bench_latency_cycles,15
+hawkhurst_sce_lanes3,cell_area_um2,13003.9
+hawkhurst_sce_lanes3,core_area_um2,27765.9
+hawkhurst_sce_lanes3,die_area_um2,29233.7
+hawkhurst_sce_lanes3,excepted_endpoints,7588
+hawkhurst_sce_lanes3,exceptions,10
+hawkhurst_sce_lanes3,hold_slack_ns,0.004836
+hawkhurst_sce_lanes3,max_delays_ns,0.943
+hawkhurst_sce_lanes3,period_ns,0.943
+hawkhurst_sce_lanes3,power_mw,72.5674
+hawkhurst_sce_lanes3,setup_slack_ns,0.048469
+hawkhurst_sce_lanes3,synth_cells,80590
+hawkhurst_sce_lanes3,timed_endpoints,50984
+hawkhurst_sce_lanes3,wire_length_um,461567

@@ -383,11 +383,14 @@ signoff-eco2:
 
 signoff-lanes3: lanes3-signoff
 
-# $(call side_by_side,NAMES,TARGET PREFIX,EXTRA VARIABLES): one make for each
+# $(call side_by_side,NAMES,TARGET PREFIX,ENVIRONMENT): one make for each
 # name in the background, each into its own log, and the status of each.
+# Settings such as SIGNOFF_JOBS go in the environment: a variable given on
+# make's command line enters every stage's hash and would run the layouts
+# again, in two makes at once.
 side_by_side = pids=""; \
 	for name in $(1); do \
-		$(MAKE) --no-print-directory $(2)$$name $(3) > $(SIGNOFF_LOGS)/$(2)$$name.log 2>&1 & \
+		env $(3) $(MAKE) --no-print-directory $(2)$$name > $(SIGNOFF_LOGS)/$(2)$$name.log 2>&1 & \
 		pids="$$pids $$name:$$!"; \
 	done; \
 	for entry in $$pids; do \

@@ -332,7 +332,10 @@ and test mode of ECO 2's gates. It noted that the static drop has about
        straps count from the core's corner with the same margin.
      - ``make lanes3-broadcast-pins-release`` (the derivative's layout
        against ``views/hawkhurst_sce.lef``), ``make
-       lanes3-abutted-release-west`` and ``-east`` at SS and FF
+       lanes3-abutted-release-west`` and ``-east`` at SS and FF; fault
+       ``lanes3_d3_1_band_raised`` (band and strap ends 8 um higher: the
+       derivative's own pin check passes, the check against
+       ``hawkhurst_sce`` fails; run l04)
    * - D3-2
      - serious
      - ``cells = 150000`` lets synthesis hold 225,000 cells against about
@@ -364,7 +367,9 @@ and test mode of ECO 2's gates. It noted that the static drop has about
        from the net of the nearest register leaf, and its gates sit below
        that leaf, sized to ICGx8DC (``flow/cts_post.tcl``).
      - ``make lanes3-clock-tree`` (SRAM and gate pins at SS, TT and FF),
-       sign-off ``clocks``, ``electrical`` and hold ``slack``
+       sign-off ``clocks``, ``electrical`` and hold ``slack``; fault
+       ``lanes3_r3_1_sram_gates_small`` (the gates at ICGx1: SRAM pins at
+       402.4 to 417.7 ps, skew 165.5 ps; run l04)
    * - R3-2
      - minor
      - With a two-lane macro west and a three-lane one east, the east
@@ -382,4 +387,7 @@ and test mode of ECO 2's gates. It noted that the static drop has about
        enclosing ``hawkhurst_sce``, so the derivative's bench and gate-level
        runs do not elaborate.
      - A bench patch of the derivative (``lanes3/README.rst``).
-     - sign-off ``bench`` and ``gatesim`` on ``hawkhurst_sce_lanes3``
+     - sign-off ``bench`` and ``gatesim`` on ``hawkhurst_sce_lanes3``. The
+       fault (``lanes3/faults/r3_3_release_name_in_sram_checks.patch``)
+       stops the bench from elaborating, which the faults check counts as
+       no catch, so it is not planted (run l04)

@@ -554,24 +554,261 @@ Three-lane derivative
 ---------------------
 
 ``hawkhurst_sce_lanes3`` is a second macro for receive chains that track 24
-spurs (``lanes3/README.rst``). Everything above holds for it unless this
-section says otherwise. Its figures are from the first full pass, run l03
-(``runs/l03_lanes3_first_full_pass.rst``), which is not signed off.
+spurs: release 1.2 with three canceller lanes (``lanes3/README.rst``).
+Everything above holds for it unless this section says otherwise. Its
+figures are from run r10, the fresh-clone release run of release 2.0
+(``runs/r10_release_2_0.rst``), unless a line names another run; those of
+``hawkhurst_sce`` that it is compared with are release 1.2's (ECO 2's
+layout) in the same run.
 
-* The die is 152.928 x 191.160 um, 23.760 um taller and 19.008 um wider
-  than ``hawkhurst_sce``'s. The macro, its LEF, GDS top cell and Liberty cell
-  are all named ``hawkhurst_sce_lanes3``, so one library holds both.
-* The broadcast pins and the M6 and M8 strap ends are ``hawkhurst_sce``'s,
-  measured from the south edge. A two-lane and a three-lane macro abut in
-  one row in either order with their south edges aligned. The derivative's
-  straps above 167.4 um meet nothing at a two-lane neighbour, which needs
-  no action, since each macro is fed through its own M9 straps.
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+* The die is 152.928 x 191.160 um (29,233.7 um2), 19.008 um wider and
+  23.760 um taller than ``hawkhurst_sce``'s. The macro, its LEF, its GDS top
+  cell and its Liberty cell are all named ``hawkhurst_sce_lanes3``, so one
+  library holds both macros.
+* It has the same 291 signal pins with the same names, layers and order
+  (``hawkhurst_sce_lanes3_pins.cfg``): ``rx_*``, resets, clocks, scan and
+  APB on the south edge on M5, from 6% to 94% of the edge; ``cln_*`` and
+  ``irq`` on the north edge on M5, from 41% to 63%; ``bc_in_*`` on the west
+  and ``bc_out_*`` on the east edge on M4, in the band 32 to 60 um above the
+  south edge, at exactly ``hawkhurst_sce``'s offsets.
+* The M6 and M8 supply straps run out to both edges: 70 M6 and 52 M8 strap
+  ends on each edge. Those up to 167.4 um are at ``hawkhurst_sce``'s
+  offsets, measured from the south edge.
+* Signals use M1 to M7; M8 and M9 carry the power mesh. The chip may route
+  over the macro only above M9.
 * The ID register reads ``0x5CE0_0003``, and ``ACTIVE`` and the slot fields
   cover 24 slots.
-* The registers that launch ``bc_out_*`` are clocked 248.1 to 255.5 ps
-  after ``clk`` at SS in the derivative, and 223.0 to 231.3 ps in
-  ``hawkhurst_sce``. The seam across a mixed pair keeps +78.9 ps of hold at
-  FF with the two-lane macro west, and +89.8 ps with it east.
-* Its own views are written by ``make lanes3-layout-views`` into
-  ``build/lanes3/views/``, with the same files as the release's under the
-  derivative's name.
+
+Mixed rows
+~~~~~~~~~~
+
+* A two-lane and a three-lane macro abut in one row in either order, in R0,
+  with their south edges aligned and no channel. The broadcast pins meet at
+  the seam, and so do all of ``hawkhurst_sce``'s M6 and M8 strap ends.
+* The derivative's strap ends above 167.4 um (the two-lane die's height)
+  meet nothing at a two-lane neighbour. That needs no action: each macro is
+  fed through its own M9 straps, and its grid is whole without its
+  neighbour's.
+* ``make lanes3-broadcast-pins-release`` checks the pins and strap ends
+  against ``views/hawkhurst_sce.lef``, and ``make lanes3-abutted-release-west``
+  and ``-east`` time the seam flat with release 1.2's routed netlist and
+  parasitics on either side. Worst seam slacks, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair, west to east
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - derivative, derivative
+     - +421.0
+     - +134.7
+     - +653.6
+     - +66.6
+   * - ``hawkhurst_sce``, derivative
+     - +526.0
+     - +113.4
+     - +710.8
+     - +57.9
+   * - derivative, ``hawkhurst_sce``
+     - +368.5
+     - +201.6
+     - +624.5
+     - +99.4
+
+Clocks
+~~~~~~
+
+``clk`` enters at the middle of the south edge and ``apb_clk`` at 66% of it,
+as in ``hawkhurst_sce``. The table gives, from ``make lanes3-clock-tree`` and
+``make eco2-clock-tree``, the latest arrival at any register, SRAM or
+clock-gate pin (insertion) and the spread over registers and SRAM pins
+(skew), with the 5% derate on the late side and the port's ``BUFx4``
+driver; and, from the sign-off ``clocks`` check, the mean arrival at the
+registers that the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - SS
+     - TT
+     - FF
+   * - Insertion, derivative
+     - 306.5 ps
+     - 226.5 ps
+     - 181.7 ps
+   * - Insertion, ``hawkhurst_sce``
+     - 257.4 ps
+     - 190.4 ps
+     - 153.9 ps
+   * - Difference
+     - +49.1 ps
+     - +36.1 ps
+     - +27.8 ps
+   * - Skew, derivative (limit 80 ps)
+     - 54.3 ps
+     - 40.0 ps
+     - 33.8 ps
+   * - Mean arrival at the port registers, derivative
+     - 240.3 ps
+     - 178.7 ps
+     - 144.0 ps
+   * - Mean arrival at the port registers, ``hawkhurst_sce``
+     - 218.7 ps
+     - 160.4 ps
+     - 127.6 ps
+   * - Difference
+     - +21.6 ps
+     - +18.3 ps
+     - +16.4 ps
+
+The timing models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk``, without the derate. At the smallest
+input slew, rising (``python3 runs/clock_paths.py views/eco2/hawkhurst_sce
+views/lanes3/hawkhurst_sce_lanes3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` tree path in the models
+     - SS
+     - TT
+     - FF
+   * - Derivative, min and max
+     - 218.4, 282.9 ps
+     - 163.1, 210.1 ps
+     - 130.4, 169.2 ps
+   * - ``hawkhurst_sce`` (release 1.2), min and max
+     - 178.8, 221.7 ps
+     - 133.8, 166.5 ps
+     - 107.9, 136.7 ps
+   * - Difference, min and max
+     - +39.6, +61.2 ps
+     - +29.4, +43.6 ps
+     - +22.5, +32.5 ps
+
+When both macros hang on one chip tree, the chip clocks the derivative's
+``clk`` pin earlier by the difference of the corner it balances at, about
+40 to 60 ps at SS, or takes the difference into its skew budget. The mixed
+rows above are timed with both macros' ``clk`` pins on one ideal net. A
+derivative clocked earlier by the models' max difference at FF (32.5 ps)
+would, by subtraction from the table, keep about +67 ps of hold at FF with
+the derivative west, and lose as much setup with it east, where the margin
+is over 500 ps; no flat run with such an offset was made. ``apb_clk``
+differs by 1.3 ps (insertion 64.0 ps at SS, against 65.3 ps).
+
+The registers that launch the outputs, from ``make lanes3-clock-tree``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - TT
+     - FF
+   * - ``cln_*`` (33 registers)
+     - 254.1 to 259.7 ps
+     - 189.8 to 193.8 ps
+     - 153.3 to 156.4 ps
+   * - ``bc_out_*`` (49 registers)
+     - 254.9 to 263.7 ps
+     - 187.4 to 195.6 ps
+     - 148.1 to 157.5 ps
+
+The port budgets are ``hawkhurst_sce``'s and are met at every corner in
+both modes (sign-off ``sdc`` and ``slack``); the ``cln_*`` outputs keep
+943 - 470 - 28 = 445 ps for insertion, clock-to-output and the pin's wire.
+
+Power
+~~~~~
+
+* ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide on a 7.2 um pitch:
+  20 of ``VDD`` and 21 of ``VSS``. The chip should feed every one.
+* Static drop with every M9 strap held at its ideal supply: 1.05% on
+  ``VDD`` and 0.95% on ``VSS``, worst at lane 0's state SRAM. The block
+  keeps within the 1.5% half of the specification's 3% that
+  ``hawkhurst_sce`` takes, and leaves 1.5% to the chip's delivery.
+* Workload power at TT is 72.6 mW, an estimate: 27.1 mW of it is the nine
+  SRAMs, from their Liberty and the specification's assumed macro power
+  (1.5 mW for each ``fakeram_256x64``, 1.0 mW for each ``fakeram7_256x32``
+  and 0.6 mW for each ``fakeregfile_64x64``), and 6.1 mW the clock tree.
+  It comes from the bench's sustained workload at one sample every 8 cycles
+  with 24 spurs tracked and the search running, without glitch power.
+  Budget 72.6 mW for each derivative and 53.9 mW for each ``hawkhurst_sce``.
+
+Views
+~~~~~
+
+``make lanes3-layout-views`` writes the derivative's views from its final
+layout into ``build/lanes3/views/``, each corner's timing model in a session
+of its own. The set and its use are those of ``hawkhurst_sce`` (the Views
+table above), each file named ``hawkhurst_sce_lanes3`` in place of
+``hawkhurst_sce``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - File
+     - Contents
+     - Corner
+     - Mode
+   * - ``hawkhurst_sce_lanes3.gds``
+     - layout, merged with the standard cells' GDS
+     -
+     -
+   * - ``hawkhurst_sce_lanes3.lef`` (committed in ``views/lanes3/``)
+     - abstract
+     -
+     -
+   * - ``hawkhurst_sce_lanes3_ss_0p63v_100c.lib``, ``_tt_0p70v_25c.lib``,
+       ``_ff_0p77v_0c.lib`` (committed in ``views/lanes3/``)
+     - timing models
+     - SS, TT, FF
+     - both, scan ports free
+   * - ``hawkhurst_sce_lanes3.v``
+     - final netlist, flat
+     -
+     -
+   * - ``hawkhurst_sce_lanes3.spef``
+     - parasitics, nominal RC
+     - every corner
+     -
+   * - ``hawkhurst_sce_lanes3_func_*.sdc``, ``hawkhurst_sce_lanes3_shift_*.sdc``
+     - constraints, standing alone
+     - SS, TT, FF, one file each
+     - ``func``, ``shift``
+   * - ``hawkhurst_sce_lanes3_pins.cfg``
+     - pin order
+     -
+     -
+
+Sign-off's ``rebuilt`` check holds the committed abstract and models equal
+to the built ones. On the layout of run r10 the models agree with the
+macro's own timing within 0.9 ps at SS, 0.4 ps at TT and 0.5 ps at FF
+(``make lanes3-liberty-agreement``, limit 10 ps), and the views' SDC,
+netlist and SPEF give setup and hold of both modes at every corner within
+0.22 ps of sign-off's (``make lanes3-views-check``, limit 1 ps).
+
+The models leave out what ``hawkhurst_sce``'s leave out (above): the SRAMs
+have typical views only, so every path that touches one of the nine is an
+estimate; the resets are asynchronous and carry no functional arc; the
+scan ports are free; the bounds between the clocks stay inside; the clock
+uncertainty is the chip's. The nine SRAM cells are empty in the GDS.
+
+What the chip must still time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF with the SRAMs' own views, as for ``hawkhurst_sce``. The
+  derivative's thinnest hold is +4.8 ps at FF, on a scan input into an APB
+  register (sign-off ``slack``).
+* Both macros' clock arrivals on the chip's tree, with the differences
+  above.
+* The broadcast seam of each mixed pair in the chip's own placement, if it
+  is not the abutted R0 row that the checks time.

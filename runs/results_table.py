@@ -81,20 +81,20 @@ def rows(runs):
         insertion.append(f"{ss} / {skew} ps")
     add("`clk` insertion / skew at SS, every sink", "350 / 80 ps", insertion, "`make clock-tree`")
     add("Clock-pin slew at TT", "60 ps",
-        [re.match(r"([\d.]+) ps", run.item("clocks", "slew/func/TT")).group(1) + " ps" for run in runs],
+        ["{:.1f} ps".format(float(re.match(r"([\d.]+) ps", run.item("clocks", "slew/func/TT")).group(1))) for run in runs],
         "sign-off `clocks`")
     add("SLVT share of cells", "35%", [run.line(r"^vt share: passed, SLVT \d+ of \d+ cells = ([\d.]+%)") for run in runs],
         "`make vt-share`")
-    add("Die", "1.25 x width; at most 22,419 / 29,234 um2",
+    add("Die area (height 1.25 x width)", "22,419 um2 two-lane, 29,234 um2 three-lane",
         [f"{run.figure('die_area_um2'):,.1f} um2" for run in runs], "sign-off `placement`, `goals`")
     add("Static IR drop, VDD / VSS", "3%",
-        [" / ".join(re.match(r"([\d.]+) %", run.item("ir", f"drop/{net}")).group(1)[:4] + "%" for net in ("VDD", "VSS"))
-         for run in runs], "sign-off `ir`")
+        [" / ".join("{:.2f}%".format(float(re.match(r"([\d.]+) %", run.item("ir", f"drop/{net}")).group(1)))
+                    for net in ("VDD", "VSS")) for run in runs], "sign-off `ir`")
     add("Workload power at TT (estimate)", "", [f"{run.figure('power_mw'):.1f} mW" for run in runs], "sign-off `power`")
     add("Throughput / latency", "8 / 18 cycles",
         [f"{run.figure('bench_max_cycles_per_sample'):g} / {run.figure('bench_max_latency_cycles'):g}" for run in runs],
         "sign-off `bench`")
-    add("Synthesized standard cells", "100,000 / 150,000", [f"{int(run.figure('synth_cells')):,}" for run in runs],
+    add("Synthesized standard cells", "100,000 two-lane, 150,000 three-lane", [f"{int(run.figure('synth_cells')):,}" for run in runs],
         "sign-off `size`")
     liberty = r"^liberty agreement: passed, worst difference SS ([\d.]+) ps.*?TT ([\d.]+) ps.*?FF ([\d.]+) ps"
     add("Liberty against the macro's own timing, worst corner", "10 ps",
@@ -102,14 +102,20 @@ def rows(runs):
     add("Views' SDC against sign-off, both modes, every corner", "1 ps",
         [run.line(r"^views timing: passed, worst ([\d.]+ ps)") for run in runs], "`make views-check`")
     add("Seam hold at FF, two copies abutted", "0",
-        [run.line(r"^abutted timing: passed, worst seam slack .*?fast hold ([\d.]+ ps)") for run in runs],
+        ["+" + run.line(r"^abutted timing: passed, worst seam slack .*?fast hold ([\d.]+ ps)") for run in runs],
         "`make abutted-timing`")
     add("Broadcast pins and strap ends", "identical at both edges",
         ["identical" if run.line(r"^broadcast pins: (passed)") else "" for run in runs], "`make broadcast-pins`")
     add("Scan shift, 16 chains", "every chain flushes",
         [run.line(r"^scan shift: passed, 16 chains flushed, (\d+ to \d+) flops") + " flops" for run in runs],
         "`make scan-shift`")
-    add("DRC, LVS", "clean", [f"{run.status('drc')}, {run.status('lvs')}" for run in runs], "sign-off `drc`, `lvs`")
+    add("DRC, LVS", "clean", [f"{run.status('drc')}ed, {run.status('lvs')}ed" for run in runs], "sign-off `drc`, `lvs`")
+    add("Coverage: lines / branches", "90% / 90%",
+        [" / ".join("{:.1f}%".format(float(re.match(r"([\d.]+) %", run.item("coverage", kind)).group(1)))
+                    for kind in ("lines", "branches")) for run in runs], "sign-off `coverage`")
+    add("Mutants caught: all modules / control logic", "85% / 70% of 30 / 20",
+        [" / ".join(re.search(r"(\d+ of \d+) caught", run.item("mutants", kind)).group(1) for kind in ("all", "control"))
+         for run in runs], "sign-off `mutants`")
     add("Faults planted in the run", "each caught",
         [re.sub(r" items? passed.*", "", run.line(r"^PASS\s+faults\s+(\d+ of \d+ items? passed)")) for run in runs],
         "sign-off `faults`")

@@ -217,3 +217,33 @@ needs is missing or does not parse.
      - 0
      - 9,957 (ECO 2)
      - ``r08_released_configurations.rst``
+   * - l04
+     - ``04bef1a``, ``b0ddb77``
+     - derivative recorded with ``--record`` (28 passed, only the pending row failed, then removed); faults trial: 11 of 12 caught, R3-3's bench stop not counted; committed views equal
+     - +48.5
+     - 0
+     - +4.8
+     - not read
+     - 0
+     - 13,004
+     - ``l04_lanes3_closure.rst``
+   * - r09
+     - ``6f09924``
+     - all four configurations from a fresh clone with ``--release``: 1.0 and the derivative SIGNOFF PASS; ECO 2's make failed in a second build of 1.0's placement, which a setting on the sign-off makes' command line had set off
+     - +47.8 (1.0), +48.5 (derivative)
+     - 0
+     - +4.2 (1.0), +4.8 (derivative)
+     - not read
+     - 0
+     - not read
+     - ``r10_release_2_0.rst``
+   * - r10
+     - ``3e93135``
+     - release 2.0: all four configurations from a fresh clone with ``--release``, SIGNOFF PASS on each, every own check and proof passed, released final DEFs byte-identical to release 1.2's
+     - +47.8 (1.0), +13.1 (ECO 1), +14.6 (ECO 2), +48.5 (derivative)
+     - 0
+     - +4.2, +1.3, +4.7, +4.8
+     - not read
+     - 0
+     - 13,004 (derivative)
+     - ``r10_release_2_0.rst``

@@ -157,4 +157,10 @@ CI
 
 ``.ci/run`` passed in a fresh clone of ``6f09924`` with an empty ``HOME`` in
 851 s, sharing the machine with run r09's layouts; its longest step was the
-derivative's bench with coverage and mutants (769 s). CIRUN
+derivative's bench with coverage and mutants (769 s).
+
+After run r10 it passed again in a fresh clone of ``faf7ebf``, whose
+scripts and sources are those of the release, with an empty ``HOME`` in
+691 s with the machine to itself: the layout lane's steps took 124, 62, 2,
+16, 142, 2, 115, 2, 21, 169 and 3 s, and the benches 535 (1.0), 500
+(ECO 1), 538 (ECO 2) and 623 s (the derivative) beside it.

@@ -141,9 +141,10 @@ empty `HOME`:
 It runs the unit tests, the flow through global placement with the placed,
 floorplan and equivalence checks and sign-off's early run, for the release
 and the derivative, and beside them the bench, coverage and mutants of all
-four configurations. It passed in a fresh clone of `6f09924` with an empty
-`HOME` in 851 s, sharing the machine with run r09; its longest step is the
-derivative's bench with coverage and mutants (769 s).
+four configurations. It passed in a fresh clone of `faf7ebf` with an empty
+`HOME` in 691 s, with the machine to itself; its longest step is the
+derivative's bench with coverage and mutants (623 s). The commits after
+`faf7ebf` change only documents and records.
 
 The release run, 1 h 50 min on this machine (run r10):
 
@@ -154,7 +155,7 @@ The release run, 1 h 50 min on this machine (run r10):
 | `make synth`, `global-place`, `final`, `views` | the release 1.0 layout's stages and its hand-off views in `build/` |
 | `make eco-final`, `eco2-final` and `eco-views`, `eco2-views` | ECO 1 and ECO 2 as edits of the routed database before them ([eco/README.rst](eco/README.rst), [eco2/README.rst](eco2/README.rst)) |
 | `make lanes3-final`, `lanes3-layout-views` | the derivative from its patched copy of the sources, in `build/lanes3` |
-| `make checks`, `eco-checks`, `eco2-checks`, `lanes3-checks` | the project's own checks on each layout: clock tree, Vt share, broadcast pins, abutted seam, Liberty agreement, views' SDC, scan shift, resets, floorplan |
+| `make checks`, `eco-checks`, `eco2-checks`, `lanes3-checks` | the project's own checks on each layout: clock tree, Vt share, broadcast pins, abutted seam, Liberty agreement, views' SDC, scan shift, resets; the floorplan check on the ECOs' and the derivative's (CI runs release 1.0's on its placement) |
 | `make bench`, `bench-full`, `eco-bench`, `eco2-bench`, `lanes3-bench` | sign-off's bench, with coverage and mutants for all but the first |
 | `make signoff`, `signoff-base`, `signoff-eco1`, `signoff-eco2`, `signoff-lanes3` | all four configurations, or one: its sign-off run, own checks and proofs |
 | `make unit` | the reference model's tests and the unit tests in `tests/unit/` |

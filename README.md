@@ -35,7 +35,8 @@ Release 2.0 is tagged `release-2.0`. One `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone of `3e93135` rebuilt all four
 configurations and signed them off with the sign-off command's release
 bars (run r10, [runs/r10_release_2_0.rst](runs/r10_release_2_0.rst)). The
-tagged commit differs from `3e93135` only in documents and records.
+tagged commit differs from `3e93135` only in documents, records and
+`runs/results_table.py`, which prints the table below from the run.
 Every figure in the table is from run r10; paths into the SRAMs, power and
 drop rest on the SRAMs' typical-only views and the specification's assumed
 macro power, so those figures are estimates.

@@ -113,6 +113,9 @@ Proofs and own checks
   pins against ``hawkhurst_sce``'s abstract (108 strap ends at each edge)
   and the seam with release 1.2 to the west (hold at FF +57.9 ps) and to
   the east (+99.4 ps).
+* ``make signoff`` runs no floorplan check on release 1.0's layout, which CI
+  checks on its placement. After the run, ``make floorplan-check
+  AS_BUILT=1`` in the run's clone passed on 1.0's placed database.
 
 Results
 ~~~~~~~

@@ -38,6 +38,13 @@ read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# DERATE
+# The constraints' late derate does not reach the synthesis estimate, so a
+# configuration that needs it gives the share here (SYNTH_DERATE).
+if {$::env(SYNTH_DERATE) ne ""} {
+    set_layout_estimate -figures [list derate $::env(SYNTH_DERATE)]
+}
+
 # SYNTHESIS
 file delete -force $out/stages
 synthesize -stages $out/stages

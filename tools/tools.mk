@@ -8,7 +8,7 @@ EQUIVALENCE_TOOL := eqcheck
 # $(call synthesize,OUTPUT_FOLDER)
 synthesize = SYNTH_TOP=$(TOP) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES='$(RTL_FILES)' SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
-	SYNTH_LIBERTY='$(SLOW_LIBERTY)' SYNTH_LEF='$(LEF_FILES)' SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_LIBERTY='$(SLOW_LIBERTY)' SYNTH_LEF='$(LEF_FILES)' SYNTH_SDC=$(FLOW_SDC) SYNTH_DERATE='$(SYNTH_DERATE)' \
 	$(SYNTHESIS_TOOL) --no-guess --allow GUESS --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	|| { grep -E '^(ERROR|Error)' $(1)/synth.log | head -20; tail -5 $(1)/synth.log; false; }
 

@@ -7,8 +7,18 @@ if {![info exists ::sce_mode]} {
 }
 set shift [expr {$::sce_mode eq "shift"}]
 
+# CONFIGURATION
+# The functional clk period and the port budgets of this configuration, set
+# here once; every figure below that depends on them is derived from them.
+# The budgets are the statement's shares of the period (sample in 45%,
+# cleaned out 50%, broadcast in and out 35%), rounded as the limits state them.
+set clk_func_period 943               ;# 1.06 GHz at SS
+set budget(rx)  425                   ;# rx_* in
+set budget(cln) 470                   ;# cln_* out
+set budget(bc)  330                   ;# bc_in_* in and bc_out_* out
+
 # CLOCKS
-set clk_period [expr {$shift ? 10000 : 943}]
+set clk_period [expr {$shift ? 10000 : $clk_func_period}]
 set apb_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
@@ -60,15 +70,15 @@ if {$shift} {
 } else {
     # Sample input and cleaned output
     set_input_delay {*}$clk_outside -min 0 [get_ports {rx_valid rx_data[*]}]
-    set_input_delay {*}$clk_outside -max 425 [get_ports {rx_valid rx_data[*]}]
+    set_input_delay {*}$clk_outside -max $budget(rx) [get_ports {rx_valid rx_data[*]}]
     set_output_delay {*}$clk_outside -min 0 [get_ports {cln_valid cln_data[*]}]
-    set_output_delay {*}$clk_outside -max 470 [get_ports {cln_valid cln_data[*]}]
+    set_output_delay {*}$clk_outside -max $budget(cln) [get_ports {cln_valid cln_data[*]}]
 
     # Broadcast, from and to the abutting instance
     set_input_delay {*}$clk_outside -min 0 [get_ports {bc_in_valid bc_in_data[*]}]
-    set_input_delay {*}$clk_outside -max 330 [get_ports {bc_in_valid bc_in_data[*]}]
+    set_input_delay {*}$clk_outside -max $budget(bc) [get_ports {bc_in_valid bc_in_data[*]}]
     set_output_delay {*}$clk_outside -min 0 [get_ports {bc_out_valid bc_out_data[*]}]
-    set_output_delay {*}$clk_outside -max 330 [get_ports {bc_out_valid bc_out_data[*]}]
+    set_output_delay {*}$clk_outside -max $budget(bc) [get_ports {bc_out_valid bc_out_data[*]}]
 
     # APB and irq
     set_input_delay {*}$apb_outside -min 0 $apb_inputs
@@ -92,7 +102,7 @@ if {$shift} {
 # The two clocks are asynchronous. Only synchronizer inputs and held words
 # cross, so every path between them is bounded by one clk period of pure data
 # delay, which keeps the bits of a word together.
-set crossing_bound 943
+set crossing_bound $clk_func_period
 
 # APB side to clk side: request synchronizer and held address and data words
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -78,7 +78,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: bench-full
 .PHONY: all synth netlist-def floorplan place global-place cts route eco final views layout-views signoff \
 	signoff-layouts-release signoff-layouts-lanes3 \
-	equivalence equivalence-placed placed-check floorplan-check placed-script bench early ci clean
+	equivalence equivalence-placed placed-check placed-paths floorplan-check placed-script bench early ci clean
 
 all: final
 
@@ -91,8 +91,12 @@ NETLIST   := $(SYNTH_DIR)/$(TOP).v
 # Empty, the RTL's own defaults hold.
 SYNTH_PARAMETERS :=
 
+# The late derate that synthesis times paths with, as a share (0.05 for 5%).
+# Empty, it times them without one.
+SYNTH_DERATE :=
+
 synth:
-	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MAKEOVERRIDES),\
+	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(THREADS) $(MAKEOVERRIDES) $(SYNTH_DERATE),\
 		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && $(call synthesize,$(SYNTH_DIR)) && cat $(SYNTH_DIR)/units.txt)
 
 equivalence: synth
@@ -212,6 +216,23 @@ floorplan-check: $(call after,global-place)
 		$(call layout_script,$(FLOORPLAN_CHECK),$(FLOORPLAN_LOG)) \
 		|| { tail -40 $(FLOORPLAN_LOG); echo "floorplan-check: FAILED ($(FLOORPLAN_LOG))"; exit 1; }
 	@echo "floorplan-check: passed"
+
+# Every endpoint within PLACED_MARGIN_PS of failing setup after global
+# placement, with its logic depth, and a summary by unit, in each mode as
+# sign-off times it, on the stitched netlist.
+PLACED_MARGIN_PS := 150
+
+placed-paths: $(call after,global-place)
+	@mkdir -p $(BUILD)/placed
+	@for mode in $(VIEW_MODES); do \
+		PLACED_DB=$(PLACED_DB) SLOW_LIBERTY='$(SLOW_LIBERTY)' PLACED_SDC="$(CONSTRAINTS)/$$mode.sdc $(FLOW_SDC)" \
+		PLACED_RC=$(PLATFORM_DIR)/setRC.tcl PLACED_MARGIN_PS=$(PLACED_MARGIN_PS) PLACED_PATHS=$(BUILD)/placed/paths_$$mode.tsv \
+			$(call layout_script,checks/placed_paths.tcl,$(BUILD)/placed/paths_$$mode.log) \
+			|| { tail -20 $(BUILD)/placed/paths_$$mode.log; echo "placed-paths: FAILED ($(BUILD)/placed/paths_$$mode.log)"; exit 1; }; \
+		echo "placed-paths: $$mode"; \
+		grep -E '^placed paths:|^worst slack|^tns' $(BUILD)/placed/paths_$$mode.log; \
+		python3 checks/placed_paths.py $(BUILD)/placed/paths_$$mode.tsv $(PLACED_MARGIN_PS) --registers 25 || exit 1; \
+	done
 
 # A layout script run on the placed database as it stands, such as a fault
 # test's damage: make placed-script SCRIPT=FILE
@@ -495,6 +516,9 @@ include eco2/signoff.mk
 
 # THREE-LANE DERIVATIVE
 include lanes3/build.mk
+
+# SPEED GRADE
+include fast/build.mk
 
 # PICTURES AND LAYOUT REPORTS
 # These read the build named by LAYOUT_BUILD (this checkout's own by default)

@@ -6,7 +6,7 @@
 ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-ECO_COPIED  := Makefile design.json rtl tb tests model doc constraints flow checks tools signoff views eco eco2 lanes3 .ci
+ECO_COPIED  := Makefile design.json rtl tb tests model doc constraints flow checks tools signoff views eco eco2 lanes3 fast .ci
 ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' | sort)
 
 .PHONY: eco-source eco-synth eco-layout eco-diff eco-edit eco-place eco-repair eco-route eco-post eco-final clean-eco

@@ -18,13 +18,14 @@ at 8 threads. The layouts and views took 1,097 s, and the three released
 final DEFs were byte-identical to release 1.2's (SHA-256 ``ccf61260...``,
 ``970d5d59...``, ``63804f3e...``). Then 1.0 and the derivative were signed
 off side by side, each giving SIGNOFF PASS with 30 checks passed and every
-own check passing. In the second pair, ECO 2's make stopped:
+own check passing. In the second pair, ECO 2's make stopped (paths in the
+clone are shown relative to its root):
 
 .. code-block:: text
 
    global-place: running
    ...
-   mv: cannot stat '/var/cache/hawkhurst_sce/r09/build/flow/logs/asap7/hawkhurst_sce/base/3_3_place_gp.tmp.log': No such file or directory
+   mv: cannot stat 'build/flow/logs/asap7/hawkhurst_sce/base/3_3_place_gp.tmp.log': No such file or directory
    make[3]: *** [/opt/orfs/flow/Makefile:459: do-3_3_place_gp] Error 1
    global-place: FAILED (logs in build)
    make[1]: *** [Makefile:378: signoff-eco2] Error 1

@@ -25,17 +25,17 @@ layout's own picture is in `doc/` (`layout.png`, `layout_eco1.png`,
 Documents: the specification [doc/plan.rst](doc/plan.rst), the ports and
 registers [doc/interface.rst](doc/interface.rst), the integration notes for
 both macros [doc/integration.rst](doc/integration.rst), the design reviews
-[doc/design_review.rst](doc/design_review.rst), the history of releases 1.0
-to 1.2 and each configuration's detail [doc/releases.md](doc/releases.md),
+[doc/design_review.rst](doc/design_review.rst), the releases with their
+commits and each configuration's detail [doc/releases.rst](doc/releases.rst),
 and the run records [runs/](runs/README.rst).
 
 ## Release 2.0
 
-Release 2.0 is tagged `release-2.0`. One `make signoff
+Release 2.0 is commit `a1413b4`. One `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone of `3e93135` rebuilt all four
 configurations and signed them off with the sign-off command's release
 bars (run r10, [runs/r10_release_2_0.rst](runs/r10_release_2_0.rst)). The
-tagged commit differs from `3e93135` only in documents, records and
+commits from `3e93135` to `a1413b4` change only documents, records and
 `runs/results_table.py`, which prints the table below from the run.
 Every figure in the table is from run r10; paths into the SRAMs, power and
 drop rest on the SRAMs' typical-only views and the specification's assumed
@@ -69,7 +69,7 @@ run by `make signoff` on each configuration's layout); the derivative's
 also pair it with release 1.2: its pins and strap ends against
 `hawkhurst_sce`'s abstract, and the seam with release 1.2 to the west
 (hold at FF +57.9 ps) and to the east (+99.4 ps). Each configuration's
-detail and history is in [doc/releases.md](doc/releases.md).
+detail and history is in [doc/releases.rst](doc/releases.rst).
 
 ### Closed in release 2.0
 
@@ -107,7 +107,7 @@ detail and history is in [doc/releases.md](doc/releases.md).
 - `views-check` and `reset-random` have no planted fault in any
   configuration.
 - Mutant survivors remain, each with its reason in the bench notes or
-  [doc/releases.md](doc/releases.md): 1.0's 2, 11, 13, 29, 101 and 106,
+  [doc/releases.rst](doc/releases.rst): 1.0's 2, 11, 13, 29, 101 and 106,
   ECO 1's 1, 96, 98, 101 and 106, ECO 2's 1, 101, 103, 104, 105 and 108,
   and the derivative's 2. The `rtl` check rests 835 to 1,345 compare
   points of each configuration on its random runs; `equiv` and the
@@ -122,7 +122,7 @@ detail and history is in [doc/releases.md](doc/releases.md).
   only; sign-off's `clocks` check covers both modes.
 - ECO 1's functional limits (two slots closer than 3 bins, the lock gear's
   dip) and the rest of the earlier releases' items stand, as listed in
-  [doc/releases.md](doc/releases.md).
+  [doc/releases.rst](doc/releases.rst).
 
 ## Building and testing
 
@@ -163,5 +163,5 @@ The release run, 1 h 50 min on this machine (run r10):
 | `make picture`, `eco-picture`, `eco2-picture`, `lanes3-picture`, `row-picture` | the layout pictures in `doc/` |
 | `make excerpts` | the report lines that a record in `runs/` quotes |
 
-[doc/releases.md](doc/releases.md) gives every target of the ECOs and the
+[doc/releases.rst](doc/releases.rst) gives every target of the ECOs and the
 derivative, and how each configuration is signed off.

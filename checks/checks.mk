@@ -35,7 +35,7 @@ check_result = grep -E '^$(1):' $(2) || { echo "$(1): FAILED, no summary in $(2)
 
 CHECKS := clock-tree vt-share broadcast-pins abutted-timing liberty-agreement views-check scan-shift reset-x reset-random
 
-.PHONY: checks clean-checks $(CHECKS)
+.PHONY: checks clean-checks abstract-match $(CHECKS)
 
 # Every check runs, and the target fails at the end if one failed.
 checks:
@@ -91,6 +91,12 @@ broadcast-pins: $(call after,layout-views)
 	$(if $(OTHER_ABSTRACT),CHECK_OTHER_ABSTRACT=$(OTHER_ABSTRACT) CHECK_OTHER_TOP=$(OTHER_TOP)) \
 		$(call layout_script,checks/broadcast_pins.tcl,$(CHECKS_OUT)/broadcast_pins.log) || status=$$?; \
 	$(call check_result,broadcast pins,$(CHECKS_OUT)/broadcast_pins.log,$$status)
+
+# ABSTRACT AGAINST ANOTHER MACRO'S
+# A grade that takes another macro's place must have that macro's abstract,
+# OTHER_ABSTRACT of OTHER_TOP, line for line but for the name.
+abstract-match: $(call after,layout-views)
+	@python3 checks/abstract_match.py $(ABSTRACT) $(TOP) '$(OTHER_ABSTRACT)' '$(OTHER_TOP)'
 
 # ABUTTED INSTANCES
 # Two copies side by side, timed flat across the seam at SS and FF. Either

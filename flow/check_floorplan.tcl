@@ -278,7 +278,23 @@ set status [catch {
   if {$cells == 0} {
     lappend problems "no cell of the netlist is known to the database"
   }
-  if {$utilization > 56.0 || $utilization <= 55.5} {
+  # A grade that drops into another macro's place has that macro's outline
+  # (FIXED_OUTLINE), so its utilization follows from its cells and is only
+  # held below the placer's density.
+  if {[catch {config_value FIXED_OUTLINE} fixed]} {
+    set fixed 0
+  }
+  if {$fixed} {
+    set outline [format "0 0 %.3f %.3f" $die_width $die_height]
+    if {$outline ne [config_value DIE_AREA]} {
+      lappend problems "die is $outline, not the fixed outline [config_value DIE_AREA]"
+    }
+    set density [expr {100.0 * [config_value PLACE_DENSITY]}]
+    if {$utilization >= $density} {
+      lappend problems [format "the netlist's %d cells and macros fill %.2f%% of the fixed core, not below the placement density of %.0f%%" \
+        $cells $utilization $density]
+    }
+  } elseif {$utilization > 56.0 || $utilization <= 55.5} {
     lappend problems [format "the netlist's %d cells and macros fill %.2f%% of the core" $cells $utilization]
   }
   set placed_area 0.0
@@ -286,8 +302,8 @@ set status [catch {
     set master [$inst getMaster]
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  verdict [format "starting utilization %.2f%% (%.2f%% placed, taps and repairs included)" \
-    $utilization [expr {100.0 * $placed_area / $core_area}]] $problems
+  verdict [format "starting utilization %.2f%% (%.2f%% placed, taps and repairs included)%s" \
+    $utilization [expr {100.0 * $placed_area / $core_area}] [expr {$fixed ? ", fixed outline" : ""}]] $problems
 
   # MACROS
   set expected {fakeram_256x64 {MY R0} fakeram7_256x32 {MY MY R0 R0}}

@@ -455,8 +455,9 @@ unit:
 # target is added to CI_BENCHES. Benches run side by side, so each must build
 # its patched copy of the sources in a folder that no other bench rebuilds.
 CI_LAYOUT  := unit global-place placed-check equivalence-placed early floorplan-check \
-	lanes3-global-place lanes3-placed-check lanes3-equivalence-placed lanes3-early lanes3-floorplan-check
-CI_BENCHES := bench-full eco-bench eco2-bench lanes3-bench
+	lanes3-global-place lanes3-placed-check lanes3-equivalence-placed lanes3-early lanes3-floorplan-check \
+	fast-global-place fast-placed-check fast-equivalence-placed fast-early fast-floorplan-check
+CI_BENCHES := bench-full eco-bench eco2-bench lanes3-bench fast-bench
 
 # The layout lane runs at THREADS, so that its synthesis and placement are
 # those of the release's build, whose stage hashes count the thread count.
@@ -477,10 +478,10 @@ ci_wait = $(foreach pair,$(join $(1:%=ci-%:|),$(wordlist 1,$(words $(1)),$(2:%=c
 
 # A failing step stops the run, but the benches already running finish first.
 # Each step's output is printed when it ends.
-# The derivative's layout steps and bench read one copy of its sources, which
-# is therefore written before they start.
+# The derivative's and the speed grade's layout steps and benches each read
+# one copy of their sources, which are therefore written before they start.
 ci: tools
-	@$(MAKE) --no-print-directory lanes3-source
+	@$(MAKE) --no-print-directory lanes3-source fast-source
 	@echo "ci: the layout lane at $(THREADS) threads, $(words $(CI_BENCHES)) benches beside it at $(CI_BENCH_THREADS) each"
 	@$(MAKE) --no-print-directory --output-sync=recurse -j $$(( $(words $(CI_BENCHES)) + 1 )) \
 		$(CI_LAYOUT:%=ci-%) $(CI_BENCHES:%=ci-%)

@@ -4,7 +4,7 @@
 # through its make lanes3-* target on the derivative's build, and one fault
 # for each serious row of its review that can be planted (doc/design_review.rst):
 # D3-1 and R3-1. D3-2 changed nothing that a fault could take away, and the
-# minor row R3-3 is planted but cannot count (see BENCH below). Each check
+# minor row R3-3 has a neighbouring fault (see BENCH below). Each check
 # runs on the built files as they stand (AS_BUILT=1), because a fault's copy
 # of the build holds only the large files under needs. A fault of the derivative's sources is a patch against
 # its patched copy in build/lanes3/src.
@@ -115,10 +115,18 @@ needs = ["build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/3_3_place_gp
          "build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/1_2_yosys.v"]
 
 # BENCH
-# Review row R3-3 (minor) has no entry. Its fault, the SRAM models' pin
-# checks naming hawkhurst_sce (lanes3/faults/r3_3_release_name_in_sram_checks.patch,
-# applied to build/lanes3/src), stops the bench from elaborating: "Can't
-# find definition of scope/variable: 'hawkhurst_sce'" at sram_checks.svh:59.
-# The faults check takes a bench that does not build as a crash and not as
-# a catch (run l04 in runs/l04_lanes3_closure.rst), so the fault cannot be
-# counted there.
+# Review row R3-3. Its own case, the SRAM pin checks naming hawkhurst_sce
+# (lanes3/faults/r3_3_release_name_in_sram_checks.patch), stops the bench
+# at elaboration ("Can't find definition of scope/variable: 'hawkhurst_sce'"
+# at sram_checks.svh:59), and the faults check counts that as a crash, not
+# as a catch (run l04). No other name for the macro can elaborate and still
+# change what the checks see. The only scopes that enclose all nine SRAM
+# models are the macro and the bench, and their clk, scan_en and rst_n are
+# the same nets. This fault ties lane 2's scan_en high, so both gates of
+# the third state memory stay open. Only the SRAM pin checks see that, and
+# only because they take scan_en from hawkhurst_sce_lanes3 and not from the
+# lane. Every run stops at 2 ns on lane 2's read clock check.
+[[fault]]
+name = "lanes3_r3_3_lane2_state_gates_open"
+build = "patch -p1 --batch --forward -d build/lanes3/src < lanes3/faults/r3_3_lane2_state_gates_open.patch"
+fails = "bench:run/test=workload"

@@ -388,6 +388,217 @@ and test mode of ECO 2's gates. It noted that the static drop has about
        runs do not elaborate.
      - A bench patch of the derivative (``lanes3/README.rst``).
      - sign-off ``bench`` and ``gatesim`` on ``hawkhurst_sce_lanes3``. The
-       fault (``lanes3/faults/r3_3_release_name_in_sram_checks.patch``)
-       stops the bench from elaborating, which the faults check counts as
-       no catch, so it is not planted (run l04)
+       row's own fault (``lanes3/faults/r3_3_release_name_in_sram_checks.patch``)
+       stops the bench at elaboration, which the faults check counts as a
+       crash (run l04). No other name can elaborate and still differ,
+       because the macro and the bench, the only scopes around all nine
+       SRAMs, give the same ``clk``, ``scan_en`` and ``rst_n``. Fault
+       ``lanes3_r3_3_lane2_state_gates_open`` ties lane 2's ``scan_en``
+       high, which only checks reading the macro's ``scan_en`` can see. In
+       the faults check every run of the bench stops at 2 ns on lane 2's
+       read clock check
+
+Review of the speed grade
+-------------------------
+
+The plan of ``hawkhurst_sce_fast`` (813.8 ps in ``hawkhurst_sce``'s
+abstract) and its limits were reviewed by reading, against the statement of
+work and release 1.2's specification, RTL and run records, before the
+grade's specification was written (S-1 to S-5). The specification's
+section on the grade was then reviewed as every architecture change is: two
+reviews by reading, each given only the statement of work, the
+specification and the grade's limits, one on timing and schedules and one
+on the grade as a drop-in part (G-1 to G-15, the two reviews' faults merged
+where they were the same). The reviews found no fault in the die and core
+arithmetic, the pin count, the budgets' inside figures, the weight loop at
+8-cycle spacing, the delayed-LMS parity buffers, the output path's overlap
+with the next round, the latency, the reset handshake at 813.8 ps, or the
+crossing bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - S-1
+     - serious
+     - The plan counted a spare cycle in the weight loop. The lane adds the
+       frequency in cycle c + 7 and the SRAM write is at edge c + 8, and
+       the same slot's read samples its address at edge c + 9. One more
+       stage writes the frequency after the next phase add has used the old
+       one and puts the write on the read's edge. The worst paths of the
+       lanes lie in this loop, about -115 ps at 813.8 ps.
+     - The specification states that the loop has no spare cycle and finds
+       time inside the stages. Synthesis given the 5% derate took the
+       worst placed path from -53.90 to -29.83 ps with no RTL change.
+     - The bench's 8-cycle workload and 8 and 9 cycle spacing runs on the
+       grade, bit-exact (sign-off ``bench``); placed timing (run f02) and
+       sign-off setup at SS on the lane paths (run f03)
+   * - S-2
+     - serious
+     - The plan let the latency grow to 18. ``e(n)`` is registered at edge
+       16 and the lane loads it in cycle 16 for slot 0 of round n + 2, so
+       at latency 18 slots 0 to 2 of round n + 2 use ``e(n - 2)``.
+     - The latency stays 15, and the output path keeps its cycles.
+     - The bench's workload run at 8 cycles per sample, bit-exact, and its
+       latency figure (sign-off ``goals``, run f03)
+   * - S-3
+     - serious
+     - About 65,000 cells in the fixed 22,418 um2 outline give about 62%
+       against the statement's 56%, the release's floorplan check (55.5 to
+       56.0%) fails, and a die at 56% no longer drops in. The plan named
+       the FFT channel as the congestion risk, where release 1.0 measured
+       the SRAM pin edges worst.
+     - The outline is kept, because it is the chip's, and the reason is in
+       the specification. The floorplan check holds the grade to its fixed
+       outline and reports 59.73%. Congestion was read at the SRAM pin
+       edges first.
+     - ``make fast-floorplan-check``; the global-route congestion tables in
+       run f03 (densest at the capture 1 pin edge)
+   * - S-4
+     - minor
+     - The plan put the ``cln_*`` registers on an early branch to gain
+       time. The budgets count from the mean arrival, and sign-off's
+       ``clocks`` check holds port registers near it, so an early branch
+       fails.
+     - Dropped. The specification says that budgets count from the mean
+       arrival.
+     - Sign-off ``clocks`` and the port slacks in ``func`` at SS (run f03)
+   * - S-5
+     - minor
+     - The crossing and reset bound was the literal 943 ps. Copied to the
+       grade it passes sign-off's ``sdc`` check, and the crossing path
+       (about 804 ps in ``func`` and 840 ps in ``shift`` at 943 ps) is over
+       813.8 ps.
+     - The bound is the period, set once in the constraints, and the limits
+       set ``max_delay_ns = 0.8138``. The crossings were listed with the
+       trial's paths.
+     - Sign-off ``sdc`` and ``slack`` in both modes; ``make
+       fast-placed-paths`` in ``shift`` (+32.34 ps after global placement,
+       run f02)
+   * - G-1
+     - serious
+     - The specification counted the port budgets from the mean arrival in
+       the grade's section and let the output registers' insertion count
+       against them in the derivative's. At a 300 ps insertion the two
+       rules differ by 300 ps, and ``cln_*`` would keep 79.8 ps instead of
+       379.8 ps.
+     - One rule for every grade: budgets count from the mean arrival, as
+       the constraints set them, and a register's insertion beyond the mean
+       counts against them. The timing models carry the insertion for the
+       chip.
+     - Sign-off ``clocks``, the port slacks and ``liberty-agreement`` on
+       the grade (run f03)
+   * - G-2
+     - serious
+     - Each macro's constraints leave 500.8 ps inside the broadcast pins,
+       and the neighbour assumes 285 ps. Two instances that each used
+       450 ps would need 900 ps across the seam against 785.8 ps.
+     - The specification says that the seam is held by timing two copies
+       flat, not by either macro's constraints.
+     - ``abutted-timing`` on two copies of the grade, setup at SS and hold
+       at FF (run f03)
+   * - G-3
+     - serious
+     - The section said nothing of supply drop. Scaled from the release
+       (2.7%) by the clock and the cell count, the drop is about 3.1 to
+       3.25%, over the 3% limit.
+     - The drop is measured on the grade's layout with the release's grid
+       before any change to the grid.
+     - Sign-off ``power`` (run f03)
+   * - G-4
+     - serious
+     - 59.73% in the fixed core is 8.4% more cell area than 56% allows, and
+       a floorplan check that fails only at 65% relaxes the statement's
+       figure without saying so.
+     - The statement's 56% is not met and is listed as such in the README
+       with the reason of S-3; the check reports the figure. Its ceiling is
+       the placer's density setting, and the placer reported 54.8% of the
+       free area for the grade's netlist.
+     - ``make fast-floorplan-check``
+   * - G-5
+     - minor
+     - "45%, 50% and 35% of the period" give 366.2, 406.9 and 284.8 ps, so
+       the locked 406 ps looked like a relaxation and 366.2 ps would fail
+       sign-off by 0.8 ps.
+     - The shares are the statement's own, 425/943, 470/943 and 330/943,
+       which give 366.8, 405.6 and 284.8 ps, rounded to the locked 367,
+       406 and 285 ps.
+     - Sign-off ``sdc`` against the limits (run f03)
+   * - G-6
+     - minor
+     - "690 ps against 870 ps, 21% less" compared logic alone with logic
+       and flops.
+     - Like for like: about 750 ps against 870 ps, 14% less.
+     - none (arithmetic)
+   * - G-7
+     - minor
+     - The SRAM stage's 520 ps left out setup and the 20 to 30 ps late SRAM
+       clock, so it is nearer 470 ps, and it rests on a typical view.
+     - Corrected and marked as an estimate.
+     - Sign-off setup at SS on the ``stage2_memory`` endpoints (run f03)
+   * - G-8
+     - minor
+     - The specification put the first use of ``e(n)`` in three cycles (16,
+       17 and 19 of round n) in three sections. At latency 16 one reading
+       gives slot 0 ``e(n)`` and another ``e(n - 2)``.
+     - The grade's section gives one schedule: the operand register loads
+       in cycle 16 for the issue in cycle 17, so the margin is zero, and
+       says why the other sections count one cycle spare.
+     - The bench's workload run, bit-exact at latency 15
+   * - G-9
+     - minor
+     - The round-timing table put the frequency update in cycles c + 2 to
+       c + 6, into the flops by edge c + 7, which would leave a spare cycle.
+     - The table has the frequency add in cycle c + 7, into the flops at
+       edge c + 8.
+     - The bench's 8-cycle runs (any later frequency write would miss the
+       next phase add)
+   * - G-10
+     - minor
+     - "Within 30 ps or 5%" of the mean arrival does not say which governs
+       (5% is 40.7 ps).
+     - The section defers to sign-off's ``clocks`` check, whose rule the
+       project does not restate.
+     - Sign-off ``clocks`` (run f03)
+   * - G-11
+     - minor
+     - The modem's samples come every 10 cycles at 1,228.8 MHz, and the
+       verification section names the release's 8 and 9 cycle spacings.
+     - The section lists the grade's runs. 8 cycles sets every margin, and
+       the bench's gap cases run spacings of 10 to 40.
+     - The bench's gap case. No run at a steady 10-cycle spacing (open)
+   * - G-12
+     - minor
+     - "A die at 56% (about 140.6 x 175.8 um)" did not follow from the
+       cells: 12,624 um2 at 56% gives 138.240 x 172.800 um on the grid.
+     - Corrected.
+     - none (arithmetic)
+   * - G-13
+     - minor
+     - Release 1.2's cell count was 60,894 in one place and 61,240 in
+       another, and the counter was not named.
+     - Each count names its netlist and counter: 60,902 by synthesis and
+       60,894 standard cells by sign-off for release 1.2; 61,240 is ECO 1's
+       netlist.
+     - none (documents)
+   * - G-14
+     - minor
+     - ``ID`` reads 0x5CE1_0002, so software matching 0x5CE0 in bits 31 to
+       16 rejects the grade, and the register map said ``ID`` was unchanged.
+     - ``ID``'s fields are defined (block code in bits 31 to 20, grade in
+       19 to 16, lanes in 7 to 0) in the interface and the specification.
+     - The bench's register test expects 0x5CE1_0002 on the grade
+   * - G-15
+     - minor
+     - "The abstracts differ only in the name" had no check, and a chip
+       integration team needs the grade's insertion delay, SLVT share and
+       scan chains.
+     - New check ``abstract-match`` compares the two LEF files line for
+       line but for the name. The integration figures come from the first
+       full pass.
+     - ``make fast-checks`` (``abstract-release``); run f03

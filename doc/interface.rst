@@ -173,8 +173,8 @@ Addresses are byte offsets. Reset values apply after a main reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CE0_0000 + LANES
-     - [31:8] block code, [7:0] lane count
+     - 0x5CE0_0000 + LANES, and 0x5CE1_0000 + LANES in the speed grade
+     - [31:20] block code 0x5CE, [19:16] grade (0 at 1.06 GHz, 1 at 1,228.8 MHz), [15:8] zero, [7:0] lane count
    * - 0x004
      - ``CTRL``
      - RW

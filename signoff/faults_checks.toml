@@ -46,6 +46,21 @@ says = "SS output_late_rise cln_valid clk differs by"
 needs = ["build/flow/results/asap7/hawkhurst_sce/base/6_final.v",
          "build/views/hawkhurst_sce.spef"]
 
+# VIEWS AGAINST SIGN-OFF
+# The views are held to the slack figures of run r10's sign-off report, kept
+# in tests/faults/signoff_slack_r10.json, because a fault's copy holds no
+# report of the sign-off run under way. They belong to the final layout of
+# release 1.0 and must be taken again from a full run if that layout changes.
+# The cln_* output budget of the func SDC at SS is made 2 ps late, about the
+# arrival error that run r03 found.
+[[fault]]
+name = "views_output_budget_late"
+build = "python3 tests/faults/shift_budget.py build/views/hawkhurst_sce_func_ss_0p63v_100c.sdc 'cln_data[*]' -max 2"
+command = "make views-check AS_BUILT=1 THREADS=1 VIEWS_REPORT=tests/faults/signoff_slack_r10.json"
+says = "views timing: FAILED, worst"
+needs = ["build/views/hawkhurst_sce.v",
+         "build/views/hawkhurst_sce.spef"]
+
 # SCAN SHIFT
 [[fault]]
 name = "scan_stitch_open"
@@ -60,6 +75,15 @@ patch = "tests/faults/unreset_pslverr.patch"
 command = "make reset-x AS_BUILT=1"
 says = "samples had an unknown control output"
 needs = ["build/synth/hawkhurst_sce.v"]
+
+# RESETS FROM A RANDOM START
+# PLAN is left out of the main reset. From a four-state start the bench reads
+# it as unknown, which its masked compare lets pass, and the reset check does
+# not watch it, so only a random start shows the stale tag.
+[[fault]]
+patch = "tests/faults/unreset_plan.patch"
+command = "make reset-random AS_BUILT=1"
+says = "resets run: FAILED"
 
 # FLOORPLAN CHECK OF CI
 [[fault]]

@@ -563,8 +563,10 @@ crossing bound.
      - "Within 30 ps or 5%" of the mean arrival does not say which governs
        (5% is 40.7 ps).
      - The section defers to sign-off's ``clocks`` check, whose rule the
-       project does not restate.
-     - Sign-off ``clocks`` (run f03)
+       project does not restate. In run f03 that check held the port
+       registers to 40.69 ps (5% of the period) in ``func``.
+     - Sign-off ``clocks`` (run f03: 5.3 ps at most, 0 of 130 port
+       registers over)
    * - G-11
      - minor
      - The modem's samples come every 10 cycles at 1,228.8 MHz, and the

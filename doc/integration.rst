@@ -812,3 +812,66 @@ What the chip must still time
   above.
 * The broadcast seam of each mixed pair in the chip's own placement, if it
   is not the abutted R0 row that the checks time.
+
+Speed grade
+-----------
+
+``hawkhurst_sce_fast`` runs release 1.2's function at 813.8 ps (1,228.8
+MHz) and takes ``hawkhurst_sce``'s place: the same outline, pins and strap
+ends, so the chip's floorplan, power grid and routing to the four copies
+stay as they are. It is in development. Its first full pass (run f03, at
+``c0277c3``) is the source of every figure here, and its hand-off views are
+built in ``build/fast/views`` but not yet committed or released.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The grade's LEF equals ``views/hawkhurst_sce.lef`` line for line but for
+the macro's name (``abstract-match``: 2,639 lines, 293 pins), and its
+broadcast pins and 108 strap ends at each edge match that abstract
+(``broadcast-pins``). Two copies of the grade abutted meet the seam at
+813.8 ps with 353.8 ps of setup at SS and 81.3 ps of hold at FF. A row that
+mixes the grade with a 1.06 GHz macro was not timed, since both would run
+on the one ``clk``, and the 1.06 GHz macros are not closed at 813.8 ps.
+
+Clocks and ports
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``, run f03
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the registers (sign-off ``clocks``)
+     - 220.4 ps
+     - 161.9 ps
+     - 128.4 ps
+   * - insertion, latest sink / skew, every sink (``clock-tree``)
+     - 279.4 / 53.0 ps
+     - 204.4 / 40.4 ps
+     - 161.7 / 33.0 ps
+
+The grade's latest sink (an FFT bank's SRAM clock pin, behind its gate)
+is 22.0 ps later at SS than release 1.2's (257.4 ps, run r10), and its
+registers lie at 226.4 to 249.7 ps. The chip balances the grade's own
+arrival from its timing models, not the release's. The port budgets count from the mean arrival: 367 ps outside
+``rx_*``, 406 ps outside ``cln_*`` and 285 ps outside the broadcast pins.
+The ``cln_*`` registers launch at 229.7 to 234.7 ps and the ``bc_out_*``
+registers at 232.3 to 243.4 ps at SS, within 5.3 ps of the mean at SS
+(sign-off's bound is 5% of the period, 40.7 ps).
+
+Power, test and identity
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Workload power at TT is 59.94 mW, with the SRAMs' power assumed as in
+  the release (an estimate), and the static drop 1.12% on VDD and 1.15% on
+  VSS, both worst at the second state memory.
+* The 16 scan chains hold 9,520 flops (91 to 629 a chain) in the release's
+  order of chains and ports, but the netlist is the grade's own, so test
+  patterns must be generated from it.
+* ``ID`` reads ``0x5CE1_0002``. Software that identifies the block compares
+  bits 31 to 20 (``0x5CE``), and bits 19 to 16 give the grade.
+* SLVT is 24.0% of the cells against 15.1% in release 1.0, so leakage is
+  higher (1.25 mW at TT on the workload, in sign-off's ``power``).

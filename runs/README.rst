@@ -247,3 +247,43 @@ needs is missing or does not parse.
      - 0
      - 13,004 (derivative)
      - ``r10_release_2_0.rst``
+   * - f01
+     - ``8ff6d8b``
+     - speed grade's first synthesis at 813.8 ps: 62,990 cells without the derate, 63,326 with it, against 65,000; 59.73% of the fixed core
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 11,863 (synthesis)
+     - ``f01_fast_first_synthesis.rst``
+   * - f02
+     - ``8ff6d8b``
+     - speed grade after global placement, every endpoint within 150 ps by unit and mode: T1 without the derate in synthesis, T2 with it, within the 5% aim
+     - -53.90 (T1), -29.83 (T2)
+     - -5,374.67 (T1), -1,489.78 (T2)
+     - not timed
+     - not read
+     - not run
+     - not read
+     - ``f02_fast_placed_timing.rst``
+   * - f03
+     - ``c0277c3``
+     - speed grade's first full pass: every sign-off check of design, timing and layout and every project check passed; ``record`` failed for want of the grade's rows
+     - +30.8
+     - 0
+     - +5.8
+     - 1 track (M6), saved route
+     - 0
+     - 10,076
+     - ``f03_fast_first_full_pass.rst``
+   * - r11
+     - ``539d485``
+     - the four released layouts rebuilt from a fresh clone after the speed grade's shared changes: every final DEF byte-identical to release 2.0's
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - ``r11_released_layouts.rst``

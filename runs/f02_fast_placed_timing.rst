@@ -107,7 +107,7 @@ bound (review row S-5), all met:
      - 6
      - 2 (the lanes)
    * - worst crossing, ``shift``
-     - not timed in ``shift``
+     - +23.69 ps
      - +32.34 ps
 
 T2 is within the aim, so no RTL patch was made. The failing paths of T2
@@ -120,5 +120,16 @@ figures are in ``f03_fast_first_full_pass.rst``.
 
 Not done: no RTL restructuring was tried, so the T1 paths' RTL fixes named
 in the specification (pre-selected phasor digits, the old weight's
-magnitude a round ahead) were not measured. T1 was read in ``func`` only,
-before the target read ``shift``.
+magnitude a round ahead) were not measured.
+
+Endpoint lists
+--------------
+
+Every endpoint of both trials, with its slack, logic depth and startpoint,
+is in ``runs/f02/`` (``t1_func.tsv``, ``t1_shift.tsv``, ``t2_func.tsv``,
+``t2_shift.tsv``), as written by ``make fast-placed-paths``
+(``checks/placed_paths.tcl``); they are generated files, kept unedited.
+T1's lists and its ``shift`` figures were written again afterwards from a
+scratch copy of the grade's sources with patch 03 reversed, which gave the
+same netlist and the same ``func`` figures as the first reading
+(22 endpoints in ``shift``, worst +23.69 ps).

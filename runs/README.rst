@@ -269,7 +269,7 @@ needs is missing or does not parse.
      - ``f02_fast_placed_timing.rst``
    * - f03
      - ``c0277c3``
-     - speed grade's first full pass: every sign-off check of design, timing and layout and every project check passed; ``record`` failed for want of the grade's rows
+     - speed grade's first full pass: every sign-off check of design, timing and layout and every project check passed; ``record`` failed for want of the grade's rows, and the recording run on the same build gave SIGNOFF PASS
      - +30.8
      - 0
      - +5.8

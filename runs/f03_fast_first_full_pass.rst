@@ -58,7 +58,19 @@ same layout, is the first full pass:
 
 Every check of the design, timing and layout passed. The one failure is
 ``record``: ``runs/signoff.csv has no row for hawkhurst_sce_fast: run once
-with --record, and commit it``. The recording run follows below.
+with --record, and commit it``.
+
+The recording run, ``signoff run signoff/hawkhurst_sce_fast.toml --record``
+on the same build at commit ``1a3d8d0`` (whose grade inputs are those of
+``c0277c3``), wrote the grade's 15 rows to ``runs/signoff.csv`` with the same
+figures, in 1,283 s:
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hawkhurst_sce_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+No item failed, so ``signoff/pending`` holds no row for the grade.
 
 .. list-table::
    :header-rows: 1

@@ -44,6 +44,21 @@ hawkhurst_sce-eco2,setup_slack_ns,0.014598
 hawkhurst_sce-eco2,synth_cells,60894
 hawkhurst_sce-eco2,timed_endpoints,39325
 hawkhurst_sce-eco2,wire_length_um,366898
+hawkhurst_sce_fast,bench_cycles_per_sample,8
+hawkhurst_sce_fast,bench_latency_cycles,15
+hawkhurst_sce_fast,cell_area_um2,10076.4
+hawkhurst_sce_fast,core_area_um2,21135.2
+hawkhurst_sce_fast,die_area_um2,22418.2
+hawkhurst_sce_fast,excepted_endpoints,6796
+hawkhurst_sce_fast,exceptions,10
+hawkhurst_sce_fast,hold_slack_ns,0.00578
+hawkhurst_sce_fast,max_delays_ns,0.8138
+hawkhurst_sce_fast,period_ns,0.8138
+hawkhurst_sce_fast,power_mw,59.9353
+hawkhurst_sce_fast,setup_slack_ns,0.03077
+hawkhurst_sce_fast,synth_cells,63318
+hawkhurst_sce_fast,timed_endpoints,39324
+hawkhurst_sce_fast,wire_length_um,351374
 hawkhurst_sce_lanes3,bench_cycles_per_sample,8
 hawkhurst_sce_lanes3,bench_latency_cycles,15
 hawkhurst_sce_lanes3,cell_area_um2,13003.9

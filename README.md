@@ -49,7 +49,7 @@ the specification's assumed macro power, so those figures are estimates.
 
 | Target | Limit | `hawkhurst_sce` 1.0 | ECO 1 (1.1) | ECO 2 (1.2) | `hawkhurst_sce_lanes3` | `hawkhurst_sce_fast`, run f03 | Measured by |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | without `--release`: FAIL on `record` alone, then PASS (recording run) | `signoff run` |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS without `--release` (recording run; the first attempt failed `record` alone) | `signoff run` |
 | Setup at SS, 943 ps (813.8 ps for the grade), 5% OCV, 28 ps uncertainty: func / shift | 0 | +47.8 ps / +123.3 ps | +13.1 ps / +85.7 ps | +14.6 ps / +85.7 ps | +48.5 ps / +150.0 ps | +30.8 ps / +84.1 ps at 813.8 ps | sign-off `slack` |
 | Hold, 10 ps uncertainty: FF / SS | 0 | +4.2 ps / +19.7 ps | +1.3 ps / +16.6 ps | +4.7 ps / +16.6 ps | +4.8 ps / +12.2 ps | +5.8 ps / +22.8 ps | sign-off `slack` |
 | `clk` insertion / skew at SS, every sink | 350 / 80 ps | 253.5 / 31.6 ps | 254.0 / 31.8 ps | 257.4 / 35.1 ps | 306.5 / 54.3 ps | 279.4 / 53.0 ps | `make clock-tree` |
@@ -119,8 +119,10 @@ detail and history is in [doc/releases.rst](doc/releases.rst).
 - The first full pass (run f03, at `c0277c3`): every sign-off check of the
   design, timing and layout passed in both modes, with setup +30.8 ps and
   hold +5.8 ps, and every project check passed on its layout, its abstract
-  equal to `hawkhurst_sce`'s but for the name. The run failed `record`
-  only, because `runs/signoff.csv` held no row for the grade.
+  equal to `hawkhurst_sce`'s but for the name. It failed `record` only,
+  because `runs/signoff.csv` held no row for the grade; the recording run
+  on the same build wrote the rows and gave SIGNOFF PASS (without the
+  release bars). `signoff/pending` holds no row for the grade.
 - The grade's RTL is frozen: the pass called for no RTL change.
 - The four released layouts were rebuilt from a fresh clone after the
   shared changes, and their final DEFs are byte-identical to release

@@ -9,9 +9,10 @@
 # of the build holds only the large files under needs. A fault of the derivative's sources is a patch against
 # its patched copy in build/lanes3/src.
 #
-# Not planted: views-check, which compares the views with the report of the
-# sign-off run under way and so cannot pass in a fault's copy, and
-# reset-random, as for the release.
+# Not planted here: views-check, which compares the views with the report
+# of the sign-off run under way, and reset-random. Release 1.0's list holds
+# a fault for each (signoff/faults_checks.toml), the views one against a
+# report kept from run r10; the derivative has no such kept report.
 
 # CLOCK TREE
 [[fault]]

@@ -35,6 +35,11 @@ commits change.
      - ``a1413b4``
      - r10, fresh clone of ``3e93135``
 
+The speed grade ``hawkhurst_sce_fast`` is in no release yet. Its first full
+pass (run f03) and its frozen RTL are described in the README and
+``fast/README.rst``, and run r11 showed the four released final DEFs
+unchanged after the changes that it shares with them.
+
 **Release 1.0** is commit ``9a2ee0c``. Its ``make signoff`` from a fresh
 clone, with the sign-off command's release bars
 (``SIGNOFF_FLAGS=--release``), gave SIGNOFF PASS with nothing pending, and

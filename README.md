@@ -29,7 +29,7 @@ layout's own picture is in `doc/` (`layout.png`, `layout_eco1.png`,
 
 Documents: the specification [doc/plan.rst](doc/plan.rst), the ports and
 registers [doc/interface.rst](doc/interface.rst), the integration notes for
-both macros [doc/integration.rst](doc/integration.rst), the design reviews
+both macros and the speed grade [doc/integration.rst](doc/integration.rst), the design reviews
 [doc/design_review.rst](doc/design_review.rst), the releases with their
 commits and each configuration's detail [doc/releases.rst](doc/releases.rst),
 and the run records [runs/](runs/README.rst).
@@ -41,7 +41,8 @@ SIGNOFF_FLAGS=--release` from a fresh clone of `3e93135` rebuilt all four
 configurations and signed them off with the sign-off command's release
 bars (run r10, [runs/r10_release_2_0.rst](runs/r10_release_2_0.rst)). The
 commits from `3e93135` to `a1413b4` change only documents, records and
-`runs/results_table.py`, which prints the table below from the run.
+`runs/results_table.py`, which prints the released columns of the table
+below from the run.
 Every figure of the released columns is from run r10, and the speed
 grade's column is from its first full pass, run f03 (not released). Paths
 into the SRAMs, power and drop rest on the SRAMs' typical-only views and

@@ -200,10 +200,10 @@ It runs the unit tests, the flow through global placement with the placed,
 floorplan and equivalence checks and sign-off's early run, for the release,
 the derivative and the speed grade, and beside them the bench, coverage and
 mutants of all five configurations. It passed in a fresh clone of
-`00e87c9` with an empty `HOME` in 940 s, with the machine to itself; its
-longest step is the derivative's bench with coverage and mutants (672 s),
-and the speed grade's bench took 587 s beside it. The commits after
-`00e87c9` change only documents, records and `runs/signoff.csv`.
+`6293f00` with an empty `HOME` in 970 s, with the machine to itself; its
+longest step is the derivative's bench with coverage and mutants (659 s),
+and the speed grade's bench took 585 s beside it. The commits after
+`6293f00` change only the README.
 
 The release run, 1 h 50 min on this machine (run r10):
 

@@ -36,6 +36,8 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 }
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 link_design $top
+# The constraints leave out what names mapped registers (::sce_synthesis).
+set ::sce_synthesis 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # DERATE

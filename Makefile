@@ -75,9 +75,8 @@ SIGNOFF_FLAGS ?=
 # session of the whole layout, so this sets the run's memory, and no result.
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: bench-full
 .PHONY: all synth netlist-def floorplan place global-place cts route eco final views layout-views signoff \
-	signoff-layouts-release signoff-layouts-lanes3 \
+	ci \
 	equivalence equivalence-placed placed-check placed-paths floorplan-check placed-script bench early ci clean
 
 all: final
@@ -250,8 +249,8 @@ equivalence-placed: global-place synth
 # VIEWS
 # The hand-off views of the final layout, in one folder. The intermediate
 # files of their sessions stay in views_work. VIEWS_LAYOUT names the layout's
-# files without their extension, so that another layout's views are written by
-# the same recipe (eco/signoff.mk).
+# files without their extension, so that another layout's views can be
+# written by the same recipe.
 VIEWS_LAYOUT  := $(FLOW_RESULTS)/6_final
 VIEWS         := $(BUILD)/views
 VIEWS_WORK    := $(BUILD)/views_work
@@ -340,8 +339,6 @@ write_views = rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) &
 	cp flow/pins.cfg $(VIEWS)/$(TOP)_pins.cfg && \
 	for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
 
-# make views writes the ECO's views too (eco/signoff.mk); layout-views
-# writes those of the flow's own layout.
 views: layout-views
 
 layout-views: final
@@ -350,59 +347,27 @@ layout-views: final
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
 
-bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(THREADS) \
-		|| { echo "bench: FAILED ($(SIGNOFF_OUT)/bench)"; exit 1; }
-
-# The testbench with its coverage and mutants, as CI runs it.
-bench-full:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench-full -j $(THREADS) \
-		|| { echo "bench-full: FAILED ($(SIGNOFF_OUT)/bench-full)"; exit 1; }
-
-early: global-place
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS) \
-		|| { echo "early: FAILED ($(SIGNOFF_OUT)/early)"; exit 1; }
-
-# THE FOUR CONFIGURATIONS
-# make signoff builds every layout and its views first, the release's chain
-# (1.0, ECO 1, ECO 2) and the derivative side by side. It then signs off the
-# four configurations two at a time, release 1.0 beside the derivative and
-# then ECO 1 beside ECO 2, each run followed by its project checks and
-# proofs, into a log of its own in $(SIGNOFF_OUT)/logs. Every configuration
-# is judged whether or not another failed, and the target fails at the end
-# if one did. Each sign-off run takes SIDE_JOBS checks at a time: a run of
-# the derivative holds about 7 GB in the sign-off command itself and up to
-# 2 GB in each timing session, so two runs of six fit 47 GB.
+# THE THREE CONFIGURATIONS
+# make signoff builds every layout and its views first, hawkhurst_sce, the
+# derivative and the speed grade side by side. It then signs off
+# hawkhurst_sce beside the derivative and then the speed grade, each run
+# followed by its project checks, into a log of its own in
+# $(SIGNOFF_OUT)/logs. Every configuration is judged whether or not another
+# failed, and the target fails at the end if one did. Each sign-off run takes
+# SIDE_JOBS checks at a time: a run of the derivative holds about 7 GB in the
+# sign-off command itself and up to 2 GB in each timing session, so two runs
+# of six fit 47 GB.
 SIDE_JOBS      ?= 6
 SIGNOFF_LOGS   := $(SIGNOFF_OUT)/logs
-CONFIGURATIONS := base lanes3 eco1 eco2
+CONFIGURATIONS := sce lanes3 fast
 
-.PHONY: base-signoff signoff-layouts $(CONFIGURATIONS:%=signoff-%)
+.PHONY: $(CONFIGURATIONS:%=signoff-%) $(CONFIGURATIONS:%=signoff-layouts-%)
 
-base-signoff: layout-views
-	@status=0; start=$$(date +%s); \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	echo "base-signoff: sign-off command done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
-	$(MAKE) --no-print-directory checks AS_BUILT=1 || status=1; \
-	echo "base-signoff: project checks done in $$(( $$(date +%s) - start )) s"; \
-	exit $$status
-
-signoff-base: base-signoff
-
-signoff-eco1:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
-
-signoff-eco2:
-	@status=0; \
-	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
-	$(MAKE) --no-print-directory eco2-rtl-equivalence || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	exit $$status
+signoff-sce: sce-signoff
 
 signoff-lanes3: lanes3-signoff
+
+signoff-fast: fast-signoff
 
 # $(call side_by_side,NAMES,TARGET PREFIX,ENVIRONMENT): one make for each
 # name in the background, each into its own log, and the status of each.
@@ -420,25 +385,29 @@ side_by_side = pids=""; \
 		else echo "signoff: $(2)$$name FAILED ($(SIGNOFF_LOGS)/$(2)$$name.log)"; status=1; fi; \
 	done
 
-signoff-layouts-release:
-	@$(MAKE) --no-print-directory layout-views eco-views eco-design eco2-views eco2-design
+signoff-layouts-sce:
+	@$(MAKE) --no-print-directory sce-layout-views sce-design
 
 signoff-layouts-lanes3:
 	@$(MAKE) --no-print-directory lanes3-layout-views lanes3-design
 
+signoff-layouts-fast:
+	@$(MAKE) --no-print-directory fast-layout-views fast-design
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; status=0; start=$$(date +%s); \
-	$(call side_by_side,release lanes3,signoff-layouts-); \
+	$(call side_by_side,sce lanes3 fast,signoff-layouts-); \
 	echo "signoff: layouts and views done in $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
 	[ $$status = 0 ] || exit 1; \
-	$(call side_by_side,base lanes3,signoff-,SIGNOFF_JOBS=$(SIDE_JOBS)); \
-	$(call side_by_side,eco1 eco2,signoff-,SIGNOFF_JOBS=$(SIDE_JOBS)); \
-	echo "signoff: four configurations done in $$(( $$(date +%s) - start )) s"; \
+	$(call side_by_side,sce lanes3,signoff-,SIGNOFF_JOBS=$(SIDE_JOBS)); \
+	$(call side_by_side,fast,signoff-,SIGNOFF_JOBS=$(SIDE_JOBS)); \
+	echo "signoff: three configurations done in $$(( $$(date +%s) - start )) s"; \
 	grep -h -E '^SIGNOFF ' $(CONFIGURATIONS:%=$(SIGNOFF_LOGS)/signoff-%.log) || { echo "signoff: a verdict is missing"; status=1; }; \
 	exit $$status
 
 # UNIT TESTS
-UNIT_TESTS := $(wildcard tests/unit/*/run.sh)
+# The functional ECO scripts (flow/eco) are outside the build, and so is their test.
+UNIT_TESTS := $(filter-out tests/unit/eco_cones/run.sh,$(wildcard tests/unit/*/run.sh))
 
 .PHONY: unit
 unit:
@@ -454,10 +423,10 @@ unit:
 # mutants of every configuration that CI holds. Another configuration's bench
 # target is added to CI_BENCHES. Benches run side by side, so each must build
 # its patched copy of the sources in a folder that no other bench rebuilds.
-CI_LAYOUT  := unit global-place placed-check equivalence-placed early floorplan-check \
+CI_LAYOUT  := sce-unit sce-global-place sce-placed-check sce-equivalence-placed sce-early sce-floorplan-check \
 	lanes3-global-place lanes3-placed-check lanes3-equivalence-placed lanes3-early lanes3-floorplan-check \
 	fast-global-place fast-placed-check fast-equivalence-placed fast-early fast-floorplan-check
-CI_BENCHES := bench-full eco-bench eco2-bench lanes3-bench fast-bench
+CI_BENCHES := sce-bench lanes3-bench fast-bench
 
 # The layout lane runs at THREADS, so that its synthesis and placement are
 # those of the release's build, whose stage hashes count the thread count.
@@ -481,7 +450,7 @@ ci_wait = $(foreach pair,$(join $(1:%=ci-%:|),$(wordlist 1,$(words $(1)),$(2:%=c
 # The derivative's and the speed grade's layout steps and benches each read
 # one copy of their sources, which are therefore written before they start.
 ci: tools
-	@$(MAKE) --no-print-directory lanes3-source fast-source
+	@$(MAKE) --no-print-directory sce-source lanes3-source fast-source
 	@echo "ci: the layout lane at $(THREADS) threads, $(words $(CI_BENCHES)) benches beside it at $(CI_BENCH_THREADS) each"
 	@$(MAKE) --no-print-directory --output-sync=recurse -j $$(( $(words $(CI_BENCHES)) + 1 )) \
 		$(CI_LAYOUT:%=ci-%) $(CI_BENCHES:%=ci-%)
@@ -503,17 +472,27 @@ clean:
 # PROJECT CHECKS
 include checks/checks.mk
 
-# FUNCTIONAL ECO
-include eco/build.mk
+# PATCHED COPIES
+# Every configuration is built from a copy of the project: release 1.0's
+# sources with ECO 1's and ECO 2's patches and those of sce/patches
+# (SOURCE_PATCHES), then its own, each in name order. doc/ already holds the
+# current documents, so the patches' hunks for doc/ are left out.
+COPIED         := Makefile design.json rtl tb tests model doc constraints flow checks tools signoff views sce lanes3 fast .ci
+COPIED_FILES    = $(shell find $(COPIED) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' | sort)
+SOURCE_PATCHES := $(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard eco2/patches/*.patch)) \
+	$(sort $(wildcard sce/patches/*.patch))
 
-# ECO SIGN-OFF
-include eco/signoff.mk
+# $(call copy_sources,NAME,FOLDER,PATCHES)
+copy_sources = rm -rf $(2) && mkdir -p $(2) && cp -r $(COPIED) $(2)/ && \
+	for patch in $(3); do \
+		awk '/^diff --git /{skip = ($$3 ~ /^a\/doc\//)} !skip' $$patch \
+			| patch -p1 -s -F 0 --no-backup-if-mismatch -d $(2) || { echo "$(1): $$patch does not apply"; exit 1; }; \
+		echo "$(1): applied $$patch"; \
+	done && \
+	cd $(2) && python3 model/gen_cases.py > gen_cases.log && echo "$(1): cases regenerated"
 
-# POWER ECO
-include eco2/build.mk
-
-# POWER ECO SIGN-OFF
-include eco2/signoff.mk
+# HAWKHURST_SCE
+include sce/build.mk
 
 # THREE-LANE DERIVATIVE
 include lanes3/build.mk
@@ -541,13 +520,13 @@ picture:
 	@python3 flow/picture.py floorplan $(LAYOUT_RESULTS)/6_final.def doc/layout.png --lef $(LEF_FILES)
 	@echo "picture: doc/layout.png written from $(LAYOUT_RESULTS)/6_final.def"
 
-# A mixed row: release 1.2 (ECO 2's layout) west of the derivative, abutted
-# with their south edges aligned, as the chip may place them.
+# A mixed row: hawkhurst_sce west of the derivative, abutted with their
+# south edges aligned, as the chip may place them.
 row-picture:
-	@$(call require,$(ECO2_LAYOUT).def $(LANES3_RESULTS)/6_final.def,row-picture)
-	@python3 flow/picture.py row $(ECO2_LAYOUT).def doc/layout_row.png --east $(LANES3_RESULTS)/6_final.def \
+	@$(call require,$(LAYOUT_RESULTS)/6_final.def $(LANES3_RESULTS)/6_final.def,row-picture)
+	@python3 flow/picture.py row $(LAYOUT_RESULTS)/6_final.def doc/layout_row.png --east $(LANES3_RESULTS)/6_final.def \
 		--lef $(LEF_FILES) --width 640 --columns 4
-	@echo "row-picture: doc/layout_row.png written from $(ECO2_LAYOUT).def and $(LANES3_RESULTS)/6_final.def"
+	@echo "row-picture: doc/layout_row.png written from $(LAYOUT_RESULTS)/6_final.def and $(LANES3_RESULTS)/6_final.def"
 
 # CLOCK ARRIVALS
 # Every clk sink with its arrival at SS, as the clock-tree check times it,

@@ -1,27 +1,22 @@
 # TRACKING CASES
 # The model's tracking cases, then the same samples on the RTL for 200,000
-# samples each, with the slot's frequency word read inside the lane. The
-# cases, the model script and the bench come with the ECO's patches, so
-# TRACKING_SOURCE is a patched copy of the project: the ECO's sources by
-# default, or release 1.0 with only the tracking patch (tracking-cases-1.0).
-TRACKING_SOURCE    ?= $(BUILD)/eco/src
-TRACKING_OUT       ?= $(BUILD)/tracking/eco
+# samples each, with the slot's frequency word read inside the lane.
+# TRACKING_SOURCE is the project by default, or a patched copy of it.
+TRACKING_SOURCE    ?= .
+TRACKING_OUT       ?= $(BUILD)/tracking
 TRACKING_NAMES     := n a b c
-TRACKING_PATCH     := eco/patches/20-tracking-cases.patch
-RELEASE_SOURCE     := $(BUILD)/tracking/src-1.0
 
-# The tracking slot's frequency word below dut, in the ECO and in 1.0.
+# The tracking slot's frequency word below dut.
 TRACKING_FREQUENCY ?= g_lane[0].u_lane.frequency_q[0]
-RELEASE_FREQUENCY  := g_lane[0].u_lane.frequency_q[0]
 
-.PHONY: tracking-cases tracking-cases-1.0
+.PHONY: tracking-cases
 
 # The RTL and the bench's cell and SRAM models, as listed in the tree's own
 # design file.
 tracking_files = python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); \
 	print(*[sys.argv[1] + "/" + f for f in d["files"] + d["bench"]["files"] if not f.endswith("_tb.sv")])' $(1)
 
-tracking-cases: $(if $(filter $(BUILD)/eco/src,$(TRACKING_SOURCE)),eco-source)
+tracking-cases:
 	@rm -rf $(TRACKING_OUT) && mkdir -p $(TRACKING_OUT)
 	@failed=0; \
 	start=$$(date +%s%N); \
@@ -47,10 +42,3 @@ tracking-cases: $(if $(filter $(BUILD)/eco/src,$(TRACKING_SOURCE)),eco-source)
 	done; \
 	if [ $$failed = 0 ]; then echo "tracking cases: passed"; else echo "tracking cases: FAILED"; fi; \
 	exit $$failed
-
-# Release 1.0 with the tracking patch alone, which only adds files.
-tracking-cases-1.0:
-	@rm -rf $(RELEASE_SOURCE) && mkdir -p $(RELEASE_SOURCE)
-	@cp -r rtl tb model design.json $(RELEASE_SOURCE)/ && patch -s -p1 -d $(RELEASE_SOURCE) < $(TRACKING_PATCH)
-	@$(MAKE) --no-print-directory tracking-cases TRACKING_SOURCE=$(RELEASE_SOURCE) TRACKING_OUT=$(BUILD)/tracking/1.0 \
-		TRACKING_FREQUENCY='$(RELEASE_FREQUENCY)'

@@ -183,18 +183,18 @@ Addresses are byte offsets. Reset values apply after a main reset.
    * - 0x008
      - ``LOOP``
      - RW
-     - 0x0014_0406
+     - 0x001F_060A
      - [3:0] ``mu_shift``, [12:8] ``kp_shift``, [20:16] ``ki_shift``
    * - 0x00C
      - ``WEAK``
      - RW
-     - 0x0000_0304
+     - 0x0000_0704
      - [4:0] ``wmin``, [12:8] ``rel_level``, [23:16] ``rel_time``
        (0 turns the weak release off)
    * - 0x010
      - ``SEARCH``
      - RW
-     - 0x0008_0020
+     - 0x00A0_0020
      - [7:0] ``window`` (bins each side of DC), [23:16] ``settle``
        (decimated samples)
    * - 0x014
@@ -254,6 +254,13 @@ Addresses are byte offsets. Reset values apply after a main reset.
      - 
      - [4:0] slot, [11:8] entry; a write installs ``INSTALL_FREQ`` in that
        slot for that entry (a slot at or above 8 * LANES is ignored); reads 0
+   * - 0x03C
+     - ``LOCK``
+     - RW
+     - 0x0002_0208
+     - [3:0] ``lock_time`` (units of 1,024 rounds, 0 keeps every slot in
+       the wide gear), [11:8] ``lock_mu``, [19:16] ``lock_kp`` (steps
+       added to ``mu_shift`` and ``kp_shift``, one a tick after the lock)
    * - 0x040 + 4i
      - ``HARM[i]``, i = 0 to 15
      - RW
@@ -319,3 +326,11 @@ installed within one bin of its true frequency, is suppressed by at least
 30 dB in the cleaned output within 20,000 samples of the install. A spur at
 -30 dBFS within one bin of an enabled harmonic entry's word is found by the
 search and handed off from its first record.
+
+At the reset values the slot also holds its spur against noise and a near
+spur. With a spur S at -30 dBFS installed one bin from its true frequency,
+and white noise at -30 dBFS, or an uncancelled spur of equal level 16 bins
+from S, or both, S's slot stays within 0.5 bin of S from sample 20,000 on,
+and S is suppressed by at least 30 dB with the near spur alone and by at
+least 20 dB with noise, measured on S's frequency over the last 100,000 of
+200,000 samples.

@@ -1,13 +1,12 @@
 # SPEED GRADE
-# hawkhurst_sce_fast is release 1.2's function at 1,228.8 MHz in
-# hawkhurst_sce's outline and abstract. Its sources are a copy of the project
-# with ECO 1's and ECO 2's patches and then those of fast/patches applied in
-# name order. It is a layout of its own, built by the copy's Makefile, whose
-# hashes stay in $(FAST).
+# hawkhurst_sce_fast is hawkhurst_sce's function at 1,228.8 MHz in
+# hawkhurst_sce's outline and abstract. Its sources are hawkhurst_sce's copy
+# with the patches of fast/patches applied after the others. It is a layout
+# of its own, built by the copy's Makefile, whose hashes stay in $(FAST).
 FAST         := $(BUILD)/fast
 FAST_SRC     := $(FAST)/src
 FAST_TOP     := hawkhurst_sce_fast
-FAST_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard fast/patches/*.patch))
+FAST_PATCHES := $(SOURCE_PATCHES) $(sort $(wildcard fast/patches/*.patch))
 FAST_CONFIG  := signoff/hawkhurst_sce_fast.toml
 
 # Stages of the copy's Makefile that the grade runs by name
@@ -19,20 +18,13 @@ FAST_STAGES := synth equivalence floorplan global-place place cts route eco fina
 
 # SOURCES
 fast-source:
-	$(call stage,fast-source,$(ECO2_COPIED_FILES),$(FAST_PATCHES),\
-		rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC) && cp -r $(ECO2_COPIED) $(FAST_SRC)/ && \
-		for patch in $(FAST_PATCHES); do \
-			patch -p1 -s -F 0 --no-backup-if-mismatch -d $(FAST_SRC) < $$patch \
-				|| { echo "fast-source: $$patch does not apply"; exit 1; }; \
-			echo "fast-source: applied $$patch"; \
-		done && \
-		cd $(FAST_SRC) && python3 model/gen_cases.py > gen_cases.log && echo "fast-source: cases regenerated")
+	$(call stage,fast-source,$(COPIED_FILES),$(FAST_PATCHES),$(call copy_sources,fast-source,$(FAST_SRC),$(FAST_PATCHES)))
 
 # DESIGN DESCRIPTION
 FAST_DESIGN_JSON := $(FAST)/design.json
 
 fast-design: fast-source
-	@python3 eco/design_json.py $(FAST_SRC)/design.json $(FAST_SRC) $(FAST_DESIGN_JSON)
+	@python3 signoff/design_json.py $(FAST_SRC)/design.json $(FAST_SRC) $(FAST_DESIGN_JSON)
 	@echo "fast-design: $(FAST_DESIGN_JSON) written from $(FAST_SRC)/design.json"
 
 # STAGES

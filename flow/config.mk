@@ -24,9 +24,12 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_UTILIZATION  = 56
 export CORE_ASPECT_RATIO = 1.25
 export CORE_MARGIN       = 2.16
-# Frozen at RTL freeze from the outline script's figures for the frozen netlist.
+# Frozen at release 1.0's RTL freeze from the outline script's figures for
+# its netlist. Chips place the macro in this outline, so it stays fixed
+# (FIXED_OUTLINE) and the starting utilization follows from the cells.
 export DIE_AREA          = 0 0 133.920 167.400
 export CORE_AREA         = 2.160 2.160 131.760 165.240
+export FIXED_OUTLINE     = 1
 export PRE_FLOORPLAN_TCL  = $(DESIGN_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -6,5 +6,3 @@ export DESIGN_NICKNAME = hawkhurst_sce_fast
 # FLOORPLAN
 # The speed grade drops into hawkhurst_sce's place, so its outline is that
 # macro's (config.mk), fixed from the start and not sized from the cells.
-# Its starting utilization is therefore what the netlist gives in that core.
-export FIXED_OUTLINE = 1

@@ -1,19 +1,24 @@
-include = ["signoff/hawkhurst_sce.limits.toml", "signoff/faults_checks.toml", "signoff/faults_design.toml"]
-design = "design.json"
+include = ["signoff/hawkhurst_sce.limits.toml"]
+
+# The sign-off command reads every path from the project's root. The
+# macro's sources are the patched copy in build/sce/src, and
+# signoff/design_json.py writes its design description with each path into
+# that copy (make sce-design).
+design = "build/sce/design.json"
 
 [files]
-synth = "build/synth/hawkhurst_sce.v"
-def = "build/flow/results/asap7/hawkhurst_sce/base/6_final.def"
-gds = "build/flow/results/asap7/hawkhurst_sce/base/6_final.gds"
+synth = "build/sce/synth/hawkhurst_sce.v"
+def = "build/sce/flow/results/asap7/hawkhurst_sce/base/6_final.def"
+gds = "build/sce/flow/results/asap7/hawkhurst_sce/base/6_final.gds"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/hawkhurst_sce.sdc"]
+sdc = ["build/sce/src/constraints/func.sdc", "build/sce/src/constraints/hawkhurst_sce.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/hawkhurst_sce.sdc"]
+sdc = ["build/sce/src/constraints/shift.sdc", "build/sce/src/constraints/hawkhurst_sce.sdc"]
 
 # PORTS
 # In functional use the scan and test ports keep 40% of their clock period,
@@ -27,15 +32,15 @@ output_pct = [0, 40]
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
+model = ["build/sce/src/tb/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.v"]
+model = ["build/sce/src/tb/macros/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.v"]
+model = ["build/sce/src/tb/macros/fakeregfile_64x64.v"]
 
 # SCAN
 [[inserted]]
@@ -79,8 +84,8 @@ reason = "the interface ignores the APB protection bits and the byte offset of t
 # builds from the final layout.
 [[rebuilt]]
 committed = "views/hawkhurst_sce.lef"
-built = "build/views/hawkhurst_sce.lef"
+built = "build/sce/views/hawkhurst_sce.lef"
 
 [[rebuilt]]
 committed = "views/hawkhurst_sce_*.lib"
-built = "build/views/hawkhurst_sce_*.lib"
+built = "build/sce/views/hawkhurst_sce_*.lib"

@@ -2,7 +2,7 @@ include = ["signoff/hawkhurst_sce_fast.limits.toml"]
 
 # The sign-off command reads every path from the project's root. The
 # speed grade's sources are the patched copy in build/fast/src, and
-# eco/design_json.py writes its design description with each path into that
+# signoff/design_json.py writes its design description with each path into that
 # copy (make fast-design).
 design = "build/fast/design.json"
 

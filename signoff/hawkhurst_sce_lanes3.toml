@@ -2,7 +2,7 @@ include = ["signoff/hawkhurst_sce_lanes3.limits.toml", "signoff/faults_lanes3.to
 
 # The sign-off command reads every path from the project's root. The
 # derivative's sources are the patched copy in build/lanes3/src, and
-# eco/design_json.py writes its design description with each path into that
+# signoff/design_json.py writes its design description with each path into that
 # copy (make lanes3-design).
 design = "build/lanes3/design.json"
 

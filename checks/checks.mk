@@ -33,7 +33,8 @@ check_result = grep -E '^$(1):' $(2) || { echo "$(1): FAILED, no summary in $(2)
 	if grep -E $(layout_gaps) $(2); then echo "$(1): FAILED, a name matched nothing ($(2))"; exit 1; fi; \
 	[ $(3) = 0 ] || { tail -5 $(2) | grep -v '^$(1):'; echo "$(1): log in $(2)"; exit 1; }
 
-CHECKS := clock-tree vt-share broadcast-pins abutted-timing liberty-agreement views-check scan-shift reset-x reset-random
+CHECKS := clock-tree vt-share broadcast-pins abutted-timing liberty-agreement views-check scan-shift reset-x reset-random \
+	irq-order
 
 .PHONY: checks clean-checks abstract-match $(CHECKS)
 
@@ -72,6 +73,26 @@ clock-tree: $(call after,final)
 		printf '%s: ' $$corner; \
 		( $(call check_result,clock tree,$(CHECKS_OUT)/clock_tree_$$corner.log,$$status) ) | tail -2 || exit 1; \
 	done
+
+# INTERRUPT ORDER
+# The interrupt level's path to its first synchronizer flop against its
+# bound of half a clk period, and its lead over the acknowledge at the
+# apb_clk side, at SS, TT and FF. The aperture covers setup and hold of the
+# first flops, which reach 95 ps together in the scan flops' SS tables.
+IRQ_APERTURE_PS := 100
+
+irq-order: $(call after,final)
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; \
+	for corner in SS TT FF; do \
+		status=0; \
+		CHECK_LEF='$(LEF_FILES)' CHECK_LIBERTY="$$(echo '$(SLOW_LIBERTY)' | sed "s/_SS_/_$${corner}_/g")" CHECK_TOP=$(TOP) \
+		CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC='$(CONSTRAINTS)/func.sdc $(FLOW_SDC)' \
+		CHECK_CORNER=$$corner IRQ_APERTURE_PS=$(IRQ_APERTURE_PS) \
+			$(call layout_script,checks/irq_order.tcl,$(CHECKS_OUT)/irq_order_$$corner.log) || status=$$?; \
+		( $(call check_result,irq order,$(CHECKS_OUT)/irq_order_$$corner.log,$$status) ) || failed=1; \
+	done; \
+	exit $$failed
 
 # VT SHARE
 vt-share: $(call after,final)

@@ -114,6 +114,25 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [
 # Hold means nothing between asynchronous clocks, so the check is removed.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
+# Interrupt ahead of the acknowledge: a write that clears the last enabled
+# event moves irq_level one clk cycle before the acknowledge, and the two
+# cross through synchronizers of their own. The level's path to its first
+# synchronizer flop is held to half a clk period, so that its change reaches
+# the apb_clk side at least half a period ahead of the acknowledge and irq is
+# low by the edge that raises apb_pready. make irq-order reports the order
+# with clock arrivals at every corner. Synthesis reads these constraints
+# before the registers are mapped and named, so it leaves the bound out
+# (::sce_synthesis); everywhere else both registers must be found.
+set irq_order_bound [expr {$clk_func_period / 2.0}]
+if {![info exists ::sce_synthesis]} {
+    set irq_level_cells [get_cells {u_control.irq_level*}]
+    set irq_first_cells [get_cells {u_apb_bridge.u_irq_sync.stage_q?0?*}]
+    if {[llength $irq_level_cells] != 1 || [llength $irq_first_cells] != 1} {
+        error "constraints: the irq_level register or the first irq synchronizer flop is not found once"
+    }
+    set_max_delay $irq_order_bound -ignore_clock_latency -from $irq_level_cells -to $irq_first_cells
+}
+
 # The reset ports are asynchronous and reach the reset synchronizers, and every
 # register through the test_mode bypass, within one clk period.
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports

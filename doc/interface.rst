@@ -88,10 +88,13 @@ Samples
 ``rx_valid`` is a strobe, one cycle per sample. A strobe is accepted when it
 comes at least 8 cycles after the last accepted one. Otherwise it is rejected:
 it produces no round and no ``cln_valid``, and sets ``EVENT.overrun``. The
-first strobe after a main reset is accepted. The cleaned sample of an accepted
-strobe is launched by the 15th clock edge after the edge that samples
-``rx_valid`` (``cln_valid`` high for one cycle). While the main reset is
-active, ``rx_*`` is ignored and ``cln_valid`` is low.
+cleaned sample of an accepted strobe is launched by the 15th clock edge after
+the edge that samples ``rx_valid`` (``cln_valid`` high for one cycle).
+
+While the main reset is active, ``rx_*`` is ignored and ``cln_valid`` is
+low. A strobe sampled at one of the first four ``clk`` edges after ``rst_n``
+rises is ignored too. The first strobe sampled from the fifth edge on (from
+the sixth when the rise falls close to an edge) is accepted.
 
 Broadcast
 ---------
@@ -118,9 +121,12 @@ chain.
 
 A strobe on ``bc_in_valid`` writes ``HARM[index]`` and bit ``index`` of
 ``HARM_ENABLE`` one cycle after it arrives, unless the main reset is active,
-and counts as a write to that entry (plan.rst, search sequence). When a
-broadcast and an APB write reach the same entry or ``HARM_ENABLE`` bit in the
-same cycle, the broadcast's value stands and both count as writes.
+and counts as a write to that entry (plan.rst, search sequence). A broadcast
+sampled at ``bc_in_*`` at or before the edge that samples a round's
+``rx_valid`` releases the slots installed for its entry from that round,
+and one sampled later releases them from the next round. When a broadcast and an APB
+write reach the same entry or ``HARM_ENABLE`` bit in the same cycle, the
+broadcast's value stands and both count as writes.
 
 APB
 ---
@@ -130,37 +136,51 @@ crosses into ``clk`` and back: a transfer takes 5 ``apb_clk`` cycles, and 6
 when it follows another at once. A transfer starts on ``apb_psel``, and
 ``apb_pready`` never rises before the access phase, so ``apb_penable`` is
 not used. ``apb_paddr[1:0]`` is ignored. Byte lanes of a write are written
-only where ``apb_pstrb`` is set. ``INSTALL`` acts only when byte 0 is
-strobed, and ``RELEASE`` and ``EVENT`` act on strobed bytes only. Any write
-to ``HARM[i]`` counts as a write to entry i, whatever its strobes.
+only where ``apb_pstrb`` is set. Fields of ``INSTALL``, ``RELEASE`` and
+``EVENT`` in unstrobed bytes count as 0, and ``INSTALL`` acts only when
+byte 0 is strobed, so an ``INSTALL`` write with byte 1 unstrobed installs
+for entry 0. Any write to ``HARM[i]`` counts as a write to entry i, whatever
+its strobes.
 An address outside the map completes with ``apb_pslverr`` and has no effect,
 and reads return 0 with an error. A write to a read-only register is ignored
 without an error. No register has a read side effect.
 
-A write completes only when its effect is in the ``clk`` domain and the
-``irq`` output reflects it, so a handler that clears its last event sees
-``irq`` low before the transfer ends.
+A write completes only when its effect is in the ``clk`` domain. ``irq``
+follows a change of ``EVENT & IRQ_ENABLE`` within one ``clk`` cycle and
+three ``apb_clk`` cycles (four when the change falls close to an
+``apb_clk`` edge). A write that clears the last enabled event completes with
+``irq`` already low. The interrupt level changes a ``clk`` cycle before the
+write's acknowledge, and the constraints keep it ahead through the crossing.
 
 Resets seen at the APB port:
 
 * While the main reset is active, and for a short window after it ends,
   every transfer completes with ``apb_pslverr`` and has no effect, read
-  data 0. A transfer that starts in the first 2 ``apb_clk`` cycles after
-  ``rst_n`` rises gets the error, one that starts 4 or more cycles after it
-  completes normally, and between the two either can happen.
+  data 0. Such a transfer can complete in 2 ``apb_clk`` cycles, without the
+  wait states of a crossing. A transfer that starts while ``rst_n`` is low
+  gets the error, also when it completes after ``rst_n`` rises. A transfer
+  that starts in the first 2 ``apb_clk`` cycles after ``rst_n`` rises gets
+  the error, one that starts 4 or more cycles after it completes normally,
+  and between the two either can happen.
 * A read whose completion has already crossed into ``apb_clk`` when the main
   reset starts completes normally, with the value held before the reset.
-* From the third ``apb_clk`` edge after ``apb_rst_n`` falls until it
-  rises, no transfer is accepted (``apb_pready`` low). A transfer already in
-  flight can still complete in the first two cycles. A transfer that starts
-  in the first cycle after ``apb_rst_n`` rises completes normally, possibly
-  after extra wait states while the crossing settles.
+* From the third ``apb_clk`` edge after ``apb_rst_n`` falls (the fourth when
+  the fall is close to an edge) until it rises, no transfer is accepted.
+  ``apb_pready`` is launched low from that edge, so a transfer already in
+  flight completes at that edge at the latest.
+* The bridge takes up a transfer again at the fifth ``apb_clk`` edge after
+  ``apb_rst_n`` rises (the sixth when the rise falls close to an edge). A
+  transfer that starts before that edge waits for it, and the main-reset
+  rules above decide it from there. One that starts in the first cycle after
+  the rise therefore has 4 wait states more than usual (5 after a close
+  rise), and with both resets released together it completes normally.
 * A write cut by an APB reset may or may not have taken effect.
 
 Registers
 ---------
 
-Addresses are byte offsets. Reset values apply after a main reset.
+Addresses are byte offsets. Reset values apply after a main reset. Bits
+outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +229,8 @@ Addresses are byte offsets. Reset values apply after a main reset.
      - [0] search running (``search_en`` and at least one entry enabled,
        settling included), [1] record in capture, [2] record in the FFT or
        peak search or waiting for its due round, [7:4] entry of the record in
-       capture, otherwise of the last record
+       capture, otherwise of the last record started, kept after the search
+       stops (0 until the first record after a main reset)
    * - 0x01C
      - ``EVENT``
      - RW1C
@@ -252,8 +273,9 @@ Addresses are byte offsets. Reset values apply after a main reset.
      - ``INSTALL``
      - WO
      - 
-     - [4:0] slot, [11:8] entry; a write installs ``INSTALL_FREQ`` in that
-       slot for that entry (a slot at or above 8 * LANES is ignored); reads 0
+     - [4:0] slot, [11:8] entry; a write installs ``INSTALL_FREQ``, as it
+       stands at that write, in that slot for that entry (a slot at or above
+       8 * LANES is ignored); reads 0
    * - 0x03C
      - ``LOCK``
      - RW
@@ -303,12 +325,22 @@ Requests that meet
    * - Install and release of one slot in one round
      - the slot is inactive in that round and active with the new spur from
        the next
+   * - Write to a harmonic entry that lands in a slot's install round,
+       before that slot's write-back
+     - whether the new spur is released from the next round is free, for a
+       write to the new spur's entry and for one to the old spur's entry
+   * - Weak-weight release and another release of one slot in one round
+     - the slot is released, and ``EVENT.release`` is not set
    * - Two ``INSTALL`` writes before the first has started
      - the second replaces the first
    * - APB write and broadcast to one harmonic entry in one cycle
      - the broadcast's value stands; both count as writes
-   * - Write to the entry of a record in capture or in the search
+   * - Write to the entry of a record in capture, in the FFT or peak
+       search, or waiting for its due round
      - the record hands nothing off and sets ``EVENT.dropped``
+   * - Search stopped and started again between two clean samples
+     - the record in capture is abandoned at the next clean sample, as for
+       any stop, and the search starts again with the lowest enabled entry
    * - Software install during a record's search
      - whether the new slot excludes that record's candidates is free
    * - Event and ``EVENT`` clearing write in one cycle

@@ -1,7 +1,10 @@
 # PORT BUFFERS AT THEIR PINS
 # Each port buffer is moved onto its pin, so that every port net is short and
 # the boundary timing does not depend on where placement left the buffer.
-# Detailed placement legalizes the moves.
+# Detailed placement legalizes the moves. The port net is marked do-not-touch,
+# because repair after the clock tree otherwise removes a port's buffer where
+# that shortens a path (rst_n in the speed grade), and no port may meet logic
+# unbuffered. The buffer itself can still be resized.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
@@ -28,6 +31,7 @@ foreach bterm [$block getBTerms] {
   set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
   set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
   $buffer setLocation $x $y
+  $net setDoNotTouch 1
   incr moved
 }
 puts "port buffers: $moved moved onto their pins"

@@ -24,6 +24,13 @@ foreach command [split $text \n] {
       && ![regexp {^\s*set_timing_derate(\s+-\w+)*\s+[0-9.]+\s*$} $command]} {
     continue
   }
+
+  # An exception between cells inside the block (the interrupt order) bounds
+  # no port path, and the model has no such cells, so it is dropped there.
+  if {$side eq "model" && $name in {set_max_delay set_min_delay set_false_path set_multicycle_path}
+      && [string match {*get_cells*} $command]} {
+    continue
+  }
   lappend kept $command
 }
 set constraints [file join [required_env CHECK_OUT] ${side}.sdc]

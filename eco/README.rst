@@ -1,6 +1,12 @@
 Functional ECO build
 ====================
 
+This build made release 1.1 as an edit of the routed database before it. It
+is no longer part of the build or CI: ``hawkhurst_sce`` 1.3 is laid out anew
+from the patched sources (``sce/README.rst``), and the edit flow, its
+sign-off configuration and its faults run at commit ``4e5cce5``. The patches
+themselves are still applied to every configuration's sources.
+
 A functional ECO changes the signed-off macro through patches, not through
 the release's own sources. The release's RTL, tests and flow scripts stay as
 they are, so ``make`` still rebuilds the release's database exactly, and that

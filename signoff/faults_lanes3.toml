@@ -63,7 +63,7 @@ needs = ["build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/6_final.def"
 # ABUTTED INSTANCES
 # The bc_out_valid wire is made 300 times longer, which takes the seam path
 # past the period, for two derivatives and for the derivative west of
-# release 1.2.
+# hawkhurst_sce.
 [[fault]]
 name = "lanes3_seam_wire_slow"
 build = "python3 tests/faults/slow_net.py build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/6_final.spef bc_out_valid 300"
@@ -79,7 +79,21 @@ command = "make lanes3-abutted-release-east AS_BUILT=1 THREADS=1"
 says = "abutted timing: FAILED, worst seam slack"
 needs = ["build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/6_final.v",
          "build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/6_final.spef",
-         "build/eco2/final/hawkhurst_sce.v", "build/eco2/final/hawkhurst_sce.spef"]
+         "build/sce/flow/results/asap7/hawkhurst_sce/base/6_final.v",
+         "build/sce/flow/results/asap7/hawkhurst_sce/base/6_final.spef"]
+
+# INTERRUPT ORDER
+# The net from u_control's inverter to the D pin of u_irq_sync's first flop
+# (_0083_ in 6_final.v) is made 300 times longer, which takes the level's
+# path past half a clk period at every corner. The name is synthesis's, so
+# it must be read again from 6_final.v after the netlist changes.
+[[fault]]
+name = "lanes3_irq_level_wire_slow"
+build = "python3 tests/faults/slow_net.py build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/6_final.spef _0083_ 300"
+command = "make lanes3-irq-order AS_BUILT=1 THREADS=1"
+says = "irq order: FAILED"
+needs = ["build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/6_final.v",
+         "build/lanes3/flow/results/asap7/hawkhurst_sce_lanes3/base/6_final.spef"]
 
 # LIBERTY AGREEMENT
 [[fault]]

@@ -1,4 +1,4 @@
-include = ["signoff/hawkhurst_sce.limits.toml"]
+include = ["signoff/hawkhurst_sce.limits.toml", "signoff/faults_sce.toml"]
 
 # The sign-off command reads every path from the project's root. The
 # macro's sources are the patched copy in build/sce/src, and

@@ -1,4 +1,4 @@
-"""Prints the README's table of targets and results for the four
+"""Prints the README's table of targets and results for the three
 configurations from one make signoff run.
 
 It reads each configuration's report.json and the log that make signoff
@@ -14,10 +14,9 @@ import sys
 
 CONFIGURATIONS = [
     # name in the table, report.json, make signoff's log of it
-    ("`hawkhurst_sce` 1.0", "signoff/full/report.json", "signoff/logs/signoff-base.log"),
-    ("ECO 1 (1.1)", "signoff/eco1/full/report.json", "signoff/logs/signoff-eco1.log"),
-    ("ECO 2 (1.2)", "signoff/eco2/full/report.json", "signoff/logs/signoff-eco2.log"),
+    ("`hawkhurst_sce` 1.3", "sce/signoff/full/report.json", "signoff/logs/signoff-sce.log"),
     ("`hawkhurst_sce_lanes3`", "lanes3/signoff/full/report.json", "signoff/logs/signoff-lanes3.log"),
+    ("`hawkhurst_sce_fast`", "fast/signoff/full/report.json", "signoff/logs/signoff-fast.log"),
 ]
 
 
@@ -68,8 +67,8 @@ def rows(runs):
     def add(target, limit, values, measured_by):
         table.append((target, limit, values, measured_by))
 
-    add("Sign-off verdict, `--release`", "SIGNOFF PASS", [run.verdict() for run in runs], "`signoff run`")
-    add("Setup at SS, 943 ps, 5% OCV, 28 ps uncertainty: func / shift", "0",
+    add("Sign-off verdict", "SIGNOFF PASS", [run.verdict() for run in runs], "`signoff run`")
+    add("Setup at SS, 943 ps (813.8 ps for the grade), 5% OCV, 28 ps uncertainty: func / shift", "0",
         [f"{ps(run.figure('setup_slack_func_SS_ns'))} / {ps(run.figure('setup_slack_shift_SS_ns'))}" for run in runs],
         "sign-off `slack`")
     add("Hold, 10 ps uncertainty: FF / SS", "0",
@@ -109,6 +108,10 @@ def rows(runs):
     add("Scan shift, 16 chains", "every chain flushes",
         [run.line(r"^scan shift: passed, 16 chains flushed, (\d+ to \d+) flops") + " flops" for run in runs],
         "`make scan-shift`")
+    lead = r"^irq order: passed at SS, the level leads the acknowledge by ([\d.]+ ps)"
+    path = r"^irq order: SS, irq_level to its first flop ([\d.]+ ps) of ([\d.]+ ps)"
+    add("`irq_level` path at SS against half a period, and its lead over the acknowledge", "bound, lead above 0",
+        ["{} of {}, lead {}".format(*run.line(path), run.line(lead)) for run in runs], "`make irq-order`")
     add("DRC, LVS", "clean", [f"{run.status('drc')}ed, {run.status('lvs')}ed" for run in runs], "sign-off `drc`, `lvs`")
     add("Coverage: lines / branches", "90% / 90%",
         [" / ".join("{:.1f}%".format(float(re.match(r"([\d.]+) %", run.item("coverage", kind)).group(1)))
@@ -117,7 +120,8 @@ def rows(runs):
         [" / ".join(re.search(r"(\d+ of \d+) caught", run.item("mutants", kind)).group(1) for kind in ("all", "control"))
          for run in runs], "sign-off `mutants`")
     add("Faults planted in the run", "each caught",
-        [re.sub(r" items? passed.*", "", run.line(r"^PASS\s+faults\s+(\d+ of \d+ items? passed)")) for run in runs],
+        ["none listed" if run.status("faults") == "n/a"
+         else re.sub(r" items? passed.*", "", run.line(r"^PASS\s+faults\s+(\d+ of \d+ items? passed)")) for run in runs],
         "sign-off `faults`")
     return table
 

@@ -501,10 +501,10 @@ include lanes3/build.mk
 include fast/build.mk
 
 # PICTURES AND LAYOUT REPORTS
-# These read the build named by LAYOUT_BUILD (this checkout's own by default)
-# and write only into $(BUILD)/reports and doc/, so another build can be read
-# in place: make excerpts LAYOUT_BUILD=/path/to/build
-LAYOUT_BUILD   ?= $(BUILD)
+# These read the build named by LAYOUT_BUILD (hawkhurst_sce's in this
+# checkout by default) and write only into $(BUILD)/reports and doc/, so
+# another build can be read in place: make excerpts LAYOUT_BUILD=/path/to/build
+LAYOUT_BUILD   ?= $(BUILD)/sce
 LAYOUT_RESULTS  = $(LAYOUT_BUILD)/flow/results/asap7/$(TOP)/base
 SIGNOFF_RUN    ?= $(LAYOUT_BUILD)/signoff/full
 REPORTS        := $(BUILD)/reports
@@ -513,20 +513,15 @@ REPORTS        := $(BUILD)/reports
 require = for file in $(1); do \
 	test -r $$file || { echo "$(2): FAILED, $$file cannot be read"; exit 1; }; done
 
-.PHONY: picture row-picture clock-sinks clock-picture congestion excerpts clean-reports
-
-picture:
-	@$(call require,$(LAYOUT_RESULTS)/6_final.def,picture)
-	@python3 flow/picture.py floorplan $(LAYOUT_RESULTS)/6_final.def doc/layout.png --lef $(LEF_FILES)
-	@echo "picture: doc/layout.png written from $(LAYOUT_RESULTS)/6_final.def"
+.PHONY: row-picture clock-sinks clock-picture congestion excerpts clean-reports
 
 # A mixed row: hawkhurst_sce west of the derivative, abutted with their
 # south edges aligned, as the chip may place them.
 row-picture:
-	@$(call require,$(LAYOUT_RESULTS)/6_final.def $(LANES3_RESULTS)/6_final.def,row-picture)
-	@python3 flow/picture.py row $(LAYOUT_RESULTS)/6_final.def doc/layout_row.png --east $(LANES3_RESULTS)/6_final.def \
+	@$(call require,$(SCE_RESULTS)/6_final.def $(LANES3_RESULTS)/6_final.def,row-picture)
+	@python3 flow/picture.py row $(SCE_RESULTS)/6_final.def doc/layout_row.png --east $(LANES3_RESULTS)/6_final.def \
 		--lef $(LEF_FILES) --width 640 --columns 4
-	@echo "row-picture: doc/layout_row.png written from $(LAYOUT_RESULTS)/6_final.def and $(LANES3_RESULTS)/6_final.def"
+	@echo "row-picture: doc/layout_row.png written from $(SCE_RESULTS)/6_final.def and $(LANES3_RESULTS)/6_final.def"
 
 # CLOCK ARRIVALS
 # Every clk sink with its arrival at SS, as the clock-tree check times it,

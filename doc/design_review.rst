@@ -604,3 +604,53 @@ crossing bound.
        line but for the name. The integration figures come from the first
        full pass.
      - ``make fast-checks`` (``abstract-release``); run f03
+
+Defects found after release 2.0
+-------------------------------
+
+Four defects were found at the ports of release 1.2 and the derivative,
+and the speed grade carries the same causes. None corrupts a sample. The
+fixes are in ``hawkhurst_sce`` 1.3 (``sce/README.rst``), and each is kept
+as a fault in ``signoff/faults_sce.toml`` that puts the defect back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - F-1
+     - With the search stopped (``CTRL = 0``, or every entry disabled),
+       ``STATUS[7:4]`` reads 0 instead of the last record's entry, because
+       the stop cleared the register that was both the field and the
+       restart pointer.
+     - The field keeps the last record's entry, and the restart from the
+       lowest entry is held apart.
+     - ``+test=two_entries`` (``STATUS`` 0x30 and 0x50 after the stops),
+       the control unit test, fault ``sce_f1_status_cleared_on_stop``
+   * - F-2
+     - A stop and a start of the search with no clean sample between them
+       (``rx_valid`` paused) go unseen: the record in capture spans the
+       stop and later falls due.
+     - The stop is held until the next clean sample, which abandons the
+       record, and the search restarts from the lowest enabled entry.
+     - ``+test=two_entries`` (by ``CTRL`` and by ``HARM_ENABLE``, and the
+       abandoned record never falls due), fault ``sce_f2_stop_not_held``
+   * - F-3
+     - Lowering ``WEAK.rel_time`` below a weak slot's count never
+       releases the slot, because the release fired only when the count
+       equalled ``256 * rel_time``.
+     - The release falls due at a count at or above ``256 * rel_time``,
+       once until the count clears.
+     - ``+test=release`` (release round and single event), the lane unit
+       test, fault ``sce_f3_weak_release_on_equal``
+   * - F-4
+     - Only the crossing's one ``clk`` period bounded the interrupt level's
+       path, so a layout could let the acknowledge reach ``apb_clk`` first
+       and a clearing write complete with ``irq`` still high.
+     - The level's path to its first synchronizer flop is held to half a
+       ``clk`` period.
+     - ``make irq-order`` at SS, TT and FF, and its fault
+       ``sce_irq_level_wire_slow``

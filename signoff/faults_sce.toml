@@ -93,6 +93,30 @@ build = "patch -p1 --batch --forward -d build/sce/src < tests/faults/sce/r2_4_un
 command = "bash build/sce/src/tests/unit/reset/run.sh"
 says = "RESET UNIT TEST FAILED"
 
+# DEFECTS FOUND AFTER RELEASE 2.0
+# Each puts one defect of release 1.2 back into the fixed RTL (design review
+# rows F-1 to F-3).
+[[fault]]
+name = "sce_f1_status_cleared_on_stop"
+build = "patch -p1 --batch --forward -d build/sce/src < tests/faults/sce/f1_status_cleared_on_stop.patch"
+fails = "bench:run/test=two_entries"
+needs = ["build/sce/src/tests/cases/search/stim.hex", "build/sce/src/tests/cases/search/exp.hex",
+         "build/sce/src/tests/cases/two_entries/stim.hex", "build/sce/src/tests/cases/two_entries/exp.hex"]
+
+[[fault]]
+name = "sce_f2_stop_not_held"
+build = "patch -p1 --batch --forward -d build/sce/src < tests/faults/sce/f2_stop_not_held.patch"
+fails = "bench:run/test=two_entries"
+needs = ["build/sce/src/tests/cases/search/stim.hex", "build/sce/src/tests/cases/search/exp.hex",
+         "build/sce/src/tests/cases/two_entries/stim.hex", "build/sce/src/tests/cases/two_entries/exp.hex"]
+
+[[fault]]
+name = "sce_f3_weak_release_on_equal"
+build = "patch -p1 --batch --forward -d build/sce/src < tests/faults/sce/f3_weak_release_on_equal.patch"
+fails = "bench:run/test=release"
+needs = ["build/sce/src/tests/cases/search/stim.hex", "build/sce/src/tests/cases/search/exp.hex",
+         "build/sce/src/tests/cases/two_entries/stim.hex", "build/sce/src/tests/cases/two_entries/exp.hex"]
+
 # LOCK GEAR OF ECO 1
 [[fault]]
 name = "sce_lock_gear_removed"

@@ -6,7 +6,7 @@ was made, each configuration's results table as it was signed off, what each
 closed and left open, and how the ECOs and the derivative are built and
 signed off. Each section names the runs and commits that its figures come
 from; the records are in ``runs/``. The README has the current results of
-all four configurations.
+the three configurations that the build now holds.
 
 Releases
 --------
@@ -36,9 +36,29 @@ commits change.
      - r10, fresh clone of ``3e93135``
 
 The speed grade ``hawkhurst_sce_fast`` is in no release yet. Its first full
-pass (run f03) and its frozen RTL are described in the README and
-``fast/README.rst``, and run r11 showed the four released final DEFs
-unchanged after the changes that it shares with them.
+pass (run f03) is described in the README and ``fast/README.rst``, and run
+r11 showed the four released final DEFs unchanged after the changes that it
+shares with them.
+
+Since release 2.0
+~~~~~~~~~~~~~~~~~
+
+``hawkhurst_sce`` 1.3 is release 1.2's function with four defects mended
+(``sce/README.rst``): ``STATUS[7:4]`` after a stop, a stop and a start
+between two clean samples, the weak release once ``rel_time`` is lowered
+below a slot's count, and the interrupt's order ahead of the acknowledge at
+the APB crossing. It is laid out anew from the patched sources rather than
+as a third edit of the routed database, in the same outline and abstract,
+and the derivative and the speed grade are laid out anew from the same
+sources (runs s01 and s02). 1.3 is signed off but in no release.
+
+The build no longer makes release 1.0's layout or the two ECO edits, and
+CI no longer runs them. Their scripts, configurations and faults lists stay
+in the tree, and every target of this document that builds or checks
+releases 1.0 to 1.2 (``make eco-*``, ``eco2-*``, ``signoff-base``, the
+four-configuration ``make signoff``) runs at commit ``4e5cce5``, the last
+with that build. ECO 1's and ECO 2's patches are still applied to every
+configuration's sources.
 
 **Release 1.0** is commit ``9a2ee0c``. Its ``make signoff`` from a fresh
 clone, with the sign-off command's release bars

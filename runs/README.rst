@@ -287,3 +287,23 @@ needs is missing or does not parse.
      - not run
      - not read
      - ``r11_released_layouts.rst``
+   * - s01
+     - ``e162e75``
+     - ``hawkhurst_sce`` 1.3, the derivative and the speed grade laid out anew from the patched sources, after two fixes of the flow and checks found in a first round (a port buffer removed, an exception that the model check could not place); every check of the design, timing and layout and every project check passed; ``rebuilt`` and ``record`` failed for want of the new models and rows
+     - +44.5
+     - 0
+     - +3.9
+     - 0 tracks, saved route
+     - 0
+     - 9,822.8
+     - ``s01_hawkhurst_sce_1_3_layouts.rst``
+   * - s02
+     - ``d34adac``
+     - ``make signoff`` with ``--record`` on the layouts of s01: SIGNOFF PASS for the three configurations, with 28 faults caught for ``hawkhurst_sce`` and 13 for the derivative
+     - +44.5
+     - 0
+     - +3.9
+     - 0 tracks, saved route
+     - 0
+     - 9,822.8
+     - ``s02_signoff_1_3.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 hawkhurst_sce,bench_cycles_per_sample,8
 hawkhurst_sce,bench_latency_cycles,15
-hawkhurst_sce,cell_area_um2,9195.99
+hawkhurst_sce,cell_area_um2,9822.78
 hawkhurst_sce,core_area_um2,21135.2
 hawkhurst_sce,die_area_um2,22418.2
-hawkhurst_sce,excepted_endpoints,6556
-hawkhurst_sce,exceptions,10
-hawkhurst_sce,hold_slack_ns,0.004233
-hawkhurst_sce,max_delays_ns,0.943
+hawkhurst_sce,excepted_endpoints,6804
+hawkhurst_sce,exceptions,11
+hawkhurst_sce,hold_slack_ns,0.003886
+hawkhurst_sce,max_delays_ns,1.4145
 hawkhurst_sce,period_ns,0.943
-hawkhurst_sce,power_mw,56.6849
-hawkhurst_sce,setup_slack_ns,0.047763
-hawkhurst_sce,synth_cells,56281
-hawkhurst_sce,timed_endpoints,38176
-hawkhurst_sce,wire_length_um,319022
+hawkhurst_sce,power_mw,52.1364
+hawkhurst_sce,setup_slack_ns,0.04453
+hawkhurst_sce,synth_cells,61340
+hawkhurst_sce,timed_endpoints,39400
+hawkhurst_sce,wire_length_um,339816
 hawkhurst_sce-eco1,bench_cycles_per_sample,8
 hawkhurst_sce-eco1,bench_latency_cycles,15
 hawkhurst_sce-eco1,cell_area_um2,9934.78
@@ -46,31 +46,31 @@ hawkhurst_sce-eco2,timed_endpoints,39325
 hawkhurst_sce-eco2,wire_length_um,366898
 hawkhurst_sce_fast,bench_cycles_per_sample,8
 hawkhurst_sce_fast,bench_latency_cycles,15
-hawkhurst_sce_fast,cell_area_um2,10076.4
+hawkhurst_sce_fast,cell_area_um2,10104.3
 hawkhurst_sce_fast,core_area_um2,21135.2
 hawkhurst_sce_fast,die_area_um2,22418.2
-hawkhurst_sce_fast,excepted_endpoints,6796
-hawkhurst_sce_fast,exceptions,10
-hawkhurst_sce_fast,hold_slack_ns,0.00578
-hawkhurst_sce_fast,max_delays_ns,0.8138
+hawkhurst_sce_fast,excepted_endpoints,6804
+hawkhurst_sce_fast,exceptions,11
+hawkhurst_sce_fast,hold_slack_ns,0.004983
+hawkhurst_sce_fast,max_delays_ns,1.2207
 hawkhurst_sce_fast,period_ns,0.8138
-hawkhurst_sce_fast,power_mw,59.9353
-hawkhurst_sce_fast,setup_slack_ns,0.03077
-hawkhurst_sce_fast,synth_cells,63318
-hawkhurst_sce_fast,timed_endpoints,39324
-hawkhurst_sce_fast,wire_length_um,351374
+hawkhurst_sce_fast,power_mw,59.9635
+hawkhurst_sce_fast,setup_slack_ns,0.028753
+hawkhurst_sce_fast,synth_cells,63743
+hawkhurst_sce_fast,timed_endpoints,39400
+hawkhurst_sce_fast,wire_length_um,347732
 hawkhurst_sce_lanes3,bench_cycles_per_sample,8
 hawkhurst_sce_lanes3,bench_latency_cycles,15
-hawkhurst_sce_lanes3,cell_area_um2,13003.9
+hawkhurst_sce_lanes3,cell_area_um2,12994
 hawkhurst_sce_lanes3,core_area_um2,27765.9
 hawkhurst_sce_lanes3,die_area_um2,29233.7
-hawkhurst_sce_lanes3,excepted_endpoints,7588
-hawkhurst_sce_lanes3,exceptions,10
-hawkhurst_sce_lanes3,hold_slack_ns,0.004836
-hawkhurst_sce_lanes3,max_delays_ns,0.943
+hawkhurst_sce_lanes3,excepted_endpoints,7596
+hawkhurst_sce_lanes3,exceptions,11
+hawkhurst_sce_lanes3,hold_slack_ns,0.005105
+hawkhurst_sce_lanes3,max_delays_ns,1.4145
 hawkhurst_sce_lanes3,period_ns,0.943
-hawkhurst_sce_lanes3,power_mw,72.5674
-hawkhurst_sce_lanes3,setup_slack_ns,0.048469
-hawkhurst_sce_lanes3,synth_cells,80590
-hawkhurst_sce_lanes3,timed_endpoints,50984
-hawkhurst_sce_lanes3,wire_length_um,461567
+hawkhurst_sce_lanes3,power_mw,71.9119
+hawkhurst_sce_lanes3,setup_slack_ns,0.035591
+hawkhurst_sce_lanes3,synth_cells,80752
+hawkhurst_sce_lanes3,timed_endpoints,51092
+hawkhurst_sce_lanes3,wire_length_um,459955

@@ -7,179 +7,169 @@ with a 1,024-point FFT around each predicted harmonic. It is delivered as
 two arrayable ASAP7 hard macros, each closed at 943 ps (1.06 GHz) at SS,
 and a faster grade of the two-lane macro is in development:
 
-- `hawkhurst_sce`: two canceller lanes, 16 spurs, eight SRAMs,
-  133.920 x 167.400 um. Its current version is release 1.2, which is power
-  ECO 2 on functional ECO 1 on release 1.0; the three are signed off as
-  `hawkhurst_sce`, `hawkhurst_sce-eco1` and `hawkhurst_sce-eco2`.
-- `hawkhurst_sce_lanes3`: three lanes, 24 spurs, nine SRAMs,
+- `hawkhurst_sce` 1.3: two canceller lanes, 16 spurs, eight SRAMs,
+  133.920 x 167.400 um. It is release 1.2's function with four defects
+  mended, laid out anew in release 1.0's outline and abstract
+  ([sce/README.rst](sce/README.rst)).
+- `hawkhurst_sce_lanes3`: 1.3 at three lanes, 24 spurs, nine SRAMs,
   152.928 x 191.160 um, with the same ports, clocks, modes, budgets and
   broadcast band, so that the two macros abut in one row in either order
   ([lanes3/README.rst](lanes3/README.rst)).
-- `hawkhurst_sce_fast`, in development: release 1.2's function at
-  1,228.8 MHz (813.8 ps at SS) in `hawkhurst_sce`'s outline and abstract.
-  Its first full pass is on record and its RTL is frozen; its closure and
-  release are the next step ([fast/README.rst](fast/README.rst)).
+- `hawkhurst_sce_fast`, in development: 1.3's function at 1,228.8 MHz
+  (813.8 ps at SS) in `hawkhurst_sce`'s outline and abstract
+  ([fast/README.rst](fast/README.rst)).
 
-![A mixed row: hawkhurst_sce (release 1.2) west of hawkhurst_sce_lanes3, south edges aligned; cells coloured by unit, SRAMs outlined with their pin side dark, pins by interface](doc/layout_row.png)
+Each configuration is built from a copy of the project: release 1.0's RTL,
+bench and tests at the root, with ECO 1's, ECO 2's and `sce/patches`
+applied, then the configuration's own patches. The documents in `doc/` are
+the current ones.
 
-The picture (`make row-picture`, from the final DEFs of run r10) shows
-release 1.2 west of the derivative, as a chip may place them. Each
-layout's own picture is in `doc/` (`layout.png`, `layout_eco1.png`,
-`layout_eco2.png`, `layout_lanes3.png`, and the speed grade's `layout_fast.png`).
+![A mixed row: hawkhurst_sce 1.3 west of hawkhurst_sce_lanes3, south edges aligned; cells coloured by unit, SRAMs outlined with their pin side dark, pins by interface](doc/layout_row.png)
+
+The picture (`make row-picture`, from the final DEFs of run s01, which run
+s02 signed off unchanged) shows `hawkhurst_sce` west of the derivative, as
+a chip may place them. Each layout's own picture is in `doc/`
+(`layout.png`, `layout_lanes3.png`, `layout_fast.png`).
 
 Documents: the specification [doc/plan.rst](doc/plan.rst), the ports and
 registers [doc/interface.rst](doc/interface.rst), the integration notes for
-both macros and the speed grade [doc/integration.rst](doc/integration.rst), the design reviews
-[doc/design_review.rst](doc/design_review.rst), the releases with their
-commits and each configuration's detail [doc/releases.rst](doc/releases.rst),
-and the run records [runs/](runs/README.rst).
+both macros and the speed grade [doc/integration.rst](doc/integration.rst),
+the design reviews [doc/design_review.rst](doc/design_review.rst), the
+releases with their commits and each configuration's detail
+[doc/releases.rst](doc/releases.rst), and the run records
+[runs/](runs/README.rst).
 
-## Release 2.0
+## Results
 
-Release 2.0 is commit `a1413b4`. One `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of `3e93135` rebuilt all four
-configurations and signed them off with the sign-off command's release
-bars (run r10, [runs/r10_release_2_0.rst](runs/r10_release_2_0.rst)). The
-commits from `3e93135` to `a1413b4` change only documents, records and
-`runs/results_table.py`, which prints the released columns of the table
-below from the run.
-Every figure of the released columns is from run r10, and the speed
-grade's column is from its first full pass, run f03 (not released). Paths
-into the SRAMs, power and drop rest on the SRAMs' typical-only views and
-the specification's assumed macro power, so those figures are estimates.
+One `make signoff` (run s02, [runs/s02_signoff_1_3.rst](runs/s02_signoff_1_3.rst))
+signed off all three configurations at commit `d34adac`, on the layouts of
+run s01 ([runs/s01_hawkhurst_sce_1_3_layouts.rst](runs/s01_hawkhurst_sce_1_3_layouts.rst)),
+which it found unchanged. It ran with `--record`, which wrote the figures
+to [runs/signoff.csv](runs/signoff.csv), so `record` itself was not judged,
+and without the release bars. The commits after `d34adac` change only
+documents, records and faults that the run already read. Every figure
+below is from run s02 (`python3 runs/results_table.py build` prints the
+table). Paths into the SRAMs, power and drop rest on the SRAMs'
+typical-only views and the specification's assumed macro power, so those
+figures are estimates.
 
-| Target | Limit | `hawkhurst_sce` 1.0 | ECO 1 (1.1) | ECO 2 (1.2) | `hawkhurst_sce_lanes3` | `hawkhurst_sce_fast`, run f03 | Measured by |
-|---|---|---|---|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS without `--release` (recording run; the first attempt failed `record` alone) | `signoff run` |
-| Setup at SS, 943 ps (813.8 ps for the grade), 5% OCV, 28 ps uncertainty: func / shift | 0 | +47.8 ps / +123.3 ps | +13.1 ps / +85.7 ps | +14.6 ps / +85.7 ps | +48.5 ps / +150.0 ps | +30.8 ps / +84.1 ps at 813.8 ps | sign-off `slack` |
-| Hold, 10 ps uncertainty: FF / SS | 0 | +4.2 ps / +19.7 ps | +1.3 ps / +16.6 ps | +4.7 ps / +16.6 ps | +4.8 ps / +12.2 ps | +5.8 ps / +22.8 ps | sign-off `slack` |
-| `clk` insertion / skew at SS, every sink | 350 / 80 ps | 253.5 / 31.6 ps | 254.0 / 31.8 ps | 257.4 / 35.1 ps | 306.5 / 54.3 ps | 279.4 / 53.0 ps | `make clock-tree` |
-| Clock-pin slew at TT | 60 ps | 22.1 ps | 42.0 ps | 42.0 ps | 22.2 ps | 26.8 ps | sign-off `clocks` |
-| SLVT share of cells | 35% | 15.1% | 19.2% | 19.2% | 17.4% | 24.0% | `make vt-share` |
-| Die area (height 1.25 x width) | 22,419 um2 two-lane, 29,234 um2 three-lane | 22,418.2 um2 | 22,418.2 um2 | 22,418.2 um2 | 29,233.7 um2 | 22,418.2 um2 | sign-off `placement`, `goals` |
-| Static IR drop, VDD / VSS | 3% | 1.00% / 1.02% | 1.01% / 1.04% | 1.00% / 1.03% | 1.05% / 0.95% | 1.12% / 1.15% | sign-off `ir` |
-| Workload power at TT (estimate) |  | 56.7 mW | 60.5 mW | 53.9 mW | 72.6 mW | 59.9 mW | sign-off `power` |
-| Throughput / latency | 8 / 18 cycles | 8 / 15 | 8 / 15 | 8 / 15 | 8 / 15 | 8 / 15 | sign-off `bench` |
-| Synthesized standard cells | 100,000 two-lane, 150,000 three-lane | 56,281 | 61,240 | 60,894 | 80,590 | 63,318 | sign-off `size` |
-| Liberty against the macro's own timing, worst corner | 10 ps | 0.6 ps | 0.6 ps | 0.6 ps | 0.9 ps | 0.5 ps | `make liberty-agreement` |
-| Views' SDC against sign-off, both modes, every corner | 1 ps | 0.17 ps | 0.19 ps | 0.19 ps | 0.22 ps | 0.13 ps | `make views-check` |
-| Seam hold at FF, two copies abutted | 0 | +91.4 ps | +93.4 ps | +92.1 ps | +66.6 ps | +81.3 ps | `make abutted-timing` |
-| Broadcast pins and strap ends | identical at both edges | identical | identical | identical | identical | identical, and the whole abstract but for its name | `make broadcast-pins` |
-| Scan shift, 16 chains | every chain flushes | 91 to 610 flops | 91 to 629 flops | 91 to 629 flops | 91 to 821 flops | 91 to 629 flops | `make scan-shift` |
-| DRC, LVS | clean | passed, passed | passed, passed | passed, passed | passed, passed | passed, passed | sign-off `drc`, `lvs` |
-| Coverage: lines / branches | 90% / 90% | 100.0% / 99.6% | 100.0% / 99.8% | 100.0% / 99.5% | 100.0% / 99.3% | 100.0% / 99.5% | sign-off `coverage` |
-| Mutants caught: all modules / control logic | 85% / 70% of 30 / 20 | 26 of 30 / 18 of 20 | 29 of 30 / 16 of 20 | 29 of 30 / 15 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | sign-off `mutants` |
-| Faults planted in the run | each caught | 19 of 19 | 3 of 3 | 3 of 3 | 11 of 11 | none listed yet | sign-off `faults` |
+| Target | Limit | `hawkhurst_sce` 1.3 | `hawkhurst_sce_lanes3` | `hawkhurst_sce_fast` | Measured by |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
+| Setup at SS, 943 ps (813.8 ps for the grade), 5% OCV, 28 ps uncertainty: func / shift | 0 | +44.5 ps / +100.5 ps | +35.6 ps / +97.7 ps | +28.8 ps / +80.6 ps | sign-off `slack` |
+| Hold, 10 ps uncertainty: FF / SS | 0 | +3.9 ps / +19.5 ps | +5.1 ps / +20.5 ps | +5.0 ps / +20.1 ps | sign-off `slack` |
+| `clk` insertion / skew at SS, every sink | 350 / 80 ps | 296.5 / 50.4 ps | 281.2 / 59.9 ps | 276.2 / 42.5 ps | `make clock-tree` |
+| Clock-pin slew at TT | 60 ps | 27.0 ps | 27.0 ps | 26.4 ps | sign-off `clocks` |
+| SLVT share of cells | 35% | 16.8% | 17.9% | 22.9% | `make vt-share` |
+| Die area (height 1.25 x width) | 22,419 um2 two-lane, 29,234 um2 three-lane | 22,418.2 um2 | 29,233.7 um2 | 22,418.2 um2 | sign-off `placement`, `goals` |
+| Static IR drop, VDD / VSS | 3% | 0.98% / 1.00% | 1.04% / 0.95% | 1.13% / 1.16% | sign-off `ir` |
+| Workload power at TT (estimate) |  | 52.1 mW | 71.9 mW | 60.0 mW | sign-off `power` |
+| Throughput / latency | 8 / 18 cycles | 8 / 15 | 8 / 15 | 8 / 15 | sign-off `bench` |
+| Synthesized standard cells | 100,000 two-lane, 150,000 three-lane | 61,340 | 80,752 | 63,743 | sign-off `size` |
+| Liberty against the macro's own timing, worst corner | 10 ps | 5.1 ps | 4.0 ps | 4.0 ps | `make liberty-agreement` |
+| Views' SDC against sign-off, both modes, every corner | 1 ps | 0.11 ps | 0.15 ps | 0.12 ps | `make views-check` |
+| Seam hold at FF, two copies abutted | 0 | +74.9 ps | +80.7 ps | +85.3 ps | `make abutted-timing` |
+| Broadcast pins and strap ends | identical at both edges | identical | identical | identical | `make broadcast-pins` |
+| Scan shift, 16 chains | every chain flushes | 91 to 630 flops | 91 to 823 flops | 91 to 630 flops | `make scan-shift` |
+| `irq_level` path at SS against half a period, and its lead over the acknowledge | bound, lead above 0 | 80.9 ps of 471.5 ps, lead 811.4 ps | 89.5 ps of 471.5 ps, lead 803.2 ps | 87.7 ps of 406.9 ps, lead 688.2 ps | `make irq-order` |
+| DRC, LVS | clean | passed, passed | passed, passed | passed, passed | sign-off `drc`, `lvs` |
+| Coverage: lines / branches | 90% / 90% | 100.0% / 99.5% | 100.0% / 99.3% | 100.0% / 99.5% | sign-off `coverage` |
+| Mutants caught: all modules / control logic | 85% / 70% of 30 / 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | sign-off `mutants` |
+| Faults planted in the run | each caught | 28 of 28 | 13 of 13 | none listed | sign-off `faults` |
 
-The table's own checks are the project's (`make clock-tree` and the rest,
-run by `make signoff` on each configuration's layout); the derivative's
-also pair it with release 1.2: its pins and strap ends against
-`hawkhurst_sce`'s abstract, and the seam with release 1.2 to the west
-(hold at FF +57.9 ps) and to the east (+99.4 ps). Each configuration's
-detail and history is in [doc/releases.rst](doc/releases.rst).
+The table's own checks are the project's, run by `make signoff` on each
+layout. The derivative's also pair it with `hawkhurst_sce`: its pins and
+strap ends against `hawkhurst_sce`'s abstract, and the seam with
+`hawkhurst_sce` to the west (hold at FF +86.4 ps) and to the east
+(+70.8 ps). The speed grade's abstract equals `hawkhurst_sce`'s but for
+its name. All three abstracts are the committed ones, byte for byte.
 
-### Closed in release 2.0
+### Closed in 1.3
 
-- The derivative is signed off: `record` (its figures in
-  [runs/signoff.csv](runs/signoff.csv), run l04), `faults` (11 planted and
-  caught, among them review rows D3-1 and R3-1) and `rebuilt` (its LEF and
-  three Liberty models in `views/lanes3/`)
-  ([runs/l04_lanes3_closure.rst](runs/l04_lanes3_closure.rst)).
-  `signoff/pending` is empty.
-- Its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
-  an SDC for each mode and corner, pin order) are built from the
-  signed-off layout, with the models within 0.9 ps of its own timing and
-  the views' SDC within 0.22 ps of sign-off. The integration notes cover
-  both macros: outline and pins, mixed rows, clock insertion at SS, TT and
-  FF with the difference that a shared tree must absorb, output launch
-  times, supply and drop, power, and which view serves which corner and
-  mode.
-- One run signs off all four configurations. `make signoff` builds the
-  layouts first, the release's chain beside the derivative, then signs the
-  configurations off two at a time. Its first run (r09) failed ECO 2,
-  because a setting on the sign-off makes' command line made two of them
-  rebuild release 1.0's layout at once; the setting now goes in their
-  environment (both runs are in the r10 record).
-- The three released final DEFs are byte-identical to release 1.2's.
+- Four defects found at the ports of release 1.2 and the derivative are
+  mended in all three configurations (design review rows F-1 to F-4):
+  - `STATUS[7:4]` keeps the last record's entry once the search stops;
+  - a stop and a start of the search between two clean samples abandon the
+    record in capture, which never falls due;
+  - the weak release falls due at a count at or above `256 * rel_time`,
+    once until the count clears, so lowering `rel_time` releases a weak
+    slot;
+  - the interrupt level's path to its synchronizer is held to half a `clk`
+    period, so a write that clears the last enabled event completes with
+    `irq` low, and `make irq-order` reports the order at SS, TT and FF.
+- The bench's `two_entries` and `release` runs check the first three, and
+  fail on the RTL without the fix (14 of 16 bench items, at `STATUS` 0x00
+  where 0x30 is due and at `ACTIVE` 0x1000 where 0 is due). Each defect is
+  also planted as a fault, and the interrupt order as a slowed wire.
+- The specification and the interface close the gaps that a reader had to
+  guess at: the restart after a hand-off, stops, stale records, requests
+  that meet, the wide gear's update count, register writes while rounds
+  run, unlisted bits, the strobes ignored after a reset and the APB port at
+  each reset's edges.
+- `hawkhurst_sce` is a new layout of the current sources, not a third edit
+  of release 1.0's routed database, and its faults list carries release
+  1.0's design-review and check faults and the ECOs' onto it (28 faults).
+- All three abstracts are byte-identical to the committed ones; the
+  timing models are rebuilt and committed.
 
-## Since release 2.0
+### Open and known
 
-### Speed grade: first full pass
-
-- `hawkhurst_sce_fast` is built from release 1.2's sources and three
-  patches (name and `ID` 0x5CE1_0002, the 813.8 ps clock and its budgets,
-  synthesis given the constraints' 5% derate), in `hawkhurst_sce`'s
-  outline with the release's floorplan scripts unchanged. Its
-  specification is the section on the speed grade in
-  [doc/plan.rst](doc/plan.rst), reviewed in rows S-1 to S-5 and G-1 to
-  G-15 of [doc/design_review.rst](doc/design_review.rst).
-- The first synthesis gave 63,326 cells against the plan's 65,000, which
-  fill 59.73% of the fixed core (run f01). After global placement the
-  worst endpoint was -53.90 ps, then -29.83 ps with the derate given to
-  synthesis, within the 5% aim of -40.7 ps, with no RTL change (run f02).
-- The first full pass (run f03, at `c0277c3`): every sign-off check of the
-  design, timing and layout passed in both modes, with setup +30.8 ps and
-  hold +5.8 ps, and every project check passed on its layout, its abstract
-  equal to `hawkhurst_sce`'s but for the name. It failed `record` only,
-  because `runs/signoff.csv` held no row for the grade; the recording run
-  on the same build wrote the rows and gave SIGNOFF PASS (without the
-  release bars). `signoff/pending` holds no row for the grade.
-- The grade's RTL is frozen: the pass called for no RTL change.
-- The four released layouts were rebuilt from a fresh clone after the
-  shared changes, and their final DEFs are byte-identical to release
-  2.0's (run r11).
-
-### Closed from the release 2.0 review
-
-- Releases are named by commit in [doc/releases.rst](doc/releases.rst)
-  (the delivered repository holds no tag), which replaces
-  `doc/releases.md`, and run r10's record quotes paths relative to the
-  clone.
-- `views-check` and `reset-random` each fail on a planted fault in release
-  1.0's faults list (an output budget of a views SDC 2 ps late against run
-  r10's slacks, and PLAN left out of the main reset), both caught in a
-  scratch copy whose build held the views (21 of 21 faults caught).
-- Review row R3-3 now has a counted fault: lane 2's state-memory gates
-  held open, which only the SRAM pin checks see. The row's own case
-  cannot elaborate under any name, and the row says why.
-
-## Open and known
-
-- The speed grade is not signed off for release: no fault is planted in
-  its configuration, its hand-off views are built but not committed, and
-  `--release` was not run. It meets the statement's 56% starting
-  utilization only by the chip's outline decision (59.73%, review rows S-3
-  and G-4). No run holds a steady 10-cycle sample spacing, the modem's at
+- `hawkhurst_sce` 1.3 and the derivative were signed off without the
+  release bars, and are in no release. The speed grade plants no fault and
+  its views are not committed.
+- Starting utilization is 58.63% for `hawkhurst_sce` and 59.91% for the
+  grade against the statement's 56%, because both keep release 1.0's
+  outline, which chips place, and the sources have grown since 1.0 (the
+  derivative's is 55.96%). The floorplan check holds a fixed outline only
+  below the placer's density.
+- Hold at FF is thin: +3.9 ps on `hawkhurst_sce` (a scan input), +5.1 ps on
+  the derivative, +5.0 ps on the grade. The SRAM paths rest on typical
+  views, and a chip-level run with the SRAMs' own views must confirm hold.
+- Port buffers keep their size once placed, and some stay `BUFx2`. The
+  Liberty models' worst difference from the macro's own timing rose from
+  0.6 ps (release 1.2) to 5.1 ps, on `scan_out`'s late arcs, within the
+  10 ps limit.
+- Clock-to-output times are later than release 1.2's, by up to about
+  130 ps at `bc_out_valid`, whose register also drives 15 internal loads
+  through two inverters before its port buffer. Every output budget is met
+  (`bc_out_valid` by +241.8 ps at SS), and the seam of two copies keeps
+  +431.1 ps of setup at SS, against +494.4 ps in 1.0. We did not
+  restructure the path.
+- `make irq-order` judges the order with a fixed 100 ps aperture for the
+  first flops' setup and hold, taken from the kit's SS tables (95 ps
+  together at most), not from each instance. Its fault names the
+  `irq_level` net by synthesis's name (`_0083_`), which must be read again
+  after the netlist changes.
+- The bench is at the sign-off command's limit of twelve runs, so the new
+  checks extend the `two_entries` and `release` runs.
+- Mutant 2 survives in all three configurations, as in release 1.0, with
+  its reason in [lanes3/README.rst](lanes3/README.rst).
+- No run holds a steady 10-cycle sample spacing, the modem's at
   1,228.8 MHz; the bench's gap cases cover spacings above 8 (row G-11).
-  Mutant 2 survives in the grade as in release 1.0.
-- Release 1.0's faults list now holds 21 entries; the full list ran in a
-  scratch copy, not in a sign-off run of this checkout, and the views
-  entry needs `build/views` (as `make signoff` builds it). The ECO and
-  derivative configurations hold no fault for `views-check` or
-  `reset-random`. A reset synchronizer one stage short was not caught by
-  `reset-random` or `reset-x`.
-- Hold at FF is thin on all four released configurations: +4.2 ps (1.0),
-  +1.3 ps (ECO 1), +4.7 ps (ECO 2) and +4.8 ps (the derivative), each on a
-  scan path or an APB input, and +5.8 ps on the grade. The SRAM paths rest
-  on typical views, and a chip-level run with the SRAMs' own views must
-  confirm hold.
-- Mutant survivors remain, each with its reason in the bench notes or
-  [doc/releases.rst](doc/releases.rst): 1.0's 2, 11, 13, 29, 101 and 106,
-  ECO 1's 1, 96, 98, 101 and 106, ECO 2's 1, 101, 103, 104, 105 and 108,
-  and the derivative's 2. The `rtl` check rests 835 to 1,345 compare
-  points of each configuration on its random runs; `equiv` and the
-  equivalence runs prove the netlists.
+- A reset synchronizer one stage short was not caught by `reset-random` or
+  `reset-x`.
 - Synthesis still warns (SV-276) of the derivative's slot-table reads that
-  patch 11 guards. Its placed logic slack before repair, -48.5 ps, is
-  1.5 ps beyond the 5% aim; the flow's repair closes it.
+  its patch 11 guards.
 - The mixed-row seam is timed flat with both macros on one ideal clock
-  net; with the derivative clocked earlier by the chip, the notes give the
-  margin by subtraction only.
+  net; the notes give the margin for a chip clock offset by subtraction
+  only. The derivative's tree is now the earlier of the two.
 - The project's clock-tree check reports the clock-pin slew in `func`
   only; sign-off's `clocks` check covers both modes.
 - ECO 1's functional limits (two slots closer than 3 bins, the lock gear's
-  dip) and the rest of the earlier releases' items stand, as listed in
-  [doc/releases.rst](doc/releases.rst).
+  dip) stand, as listed in [doc/releases.rst](doc/releases.rst).
+
+## Releases
+
+Release 2.0 is commit `a1413b4` (run r10): `hawkhurst_sce` 1.0, 1.1 (ECO 1)
+and 1.2 (ECO 2) and the derivative, each signed off with the sign-off
+command's release bars. `hawkhurst_sce` 1.3 and the derivative and speed
+grade built from it are signed off but in no release. The build no longer
+makes release 1.0's layout or the two ECO edits of its routed database:
+their scripts, configurations and faults lists stay in the tree
+([eco/README.rst](eco/README.rst), [eco2/README.rst](eco2/README.rst)) and
+run at commit `4e5cce5`, and their patches are still applied to every
+configuration's sources. [doc/releases.rst](doc/releases.rst) keeps each
+release's table, commits and history.
 
 ## Building and testing
 
@@ -196,32 +186,24 @@ empty `HOME`:
 
     make ci
 
-It runs the unit tests, the flow through global placement with the placed,
-floorplan and equivalence checks and sign-off's early run, for the release,
-the derivative and the speed grade, and beside them the bench, coverage and
-mutants of all five configurations. It passed in a fresh clone of
-`6293f00` with an empty `HOME` in 970 s, with the machine to itself; its
-longest step is the derivative's bench with coverage and mutants (659 s),
-and the speed grade's bench took 585 s beside it. The commits after
-`6293f00` change only the README.
+It runs the reference model's tests and the unit tests on `hawkhurst_sce`'s
+copy, the flow through global placement with the placed, floorplan and
+equivalence checks and sign-off's early run for each of the three
+configurations, and beside them the bench, coverage and mutants of each.
+CI_RESULT
 
-The release run, 1 h 50 min on this machine (run r10):
+The sign-off run of all three configurations (run s02):
 
-    make signoff SIGNOFF_FLAGS=--release
+    make signoff
 
 | Target | What it does |
 |---|---|
-| `make synth`, `global-place`, `final`, `views` | the release 1.0 layout's stages and its hand-off views in `build/` |
-| `make eco-final`, `eco2-final` and `eco-views`, `eco2-views` | ECO 1 and ECO 2 as edits of the routed database before them ([eco/README.rst](eco/README.rst), [eco2/README.rst](eco2/README.rst)) |
-| `make lanes3-final`, `lanes3-layout-views` | the derivative from its patched copy of the sources, in `build/lanes3` |
-| `make fast-final`, `fast-layout-views`, `fast-placed-paths` | the speed grade from its patched copy of the sources, in `build/fast`, and its endpoints near failing after global placement |
-| `make checks`, `eco-checks`, `eco2-checks`, `lanes3-checks`, `fast-checks` | the project's own checks on each layout: clock tree, Vt share, broadcast pins, abutted seam, Liberty agreement, views' SDC, scan shift, resets; the floorplan check on the ECOs' and the derivative's (CI runs release 1.0's on its placement) |
-| `make bench`, `bench-full`, `eco-bench`, `eco2-bench`, `lanes3-bench`, `fast-bench` | sign-off's bench, with coverage and mutants for all but the first |
-| `make signoff`, `signoff-base`, `signoff-eco1`, `signoff-eco2`, `signoff-lanes3` | all four released configurations, or one: its sign-off run, own checks and proofs |
-| `make fast-signoff` | the speed grade's sign-off run and own checks, with its abstract against `hawkhurst_sce`'s |
-| `make unit` | the reference model's tests and the unit tests in `tests/unit/` |
-| `make picture`, `eco-picture`, `eco2-picture`, `lanes3-picture`, `fast-picture`, `row-picture` | the layout pictures in `doc/` |
-| `make excerpts` | the report lines that a record in `runs/` quotes |
-
-[doc/releases.rst](doc/releases.rst) gives every target of the ECOs and the
-derivative, and how each configuration is signed off.
+| `make sce-source`, `lanes3-source`, `fast-source` | each configuration's patched copy of the sources, in `build/sce/src`, `build/lanes3/src`, `build/fast/src` |
+| `make sce-final`, `sce-layout-views` and the same for `lanes3-` and `fast-` | the copy's layout stages and hand-off views, in `build/sce`, `build/lanes3`, `build/fast` |
+| `make sce-checks`, `lanes3-checks`, `fast-checks` | the project's own checks on each layout: clock tree, Vt share, broadcast pins, abutted seam, Liberty agreement, views' SDC, scan shift, resets, interrupt order, floorplan; the derivative's and the grade's also against `hawkhurst_sce`'s layout and abstract |
+| `make sce-irq-order` (and `lanes3-`, `fast-`) | the interrupt level's path to its synchronizer against half a `clk` period, and its lead over the acknowledge, at SS, TT and FF |
+| `make sce-bench`, `lanes3-bench`, `fast-bench` | sign-off's bench, coverage and mutants |
+| `make sce-unit`, `sce-tracking-cases` | the reference model's tests, the unit tests and the tracking cases on `hawkhurst_sce`'s copy |
+| `make signoff`, `signoff-sce`, `signoff-lanes3`, `signoff-fast` | all three configurations, or one: its sign-off run and own checks |
+| `make sce-picture`, `lanes3-picture`, `fast-picture`, `row-picture` | the layout pictures in `doc/` |
+| `make excerpts` | the report lines that a record in `runs/` quotes (`hawkhurst_sce`'s build unless `LAYOUT_BUILD` names another) |

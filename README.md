@@ -118,7 +118,7 @@ its name. All three abstracts are the committed ones, byte for byte.
   release bars, and are in no release. The speed grade plants no fault and
   its views are not committed.
 - Starting utilization is 58.63% for `hawkhurst_sce` and 59.91% for the
-  grade against the statement's 56%, because both keep release 1.0's
+  grade against the specification's 56%, because both keep release 1.0's
   outline, which chips place, and the sources have grown since 1.0 (the
   derivative's is 55.96%). The floorplan check holds a fixed outline only
   below the placer's density.
@@ -190,7 +190,10 @@ It runs the reference model's tests and the unit tests on `hawkhurst_sce`'s
 copy, the flow through global placement with the placed, floorplan and
 equivalence checks and sign-off's early run for each of the three
 configurations, and beside them the bench, coverage and mutants of each.
-CI_RESULT
+It passed in a fresh clone of `f8aafd8` with an empty `HOME` in 957 s,
+with the machine to itself; its longest step is the derivative's bench with
+coverage and mutants (675 s). The commits after `f8aafd8` change only
+documents, pictures and the pictures' generated-file note.
 
 The sign-off run of all three configurations (run s02):
 

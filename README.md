@@ -125,10 +125,10 @@ its name. All three abstracts are the committed ones, byte for byte.
 - Hold at FF is thin: +3.9 ps on `hawkhurst_sce` (a scan input), +5.1 ps on
   the derivative, +5.0 ps on the grade. The SRAM paths rest on typical
   views, and a chip-level run with the SRAMs' own views must confirm hold.
-- Port buffers keep their size once placed, and some stay `BUFx2`. The
-  Liberty models' worst difference from the macro's own timing rose from
-  0.6 ps (release 1.2) to 5.1 ps, on `scan_out`'s late arcs, within the
-  10 ps limit.
+- The Liberty models' worst difference from the macro's own timing rose
+  from 0.6 ps (release 1.2) to 5.1 ps, on the late arcs of `scan_out` ports
+  driven by `BUFx2` port buffers, within the 10 ps limit. We did not look
+  for the cause.
 - Clock-to-output times are later than release 1.2's, by up to about
   130 ps at `bc_out_valid`, whose register also drives 15 internal loads
   through two inverters before its port buffer. Every output budget is met

@@ -307,3 +307,13 @@ needs is missing or does not parse.
      - 0
      - 9,822.8
      - ``s02_signoff_1_3.rst``
+   * - s03
+     - ``b1d12ef``
+     - ``hawkhurst_sce`` and the derivative with the release bars on the layouts of s01: SIGNOFF PASS for both, ``record`` passed against s02's rows
+     - +44.5
+     - 0
+     - +3.9
+     - 0 tracks, saved route
+     - 0
+     - 9,822.8
+     - ``s03_release_bars_1_3.rst``

@@ -45,9 +45,12 @@ One `make signoff` (run s02, [runs/s02_signoff_1_3.rst](runs/s02_signoff_1_3.rst
 signed off all three configurations at commit `d34adac`, on the layouts of
 run s01 ([runs/s01_hawkhurst_sce_1_3_layouts.rst](runs/s01_hawkhurst_sce_1_3_layouts.rst)),
 which it found unchanged. It ran with `--record`, which wrote the figures
-to [runs/signoff.csv](runs/signoff.csv), so `record` itself was not judged,
-and without the release bars. The commits after `d34adac` change only
-documents, records and faults that the run already read. Every figure
+to [runs/signoff.csv](runs/signoff.csv), so `record` itself was not judged
+there. Run s03 ([runs/s03_release_bars_1_3.rst](runs/s03_release_bars_1_3.rst))
+then signed off `hawkhurst_sce` and the derivative again at `b1d12ef` with
+the sign-off command's release bars: SIGNOFF PASS for both, `record`
+included, with nothing open. The commits after `d34adac` change only
+documents, records, pictures and faults that both runs read. Every figure
 below is from run s02 (`python3 runs/results_table.py build` prints the
 table). Paths into the SRAMs, power and drop rest on the SRAMs'
 typical-only views and the specification's assumed macro power, so those
@@ -114,9 +117,10 @@ its name. All three abstracts are the committed ones, byte for byte.
 
 ### Open and known
 
-- `hawkhurst_sce` 1.3 and the derivative were signed off without the
-  release bars, and are in no release. The speed grade plants no fault and
-  its views are not committed.
+- `hawkhurst_sce` 1.3 and the derivative pass the release bars (run s03)
+  but no release has been named from them. The speed grade was not run
+  with the release bars: it plants no fault and its views are not
+  committed.
 - Starting utilization is 58.63% for `hawkhurst_sce` and 59.91% for the
   grade against the specification's 56%, because both keep release 1.0's
   outline, which chips place, and the sources have grown since 1.0 (the
@@ -162,8 +166,9 @@ its name. All three abstracts are the committed ones, byte for byte.
 
 Release 2.0 is commit `a1413b4` (run r10): `hawkhurst_sce` 1.0, 1.1 (ECO 1)
 and 1.2 (ECO 2) and the derivative, each signed off with the sign-off
-command's release bars. `hawkhurst_sce` 1.3 and the derivative and speed
-grade built from it are signed off but in no release. The build no longer
+command's release bars. `hawkhurst_sce` 1.3 and the derivative built from
+it pass the release bars (run s03), and the speed grade is signed off
+without them; none of the three is in a named release yet. The build no longer
 makes release 1.0's layout or the two ECO edits of its routed database:
 their scripts, configurations and faults lists stay in the tree
 ([eco/README.rst](eco/README.rst), [eco2/README.rst](eco2/README.rst)) and

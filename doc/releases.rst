@@ -50,7 +50,9 @@ below a slot's count, and the interrupt's order ahead of the acknowledge at
 the APB crossing. It is laid out anew from the patched sources rather than
 as a third edit of the routed database, in the same outline and abstract,
 and the derivative and the speed grade are laid out anew from the same
-sources (runs s01 and s02). 1.3 is signed off but in no release.
+sources (runs s01 and s02). 1.3 and the derivative pass the release bars
+(run s03) but no release has been named from them, and the speed grade is
+signed off without the bars.
 
 The build no longer makes release 1.0's layout or the two ECO edits, and
 CI no longer runs them. Their scripts, configurations and faults lists stay

@@ -198,7 +198,7 @@ configurations, and beside them the bench, coverage and mutants of each.
 It passed in a fresh clone of `f8aafd8` with an empty `HOME` in 957 s,
 with the machine to itself; its longest step is the derivative's bench with
 coverage and mutants (675 s). The commits after `f8aafd8` change only
-documents, pictures and the pictures' generated-file note.
+documents, run records, pictures and the pictures' generated-file note.
 
 The sign-off run of all three configurations (run s02):
 
